@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and once more later on a reading of both. Each row below is a fault that a concrete case showed, the fix that the specification now carries, and the test or run that covers it. Runs are the testbench runs listed in the verification plan (Honshu-SHD verification, section Runs), named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Decoder 1 finishes a 2-code record while decoder 0 spends 12 cycles on its own, so decoder 1 starts its next record and overwrites residuals that the in-order back end has not read. A ``col_ready`` stall has the same effect.
+     - high
+     - Two 48-entry residual stores per decoder, used in turn, each with the record's ID, entry and direction. A decoder waits only while both hold records not yet released.
+     - ``test=stalls``, ``test=workload``
+   * - R2
+     - The ring is full with lines 40 to 295. A record ends at line 40 bit 60, and freeing "every record that starts at or before line 40" lets beat 296 overwrite line 40, where the next record starts.
+     - high
+     - Lines are live from the start of the oldest unfinished record, or of the newest record when all are finished. Only lines wholly behind it are rewritten.
+     - ``test=ring``
+   * - R3
+     - The stream runs 300 beats ahead of the first record and overwrites lines 0 to 43. A record that arrives before its beats reads an unwritten line.
+     - high
+     - Write and free pointers with lap bits, ``res_tready`` falling early enough for the port pipeline, and every fetch waiting until the write pointer has passed its line.
+     - ``test=ring``
+   * - R4
+     - ``rst_n`` falls 200 ps before an edge and a record is accepted on the edge that resets the intake. ``rst_n`` alone during an AHB read of a counter leaves ``ahb_readyout`` low forever. A blanket ready-low rule during ``hresetn`` breaks AHB-Lite.
+     - high
+     - Ready outputs gated by the registered reset after their flip-flops. Bridge halves reset by their own domain, with a synchronized clk-in-reset flag that ends waiting and new clk-register accesses with ERROR. ``ahb_readyout`` high during ``hresetn``.
+     - ``test=reset_core``, ``test=reset_bridge``
+   * - R5
+     - The planned loop (pointer, 256-to-25 funnel shift, leading-zero count, info-bit extraction, run value plus position compared with 48) is about 42 FO4, 840 to 1,050 ps at SS, against 870 ps available.
+     - high
+     - A window that shifts by the code length every cycle, and an end decision from per-prefix-length run candidates computed in parallel with the count.
+     - Placed timing of the decoder loop at SS in each run record
+   * - R6
+     - The stream ends inside line 90 and the last records end there too, but each staging window waits for line 91, which is not sent until the next frame.
+     - medium
+     - A valid flag per staged line. A decoder waits only when a code reaches an unwritten line, and ``res_tlast`` has no decoding meaning.
+     - ``test=ring``
+   * - R7
+     - Loads A, B and C go to banks 0, 1 and 0. Chunk B has no records, so bank 0 is never freed, load C blocks, and chunk C decodes with A's coefficients.
+     - medium
+     - A chunk number in the record, numbered loads, banks that remember their load, and older banks freed when a later load's record arrives.
+     - ``test=chunks``
+   * - R8
+     - A 768-beat load after its bank frees finishes at 770 cycles, while a 256-record chunk at L = 16 needs it at 771. At L = 24 the chunk lasts 512 cycles.
+     - medium
+     - The interface states the minimum chunk size for each L, including the handshake cycles (264, 198 and 392 records).
+     - ``test=workload``
+   * - R9
+     - At idle the intake's clock gate is closed. A record handshake completes with ``rec_ready`` high, but the input register gets no edge and the record is lost.
+     - medium
+     - Port registers, ready flip-flops and wake-up logic on the ungated clock, and each unit's gate opened from its input register's valid a cycle ahead.
+     - ``test=idle``, idle power measurement
+   * - R10
+     - The 25-bit code of 12 zeros, a one and 12 zeros is +2048, and 4,095 of the 4,096 codes with a 12-zero prefix lie outside -2048 to 2047. A 12-bit store wraps +2048 to -2048.
+     - medium
+     - A level outside -2048 to 2047 is a format error.
+     - ``test=errors``
+   * - R11
+     - 9,700 scan flip-flops take 3,541 um2 of the planned 6,400 um2, leaving less than a BUFx2 for each other cell.
+     - medium
+     - Corrected cell and flip-flop estimates. The outline and L are set from the first synthesis count.
+     - First synthesis record in runs/
+   * - R12
+     - The decoders and basis evaluator fill about 119 um of the band, so the lanes sit far from the red pair's channel and about 730 wires cross the basis-to-lane boundary.
+     - medium
+     - Codebook pairs packed at the east end over the lanes, the residual column at the west, and a track budget for the wide buses.
+     - Global-route congestion map of each run
+   * - R13
+     - With the clock root at the middle of the south edge, root, gate and subtree insertion of 240 to 400 ps plus clock-to-output miss a 470 ps output budget.
+     - medium
+     - Port budgets count from the mean clock arrival, and port registers sit on short ungated branches balanced to the mean, within the 30 ps port skew window.
+     - Sign-off's port budget and port skew items in both modes
+   * - S1
+     - Loads 1, 2 and 3 have no records. The next record belongs to load 4, but its 2-bit chunk number is 0, so it matches bank 0, which still holds load 0, and decodes with stale coefficients.
+     - high
+     - Load numbers are kept modulo 8 inside the block and a record's load is resolved from the previous record's. The interface limits a record to three loads after the previous one, so at most two loads in a row may have no records.
+     - ``test=chunks`` (two empty loads in a row)
+   * - S2
+     - A bit error shortens a record's final run, so it reads the next record's code as a level and ends late. The next record's offset, resolved against that end, points a whole ring ahead, and the block waits forever.
+     - high
+     - A record's start is resolved against the previous record's start, and lines are freed only behind the start of the oldest unfinished record. Only the damaged record's color can be wrong.
+     - ``test=ring`` (corrupted bit)
+   * - S3
+     - An asynchronous assertion of ``rst_n`` just before an edge gates ``rec_ready`` inside the sorter's setup window, and synchronous resets change near the edge, so neighbours can go metastable.
+     - high
+     - ``rst_n`` is sampled on both edges by two flip-flops, and only that registered reset drives the resets and the ready gating. The minimum reset length includes the added latency.
+     - ``test=reset_core``, sign-off timing of the ready outputs
+   * - S4
+     - ``hresetn`` rises before an ``hclk`` edge, the master's first write is sampled on the next edge, but the slave's synchronizer still holds it in reset, so the write gets OKAY and is lost.
+     - high
+     - ``hresetn`` is synchronous to ``hclk``, constrained as a timed input, and resets the slave directly.
+     - ``test=reset_bridge`` (access in the first cycle)
+   * - S5
+     - The block is idle with the codebook store's clock gate closed when ``rst_n`` is asserted alone. The store's synchronous resets see no edge, so the bank state and load counter survive the reset.
+     - high
+     - Every clk-domain clock gate is held open while the registered reset is active, from ungated logic, and the minimum reset length covers the gate opening.
+     - ``test=reset_core`` (reset after idle)

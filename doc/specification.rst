@@ -1,0 +1,143 @@
+Honshu-SHD specification
+========================
+
+Honshu-SHD decodes the view-dependent color of each visible Gaussian for the splatting headset. It is a flat hard macro, ``honshu_shd``, in the ASAP7 kit, closed at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C with 5% on-chip variation, and placed twice on the chip, once per eye. What is seen at the ports and registers is specified in the interface document (Honshu-SHD interface). This page is the plan of the block: its units, sizing, pipeline, clocks, floorplan, power and margins.
+
+Data flow
+---------
+
+A record from the depth sorter names a codebook chunk and entry, the ring position of its residual codes, an ID and a view direction. The record queue resolves the chunk to a load number and the offset to a ring position, both in record order, and hands the record to decoder n mod 4. Each decoder expands the record's residual codes into 48 signed residuals and writes them into one of its two residual stores. When the oldest record's store is complete, its codebook load is ready and an output slot is free, the sequencer starts it: the codebook store reads the three words of its entry, the basis evaluator forms the 16 harmonics of its direction, and the lane array forms the 48 coefficients and three exact dot products. The color queue sends colors in record order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - Record intake
+     - ``shd_record_queue``
+     - clk
+     - Port register, four-entry FIFO with a registered ready, load and start resolution, dispatch to the decoders
+   * - Residual buffer
+     - ``shd_residual_buffer``
+     - clk
+     - Two 256x64 SRAMs as one ring of 256 lines of 128 bits, stream writer, write and free pointers with lap bits, line fetch for the decoders
+   * - Residual decoders
+     - ``shd_decoder`` (four copies)
+     - clk
+     - Shifting bit window, staging window for the next record, two 48-entry residual stores used in turn
+   * - Codebook store
+     - ``shd_codebook``
+     - clk
+     - Six 256x128 SRAMs in banks 0 and 1 (red, green, blue), stream loader, bank states with load numbers, per-load pending counts
+   * - Sequencer
+     - ``shd_sequencer``
+     - clk
+     - Start decision, pipeline slot, release of residual stores
+   * - Basis evaluator
+     - ``shd_basis``
+     - clk
+     - 16 real harmonics of degrees 0 to 3 in Q1.15
+   * - Dot-product array
+     - ``shd_lane_array``
+     - clk
+     - L lanes of 12x16 signed multipliers, per-channel 16-term sums, rounding and clamp
+   * - Color output
+     - ``shd_color_queue``
+     - clk
+     - Output FIFO with credits, so the back end never stalls
+   * - Registers
+     - ``shd_regs``, ``shd_reg_bridge``
+     - hclk, clk
+     - AHB-Lite slave, counters in clk, request and acknowledge bridge
+
+``shd_front_end`` groups the record queue, the residual buffer and the decoders, and ``shd_back_end`` groups the rest of the datapath. SRAMs, clock gates and synchronizers sit behind the wrappers ``shd_sram_256x128``, ``shd_sram_256x64``, ``shd_clock_gate``, ``shd_sync`` and ``shd_reset_sync``.
+
+Sizing
+------
+
+The lane count L (parameter ``LANES``) sets the size. One record completes every 48/L cycles: 4 at L = 12, 3 at L = 16 and 2 at L = 24. At L = 16, lane k multiplies term k of red, green and blue in three successive cycles, so each lane needs byte k of each codebook word, residual k of each channel and basis value k, and no wide bus fans out to every lane. At L = 12 and 24 a lane's products cross channels, and each lane selects among two or three sources.
+
+With four decoders and a record every 3 cycles, each decoder has 12 cycles, and so 12 codes, per record. The ring's single 128-bit port carries at most two reads and one write per 3 cycles at 128 bits per record.
+
+L is chosen from the first synthesis: the count at L = 16 comes first, and L takes the value of 12, 16 and 24 whose count lies nearest 50,000 cells. The figures are in the run records (runs/), and this section gives the chosen value once it is fixed.
+
+Decoder loop
+------------
+
+The decoder's bit pointer advances within one cycle for every code, so the loop from the window register back to itself is the block's hardest path. The window shifts left by the code length every cycle, so a code always starts at bit 0. The loop holds only the leading-zero count of the first 13 bits, the code length select and a shift of up to 25 bits. The end of a record is decided in the same cycle without decoding the run: for each prefix length that a run can have (at most 5 zeros, because a run is at most 48), the candidate run value is compared with the residuals left, in parallel with the count, and the count selects the result. The code's value and position are written to the residual store one cycle later, where the 48-residual count is checked again as a format check.
+
+Budget. At 941 ps with 28 ps of setup uncertainty and 5% late derating of the data path, about 860 ps remain for clock-to-output, logic and setup. A window of 64 bits shifted by 0 to 25 positions is five levels of 2:1 muxes, and the 13-bit leading-zero count with its one-hot length select is about eight gate levels, so the loop is about 15 gate levels deep. The window and loop flip-flops may be LVT.
+
+Back end
+--------
+
+The back end is a fixed-latency pipeline with no stall. It starts a record only when that record's residual store is complete, its bank is ready and an output slot is reserved by a credit. The stages are the codebook read and capture, coefficient forming, two multiplier stages, two adder-tree stages and rounding. The basis evaluator starts at the same time and delivers its values when the coefficients arrive. Each coefficient is the codebook value times 16 plus its residual, saturated to signed 12 bits. Lane products are 28 bits, and each channel's 16 products are summed exactly in 32 bits before the offset of 0.5, rounding half to even and the clamp to 0 to 1023.
+
+Codebook loads
+--------------
+
+Load n goes to bank n mod 2 and waits until that bank is free. A ready bank that holds load s is freed when the newest dispatched record belongs to a later load and no dispatched record of load s is still waiting for its codebook read. Load numbers are kept modulo 8 inside the block, so a record may be up to three loads ahead of the previous one without aliasing. A 768-beat load then hides behind one chunk of at least 264 records at L = 16: the chunk lasts 3 x 264 = 792 cycles, which covers the 768 beats and 24 cycles of handshake between the free decision and the ready bank.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - ``clk``
+     - 941 ps
+     - 5.0 ns
+     - 28 ps
+     - 8 ps
+   * - ``hclk``
+     - ``hclk``
+     - 2.5 ns
+     - 5.0 ns
+     - 75 ps
+     - 8 ps
+
+The clocks are asynchronous. Every crossing between them goes through the register bridge: a request and an acknowledge level, each through a two-flop synchronizer, qualify held address and data words, and the clk domain's reset state reaches hclk through a third synchronizer. These paths are bounded by a maximum delay of one destination period without clock latency, and their hold checks are false.
+
+``rst_n`` is sampled on both edges by two flip-flops in the clk domain, and only that registered reset drives the synchronous resets and the gating of the ready outputs. An asynchronous assertion would let ``rec_ready`` or ``col_valid`` change inside the neighbours' setup window. ``hresetn`` is synchronous to ``hclk`` and resets the hclk domain directly, so an AHB-Lite master and this slave leave reset on the same edge. No flip-flop has an asynchronous reset, because no ASAP7 scan flip-flop has one. Every clock gate of the clk domain is held open while the domain is in reset, so an idle unit is cleared too.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are high, every clock gate is open through its ``SE`` pin, ``test_mode`` bypasses the two ``rst_n`` synchronizer stages, and both clocks run at 5 ns. Scan is full: every other flip-flop is a scan flip-flop, on 16 chains stitched by location after global placement, with one clock domain per chain.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the registers. Every input and output is registered at the edge, and the port registers sit on short, ungated branches of the clock tree balanced to the mean arrival, within sign-off's port skew window of 30 ps. With a 470 ps input budget, about 440 ps remain inside the block for the input buffer, the wire to the port register and its setup, and with the 380 ps output budget for colors, about 530 ps remain for clock-to-output and the output wire.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, wider than tall, sized at 54% utilization (standard cells and macros over the core) from the first synthesis and fixed at RTL freeze. The SRAMs stand unrotated in a row along the north edge, with their pins on one long edge facing a routing channel. The two residual SRAMs are stacked in one column near the west end, pins facing east over the fetch unit and the decoders. The red, green and blue codebook pairs are packed at the east end of the row, above the lanes, each with its bank 0 SRAM on the west (mirrored) and its bank 1 SRAM on the east across the shared pin channel. Neighbouring pairs abut back to back. The logic band below follows the data from west to east: record intake and stream loaders, the fetch unit and decoders, the basis evaluator, the lanes under the codebook channels, and the color queue at the east edge.
+
+Records and both streams enter on the west edge, colors leave on the east edge, and the AHB port, clocks, resets and scan pins are on the south edge. The clock enters at the middle of the south edge, and the unit clock gates sit near the root, so an idle unit stops its whole subtree.
+
+Wide buses. Three groups of wires cross the logic band: 576 residual bits from the decoders to the lanes, 256 basis bits from the evaluator to the lanes, and 384 codebook read bits from the SRAM channels down to the lanes. Across a vertical cut of the logic band, about 57 um tall under a 141 um core, the horizontal layers M2, M4 and M6 offer about 1,580, 1,190 and 890 tracks (pitches of 36, 48 and 64 nm), less the power straps. The 832 bits from decoders and evaluator to the lanes therefore use under a quarter of them. The codebook bits run vertically from each channel on M3, M5 and M7, close to their own lanes. M6 also runs over the SRAM row. The global-route congestion map of each run is checked against this budget.
+
+Power grid
+----------
+
+The grid has rails on M1 and M2, straps on M5 and M6 (M5 crosses the SRAMs' M4 pins) and a mesh on M8 and M9. The block's supply pins are its M9 straps. Signals route on M1 to M7. For IR analysis each 256x128 SRAM adds 3 mW and each 256x64 SRAM 1.5 mW at full rate, and the static drop must stay within 3% on each rail. The block's share of the chip's drop budget is that 3%, because the chip's own drop to the block's pins adds to it.
+
+Power and threshold voltage
+---------------------------
+
+Idle standard-cell power, with both clocks running and no records or stream beats, must be at most 15% of the standard-cell power of the sustained workload. Both are measured on the routed database at the typical corner with extracted parasitics. Each unit, each decoder and each SRAM bank has its own clock gate. Port registers, ready flip-flops and wake-up logic stay on the ungated clock, and each unit's gate opens from its input register's valid one cycle before the unit needs the clock. No counter runs while the block is idle.
+
+Flip-flops off the critical loops, the clock tree, hold buffers and the hclk domain use RVT, the datapath LVT, and SLVT only where repair needs it. After timing closes, cells with slack are swapped to RVT until SLVT is at most 32% and RVT at least 35% of all standard cells except fill, tap and decap cells.
+
+Margins
+-------
+
+Placed timing at SS, with scan flip-flops, clock gates, 5% OCV and the uncertainties above, must lie within 5% of the period (47 ps) before RTL freeze. The SRAM Liberty is typical only, so its arcs carry a 10% derate, and figures that rest on them are estimates.
