@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Decoder 1 finishes a 2-code record while decoder 0 spends 12 cycles on its own, so decoder 1 starts its next record and overwrites residuals that the in-order back end has not read. A ``col_ready`` stall has the same effect.
      - high
      - Two 48-entry residual stores per decoder, used in turn, each with the record's ID, entry and direction. A decoder waits only while both hold records not yet released.
-     - ``test=stalls``, ``test=workload``
+     - ``test=backpressure``, ``test=workload``
    * - R2
      - The ring is full with lines 40 to 295. A record ends at line 40 bit 60, and freeing "every record that starts at or before line 40" lets beat 296 overwrite line 40, where the next record starts.
      - high
@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - ``rst_n`` falls 200 ps before an edge and a record is accepted on the edge that resets the intake. ``rst_n`` alone during an AHB read of a counter leaves ``ahb_readyout`` low forever. A blanket ready-low rule during ``hresetn`` breaks AHB-Lite.
      - high
      - Ready outputs gated by the registered reset after their flip-flops. Bridge halves reset by their own domain, with a synchronized clk-in-reset flag that ends waiting and new clk-register accesses with ERROR. ``ahb_readyout`` high during ``hresetn``.
-     - ``test=reset_core``, ``test=reset_bridge``
+     - ``test=core_reset``, ``test=bridge_reset``
    * - R5
      - The planned loop (pointer, 256-to-25 funnel shift, leading-zero count, info-bit extraction, run value plus position compared with 48) is about 42 FO4, 840 to 1,050 ps at SS, against 870 ps available.
      - high
@@ -56,12 +56,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - At idle the intake's clock gate is closed. A record handshake completes with ``rec_ready`` high, but the input register gets no edge and the record is lost.
      - medium
      - Port registers, ready flip-flops and wake-up logic on the ungated clock, and each unit's gate opened from its input register's valid a cycle ahead.
-     - ``test=idle``, idle power measurement
+     - ``test=wake``, idle power measurement
    * - R10
      - The 25-bit code of 12 zeros, a one and 12 zeros is +2048, and 4,095 of the 4,096 codes with a 12-zero prefix lie outside -2048 to 2047. A 12-bit store wraps +2048 to -2048.
      - medium
      - A level outside -2048 to 2047 is a format error.
-     - ``test=errors``
+     - ``test=format``
    * - R11
      - 9,700 scan flip-flops take 3,541 um2 of the planned 6,400 um2, leaving less than a BUFx2 for each other cell.
      - medium
@@ -91,14 +91,14 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - An asynchronous assertion of ``rst_n`` just before an edge gates ``rec_ready`` inside the sorter's setup window, and synchronous resets change near the edge, so neighbours can go metastable.
      - high
      - ``rst_n`` is sampled on both edges by two flip-flops, and only that registered reset drives the resets and the ready gating. The minimum reset length includes the added latency.
-     - ``test=reset_core``, sign-off timing of the ready outputs
+     - ``test=core_reset``, sign-off timing of the ready outputs
    * - S4
      - ``hresetn`` rises before an ``hclk`` edge, the master's first write is sampled on the next edge, but the slave's synchronizer still holds it in reset, so the write gets OKAY and is lost.
      - high
      - ``hresetn`` is synchronous to ``hclk``, constrained as a timed input, and resets the slave directly.
-     - ``test=reset_bridge`` (access in the first cycle)
+     - ``test=reset_edge`` (access in the first cycle)
    * - S5
      - The block is idle with the codebook store's clock gate closed when ``rst_n`` is asserted alone. The store's synchronous resets see no edge, so the bank state and load counter survive the reset.
      - high
      - Every clk-domain clock gate is held open while the registered reset is active, from ungated logic, and the minimum reset length covers the gate opening.
-     - ``test=reset_core`` (reset after idle)
+     - ``test=core_reset`` (reset after idle)

@@ -258,7 +258,7 @@ The AHB-Lite slave decodes ``ahb_addr[11:0]``. A transfer starts on an ``hclk`` 
      - ``STATUS``
      - hclk
      - RO
-     - 0x1
+     - see contents
      - bit 0 ``CLK_RESET``: the clk domain is in reset, as seen in hclk
    * - 0x00C
      - ``SCRATCH``
@@ -315,7 +315,7 @@ The AHB-Lite slave decodes ``ahb_addr[11:0]``. A transfer starts on an ``hclk`` 
      - 0
      - Writing 1 to bit 0 sets the six counters to 0. Reads return 0.
 
-The counters are 32 bits wide and wrap. ``STATUS`` resets to 1 because the clk domain is taken as in reset until the first flag arrives.
+The counters are 32 bits wide and wrap. ``STATUS.CLK_RESET`` is not cleared by ``hresetn``: it always follows the clk domain, so a clk-register access in the first cycle after ``hresetn`` is served normally, after wait states.
 
 Access timing. A transfer to an hclk register completes with zero wait states. A transfer to a clk register crosses to the clk domain through a request and acknowledge handshake and inserts wait states (about six ``hclk`` cycles at the nominal clocks). A read returns the register's value at the clk edge at which the request is served. While ``STATUS.CLK_RESET`` is 1, a transfer to a clk register ends with ERROR, and so does one that is waiting when the flag rises. An ERROR response takes two cycles, as AHB-Lite requires: ``ahb_resp`` high with ``ahb_readyout`` low, then both high. ``ahb_rdata`` is 0 in every cycle except the last cycle of a read that ends with OKAY, where it carries the data.
 
