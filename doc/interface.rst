@@ -100,11 +100,11 @@ Codebook stream and banks
 
 The codebook store holds two banks. Each bank has one 256-word memory per color channel, and each 128-bit word holds the 16 signed INT8 coefficients of one channel of one codebook entry, coefficient k in bits 8k+7 to 8k.
 
-A load is 768 beats: for entry 0 to 255, the red word, then green, then blue. Loads are numbered 0, 1, 2 and so on from reset, and load n goes to bank n modulo 2. A bank is free, loading or ready. Load n starts only when its bank is free, and ``cb_tready`` stays low until then. The bank is ready from the cycle after the 768th beat. ``cb_tlast`` must be high on the 768th beat of each load and low on the others. It does not end a load: a load always ends after 768 beats, and each beat on which ``cb_tlast`` differs from that rule adds one to ``LOAD_ERRORS``.
+A load is 768 beats: for entry 0 to 255, the red word, then green, then blue. Loads are numbered 0, 1, 2 and so on from reset, and load n goes to bank n modulo 2. A bank is free, loading or ready. Load n starts only when its bank is free, and ``cb_tready`` stays low until then. ``cb_tlast`` must be high on the 768th beat of each load and low on the others. It does not end a load: a load always ends after 768 beats, and each beat on which ``cb_tlast`` differs from that rule adds one to ``LOAD_ERRORS``.
 
 A record's chunk number names its load modulo 4. The block takes the record's load as the first load number, at or after the load of the previous record, whose low two bits equal the chunk number. The first record after reset is taken relative to load 0. The host must therefore keep each record's load within three loads of the previous record's load, so that at most two loads in a row have no records. The colors of a record that breaks this rule are undefined.
 
-A record is decoded with the coefficients of its own load, and its color waits until that load is ready. A bank that holds load s becomes free when a record of a later load has been accepted and every record of load s or earlier has read its coefficients. A load with no records still has to be sent, and it is freed by the first record of a later load. The host sends every load in order.
+A record is decoded with the coefficients of its own load, and its color waits until that load is ready. Records read their coefficients in record order, once their residuals are decoded. A ready bank that holds load s becomes free when the oldest record that has not read its coefficients belongs to a later load, which can only happen once every record of load s or earlier has read them. A load with no records still has to be sent, and it is freed when the first record of a later load has been decoded. The host sends every load in order. A bank is loading from the first beat written into it, and ready from the cycle after the 768th beat is written.
 
 Minimum chunk size. With the codebook stream at full rate, a load is hidden behind the decoding of the previous chunk when that chunk has at least 264 records at L = 16 (198 at L = 12, 392 at L = 24). Below that size the color port runs slower than one color every 48/L cycles while the block waits for the load. The figures allow 24 cycles beyond the 768 beats for the bank handshake.
 

@@ -78,7 +78,7 @@ The back end is a fixed-latency pipeline with no stall. It starts a record only 
 Codebook loads
 --------------
 
-Load n goes to bank n mod 2 and waits until that bank is free. A ready bank that holds load s is freed when the newest dispatched record belongs to a later load and no dispatched record of load s is still waiting for its codebook read. Load numbers are kept modulo 8 inside the block, so a record may be up to three loads ahead of the previous one without aliasing. A 768-beat load then hides behind one chunk of at least 264 records at L = 16: the chunk lasts 3 x 264 = 792 cycles, which covers the 768 beats and 24 cycles of handshake between the free decision and the ready bank.
+Load n goes to bank n mod 2 and waits until that bank is free. A ready bank that holds load s is freed when the oldest record that has not read its codebook words belongs to a later load. That record is taken from the codebook read delay line, or else from the issue port of the decoders. A count of dispatched records per load number would alias: with one record at each of loads 0, 3, 6, 9 and 12 dispatched before the first read, load 12 counts against load 0. Load numbers are kept modulo 8 inside the block, and the comparison (load - s) mod 8 in 1 to 4 cannot alias, because a record may be at most three loads ahead of the previous one. A 768-beat load then hides behind one chunk of at least 264 records at L = 16: the chunk lasts 3 x 264 = 792 cycles, which covers the 768 beats and 24 cycles of handshake between the free decision and the ready bank.
 
 Clocks and modes
 ----------------

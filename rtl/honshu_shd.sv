@@ -1,7 +1,7 @@
 // Honshu-SHD top level
 
 module honshu_shd #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -45,9 +45,6 @@ module honshu_shd #(
 
   logic         reset;
 
-  logic         dispatch_fire;
-  logic [2:0]   dispatch_load;
-
   logic         issue_valid;
   logic [22:0]  issue_id;
   logic [2:0]   issue_load;
@@ -87,8 +84,6 @@ module honshu_shd #(
     .res_tready      (res_tready),
     .res_tdata       (res_tdata),
     .res_tlast       (res_tlast),
-    .dispatch_fire   (dispatch_fire),
-    .dispatch_load   (dispatch_load),
     .issue_valid     (issue_valid),
     .issue_id        (issue_id),
     .issue_load      (issue_load),
@@ -113,8 +108,6 @@ module honshu_shd #(
     .cb_tready          (cb_tready),
     .cb_tdata           (cb_tdata),
     .cb_tlast           (cb_tlast),
-    .dispatch_fire      (dispatch_fire),
-    .dispatch_load      (dispatch_load),
     .issue_valid        (issue_valid),
     .issue_id           (issue_id),
     .issue_load         (issue_load),
