@@ -55,18 +55,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure +seed=1",
-      "+test=format",
-      "+test=chunks",
-      "+test=ring",
-      "+test=core_reset",
-      "+test=bridge_reset",
-      "+test=reset_edge",
-      "+test=registers",
-      "+test=wake"
+      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=11 +stall=75",
+      "+test=format +seed=3",
+      "+test=chunks +seed=4",
+      "+test=ring +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=bridge_reset +seed=7",
+      "+test=reset_edge +seed=8",
+      "+test=registers +seed=9",
+      "+test=wake +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

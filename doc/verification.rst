@@ -1,0 +1,161 @@
+Honshu-SHD verification
+=======================
+
+The block is verified by a self-checking testbench, ``honshu_shd_tb``, against a bit-exact reference model. Both were written from the interface specification (Honshu-SHD interface) alone. The model builds complete test cases: codebook loads, the residual stream, records, the colors expected in order and the counter values expected at the end. The testbench drives the three input streams independently, takes every color and compares it with the model's, and checks the registers over an AHB-Lite master of its own.
+
+Reference model
+---------------
+
+The model is ``model/shd_model.py``, in Python 3 with the standard library only. It computes the basis values, coefficients and color rounding, decodes run and level codes with every format error, resolves each record's load and start from the previous record, and follows the bank rules. It also holds the case builder that the generator uses.
+
+You can run its self-test at any time:
+
+.. code-block:: none
+
+   python3 model/shd_model.py
+
+The self-test checks the example codes of the specification (runs ``1``, ``010`` and ``00000110001``, levels ``010``, ``011`` and ``00100``), the level boundaries, every format error kind, a color worked out by hand, rounding half to even, record packing and the bank rules.
+
+Test cases
+----------
+
+``python3 model/make_cases.py`` writes every case into ``tests/cases/``. The generator uses fixed seeds, so a fresh run gives the committed files byte for byte. Run it again after you change the model or a case, and commit the result. Each file starts with a comment line that names the generator, and the testbench reads it with ``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - One line per
+     - Contents
+   * - ``NAME.rec.hex``
+     - record
+     - gate (16 bits), pause (16 bits), ``rec_data``
+   * - ``NAME.res.hex``
+     - residual beat
+     - gate, pause, ``res_tlast`` (4 bits), ``res_tdata``
+   * - ``NAME.cb.hex``
+     - codebook beat
+     - gate, pause, ``cb_tlast`` (4 bits), ``cb_tdata``
+   * - ``NAME.col.hex``
+     - record
+     - expected ``col_data``
+   * - ``NAME.meta.hex``
+     - 32-bit word
+     - item counts, the six counters and BANKS expected at the end, the lane count of a workload case, and up to eight checkpoints
+
+A stream offers an item only after the case has received ``gate`` colors, and then waits ``pause`` more cycles. This is how a case holds one stream back while another runs ahead. A checkpoint reads BANKS, or counts the residual beats accepted, at a given number of colors plus a delay.
+
+Testbench
+---------
+
+The top module is ``honshu_shd_tb`` in ``tb/honshu_shd_tb.sv``, with the block instantiated as ``dut``. It uses no DPI, writes no files, does not override ``LANES`` and reads nothing inside the block. It holds ``scan_en``, ``test_mode`` and ``scan_in`` low.
+
+Every run starts with ``rst_n`` and ``hresetn`` low from time zero and nothing else initialized. Each stream driver follows the AXI4-Stream rule, adds random gaps where the run asks for them (seeded by ``+seed``) and drives random data while its valid is low. ``col_ready`` is high, random, or low for long stretches. The following checks apply in every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Colors
+     - Every color equals the model's, in record order, including the ID and the error bit. No color comes after the last one expected.
+   * - Color port
+     - ``col_data`` holds the last color sent while ``col_valid`` is low, and is 0 after a reset. Valid and data stay unchanged until the handshake.
+   * - Ports in reset
+     - ``rec_ready``, ``cb_tready``, ``res_tready`` and ``col_valid`` are low from the second ``clk`` edge after ``rst_n`` falls to the second edge after it rises.
+   * - Ring limit
+     - No residual beat is accepted more than 256 lines past the start of the newest record accepted (position 0 before the first record).
+   * - AHB-Lite responses
+     - ERROR takes two cycles. ``ahb_rdata`` is 0 except in the last cycle of an OKAY read. Outside data phases and during ``hresetn``, ``ahb_readyout`` is high and ``ahb_resp`` low. hclk registers answer without wait states. Wrong sizes and unaligned addresses end with ERROR.
+   * - Clock domain flag
+     - A clk-register access ends with ERROR when ``CLK_RESET`` is known to be 1 and with OKAY when it is known to be 0. STATUS agrees with the clk domain. The testbench takes the flag as settled two ``clk`` and four ``hclk`` cycles after the clk domain enters or leaves reset, and after ``hresetn``. That is one ``hclk`` cycle more than the specification states, to allow for the start of the transfer.
+   * - Counters
+     - Each counter read lies between the events seen before the transfer started and those seen when it ended, less the events around the last CLEAR. A quiet block gives exact values, which must equal the case's.
+   * - Watchdog
+     - A run fails when no item or color moves for 20,000 ``clk`` cycles, when an AHB transfer waits more than 100 ``hclk`` cycles, or after 400,000 ``clk`` cycles.
+
+A run prints its progress as it goes. It ends with ``BENCH PASS`` when every check held, and otherwise prints ``BENCH FAIL`` with the reason (for a color, the case, the record index, the expected and actual fields and the cycle) and raises ``$error``.
+
+Runs
+----
+
+A run is chosen by ``+test=NAME``. The sign-off adds ``+period_ns`` for ``clk`` last. ``hclk`` runs at 2.5 ns unless you give ``+hclk_ns``. Findings are named as in the Design review. The first run of the table is the sustained workload that gives the throughput figure and the activity for power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 14 28
+
+   * - Plusargs
+     - What it covers
+     - Finding or rule
+     - What it does not check
+   * - ``+test=workload``
+     - Every input at full rate and no ``col_ready`` stall. L is read from CONFIG first, and the case made for that L runs five chunks of the minimum size (264 records at L = 16, 198 at L = 12, 392 at L = 24), so four chunk switches. Three quarters of the records have 12 codes, and none has more than 12 codes or 128 bits. It prints ``FIGURE lanes``, ``FIGURE stream_gaussians`` (colors after the first) and ``FIGURE stream_cycles`` (``clk`` cycles from the first to the last color handshake). The goal is stream_cycles times lanes over stream_gaussians at most 48.
+     - R1, R8, Throughput
+     - L values other than the one built. Latency.
+   * - ``+test=backpressure +seed=2``
+     - Random gaps on all three inputs (30, 30 and 20 percent) and ``col_ready`` low 40 percent of cycles with long stalls. Bursts of 1-code and 12-code records over three loads, some with directions at the extremes of Q1.15. Counter reads and a CLEAR in mid-traffic.
+     - R1, Colors
+     - Exact counter values in mid-traffic, which are bounded only.
+   * - ``+test=backpressure +seed=11 +stall=75``
+     - The same case with ``col_ready`` low 75 percent of cycles, so that the color and decoder stores stay full.
+     - R1
+     - As above.
+   * - ``+test=format +seed=3``
+     - Every kind of format error (13-zero prefixes in a run and in a level, level 0, +2048, -2049, +2049 and -4095, runs past the 48th residual, an error after 60 codes), each between good records and four in a row. Levels +2047, -2048, +2046, -2047 and ±1 at residuals 0, 17 and 47. Runs that end exactly at residual 48, a level at residual 47 followed by stray bits, a record of 48 levels of -2048 (25-bit codes), coefficient saturation at both ends.
+     - R10, Residual codes
+     - Error records whose faulty code reaches the end of the stream.
+   * - ``+test=chunks +seed=4``
+     - Seven loads: load 0 arrives 1,500 cycles after its records, load 1 has no records, loads 3 and 4 have none (the limit of the chunk rule), records of load 5 arrive before loads 4 and 5, and load 6 is ready 3,000 cycles before its records. Loads 2 and 6 carry wrong ``cb_tlast`` beats (missing on the 768th, extra on beats 0 and 100), counted in LOAD_ERRORS. BANKS is read before the first load, while load 6 waits for its records, and at the end.
+     - R7, S1, Codebook stream and banks
+     - Records that break the chunk rule, whose colors are undefined. The load field of a free bank.
+   * - ``+test=ring +seed=5``
+     - The stream a full ring ahead of the first record (exactly 256 beats accepted). Two records sharing a line across a 1,500-cycle pause in the records with the ring full (exactly 256 lines past their line). A record just under one ring after the previous start whose codes cross into the next lap. Records 156 lines ahead of a stream that pauses 1,000 cycles. Two records sharing a line across a pause in the stream. A corrupted bit that gives a format error, and one that makes a record read 21 bits into the next record. A stream that ends exactly at the last record's last code.
+     - R2, R3, R6, S2, Residual stream and ring
+     - The exact ``res_tready`` limit outside the two checkpoints, where only the upper bound is checked.
+   * - ``+test=core_reset +seed=6``
+     - ``rst_n`` alone for 32 cycles after 100 colors of random traffic, while a color waits on the port, with accesses to RECORDS and STATUS during it. SCRATCH must keep its value. A fresh case is offered from inside the reset, so a record, a codebook beat and a residual beat wait at the ports in the first cycle after it, and its counters must come out exact. Then a case that ends with bank 0 ready, an idle time, ``rst_n`` again, counters and BANKS read as 0, and a new load 0 used by chunk-0 records.
+     - R4, S3, S5, Resets
+     - Resets shorter than the minimum.
+   * - ``+test=bridge_reset +seed=7``
+     - ``rst_n`` for its minimum length starting at each ``clk`` offset from 12 cycles before the address phase of a RECORDS read to 27 cycles after it, so that some reads wait while ``CLK_RESET`` rises. The read ends with OKAY and the value before the reset, or with ERROR, SCRATCH keeps its value, and later accesses behave. ``hresetn`` for four cycles at each of 10 ``hclk`` offsets, after which SCRATCH is 0 and the counters are untouched. ``hresetn`` pulses in mid-traffic while every color is checked.
+     - R4, Where requests meet
+     - Offsets of less than one ``clk`` cycle.
+   * - ``+test=reset_edge +seed=8``
+     - CLEAR writes offered while ``hresetn`` is low, which must be ignored. An access whose address phase is on the first ``hclk`` edge with ``hresetn`` high (a SCRATCH write that must not be lost, an ID read, a RECORDS read that may end with ERROR while ``CLK_RESET`` restarts at 1). Accesses that start late in a ``rst_n`` reset and go on across its end: ERROR first, then OKAY once STATUS reads 0, never ERROR after OKAY. A CLEAR write in reset.
+     - R4, S4, Resets
+     - The exact cycle at which ``CLK_RESET`` falls.
+   * - ``+test=registers +seed=9``
+     - Reset values with ``hresetn`` released before ``rst_n``. ID, CONFIG and STATUS, SCRATCH with walking ones and other patterns, writes to read-only and unmapped registers ignored, every wrong size and unaligned address, IDLE, BUSY and unselected transfers, a transfer held by another slave's HREADY, pipelined transfers. Counters and BANKS after a case with format errors, wrong ``cb_tlast`` beats, residual packets and six colors that fall exactly halfway between two values. CLEAR with a wrong size, with bit 0 low and with bit 0 high.
+     - Registers, Color arithmetic
+     - Counter wrap at 2\ :sup:`32`. Unspecified bits of CONFIG, STATUS and BANKS.
+   * - ``+test=wake +seed=10``
+     - After 3,000 idle cycles with both clocks running, a record, the first beat of a load and a residual beat offered in the same cycle. After 2,000 more, a record alone whose codes are already written, and then a residual beat alone for a record that waits for it.
+     - R9
+     - Idle power, which is measured elsewhere.
+
+R5 is a timing finding. The testbench only exercises the decoder loop, in every run, and its timing is covered by placed timing at SS.
+
+What is not checked
+-------------------
+
+These are left out of every run, beyond the items in the table:
+
+* The exact cycle in which a counter event meets a CLEAR or a read in the same ``clk`` cycle. The testbench checks bounds only.
+* Latency, and the number of wait states of a clk-register access beyond the 100-cycle limit.
+* Scan shift and ``scan_out``.
+* Traffic that breaks the host's rules (records beyond the chunk rule, codes that overlap the previous record's, starts a ring or more apart).
+* Clock ratios other than the nominal ones, unless you give ``+period_ns`` and ``+hclk_ns`` yourself.
+
+Running the testbench
+---------------------
+
+The sign-off runs every entry of the bench's plusargs list in its own simulation, from the project's root. While you work, you can build the testbench with Verilator and run one entry at a time. The kit's clock gate and SRAM models must be on the file list, and the simulation must start in the project's root so that it finds ``tests/cases``:
+
+.. code-block:: none
+
+   verilator --binary --timing --top-module honshu_shd_tb -Mdir build/tb \
+       tb/honshu_shd_tb.sv rtl/*.sv CELL_AND_SRAM_MODELS
+   build/tb/Vhonshu_shd_tb +test=ring +seed=5 +period_ns=0.941
+
+Every run of the list takes well under a second of simulation at RTL.
