@@ -68,7 +68,7 @@ Every run starts with ``rst_n`` and ``hresetn`` low from time zero and nothing e
    * - AHB-Lite responses
      - ERROR takes two cycles. ``ahb_rdata`` is 0 except in the last cycle of an OKAY read. Outside data phases and during ``hresetn``, ``ahb_readyout`` is high and ``ahb_resp`` low. hclk registers answer without wait states. Wrong sizes and unaligned addresses end with ERROR.
    * - Clock domain flag
-     - A clk-register access ends with ERROR when ``CLK_RESET`` is known to be 1 and with OKAY when it is known to be 0. STATUS agrees with the clk domain. The testbench takes the flag as settled two ``clk`` and four ``hclk`` cycles after the clk domain enters or leaves reset, and after ``hresetn``. That is one ``hclk`` cycle more than the specification states, to allow for the start of the transfer.
+     - A clk-register access ends with ERROR when ``CLK_RESET`` is known to be 1 and with OKAY when it is known to be 0. STATUS agrees with the clk domain. The testbench takes the flag as settled two ``clk`` and four ``hclk`` cycles after the clk domain enters or leaves reset, whatever ``hresetn`` does. That is one ``hclk`` cycle more than the specification states, to allow for the start of the transfer.
    * - Counters
      - Each counter read lies between the events seen before the transfer started and those seen when it ended, less the events around the last CLEAR. A quiet block gives exact values, which must equal the case's.
    * - Watchdog
@@ -122,7 +122,7 @@ A run is chosen by ``+test=NAME``. The sign-off adds ``+period_ns`` for ``clk`` 
      - R4, Where requests meet
      - Offsets of less than one ``clk`` cycle.
    * - ``+test=reset_edge +seed=8``
-     - CLEAR writes offered while ``hresetn`` is low, which must be ignored. An access whose address phase is on the first ``hclk`` edge with ``hresetn`` high (a SCRATCH write that must not be lost, an ID read, a RECORDS read that may end with ERROR while ``CLK_RESET`` restarts at 1). Accesses that start late in a ``rst_n`` reset and go on across its end: ERROR first, then OKAY once STATUS reads 0, never ERROR after OKAY. A CLEAR write in reset.
+     - CLEAR writes offered while ``hresetn`` is low, which must be ignored. An access whose address phase is on the first ``hclk`` edge with ``hresetn`` high (a SCRATCH write that must not be lost, an ID read, a RECORDS read that must end with OKAY, because ``hresetn`` leaves ``CLK_RESET`` alone). Accesses that start late in a ``rst_n`` reset and go on across its end: ERROR first, then OKAY once STATUS reads 0, never ERROR after OKAY. A CLEAR write in reset.
      - R4, S4, Resets
      - The exact cycle at which ``CLK_RESET`` falls.
    * - ``+test=registers +seed=9``

@@ -464,7 +464,6 @@ module honshu_shd_tb;
   // AHB-Lite monitor
 
   logic        ahb_armed = 1'b0;
-  realtime     fabric_reset_at = 0.0;
   logic        slave_in_reset = 1'b0;
   logic        phase_active = 1'b0;
   logic        phase_write = 1'b0;
@@ -475,9 +474,6 @@ module honshu_shd_tb;
   int          phase_waits = 0;
 
   always @(posedge hclk) begin
-    if (!hresetn)
-      fabric_reset_at = $realtime;
-
     // Check the slave outputs of the cycle that ends here
     if (ahb_armed) begin
       if (slave_in_reset || !phase_active) begin
@@ -641,14 +637,13 @@ module honshu_shd_tb;
   // Check a response against the resets as the bench saw them. CLK_RESET
   // follows the clk domain within two clk and three hclk cycles, and the
   // bench allows one more hclk cycle for the start of the transfer. hresetn
-  // sets the flag to 1 until the first update arrives.
+  // leaves the flag alone.
   task automatic check_domain_rules(input logic [11:0] address, input logic [31:0] rdata,
                                     input logic error);
     logic flag_high;
     logic flag_low;
     flag_high = ahb_started_in_reset && reset_entered_at <= ahb_started_at - flag_delay();
-    flag_low = !domain_in_reset && reset_activity_at < ahb_started_at - flag_delay()
-               && fabric_reset_at < ahb_started_at - flag_delay();
+    flag_low = !domain_in_reset && reset_activity_at < ahb_started_at - flag_delay();
     if (is_clk_register(address)) begin
       if (flag_high && !error)
         fail($sformatf("access to clk register 0x%03h ended with OKAY while CLK_RESET was 1", address));
@@ -1160,7 +1155,7 @@ module honshu_shd_tb;
 
     // Offer CLEAR writes during hresetn, which must be ignored, then put an
     // address phase on the first hclk edge with hresetn high. CLK_RESET
-    // restarts at 1, so a clk register may still answer with ERROR.
+    // follows the clk domain, so a clk register answers with OKAY.
     first_address = '{ADDR_SCRATCH, ADDR_ID, ADDR_RECORDS};
     first_write = '{1'b1, 1'b0, 1'b0};
     for (int i = 0; i < 3; i++) begin
@@ -1176,12 +1171,12 @@ module honshu_shd_tb;
       hresetn = 1'b1;
       ahb_transfer(first_write[i], first_address[i], 3'd2, 32'hFACE_0000 | i, value, error, aborted);
       check_domain_rules(first_address[i], value, error);
-      if (aborted || (error && first_address[i] != ADDR_RECORDS))
+      if (aborted || error)
         fail($sformatf("first access after hresetn to 0x%03h ended with error %0d aborted %0d",
                        first_address[i], error, aborted));
       else if (first_address[i] == ADDR_ID && value != BLOCK_ID)
         fail($sformatf("first read of ID after hresetn returned 0x%08h", value));
-      else if (first_address[i] == ADDR_RECORDS && !error && value != 32'd3)
+      else if (first_address[i] == ADDR_RECORDS && value != 32'd3)
         fail($sformatf("first read of RECORDS after hresetn returned %0d", value));
       if (first_write[i])
         expect_register(ADDR_SCRATCH, 32'hFACE_0000, 32'hFFFF_FFFF, "SCRATCH written in the first cycle after hresetn");
