@@ -67,7 +67,8 @@
       "+test=bridge_reset +seed=7",
       "+test=reset_edge +seed=8",
       "+test=registers +seed=9",
-      "+test=wake +seed=10"
+      "+test=wake +seed=10",
+      "+test=decode +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

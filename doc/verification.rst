@@ -48,7 +48,7 @@ A stream offers an item only after the case has received ``gate`` colors, and th
 Testbench
 ---------
 
-The top module is ``honshu_shd_tb`` in ``tb/honshu_shd_tb.sv``, with the block instantiated as ``dut``. It uses no DPI, writes no files, does not override ``LANES`` and reads nothing inside the block. It holds ``scan_en``, ``test_mode`` and ``scan_in`` low.
+The top module is ``honshu_shd_tb`` in ``tb/honshu_shd_tb.sv``, with the block instantiated as ``dut``. It uses no DPI, writes no files, does not override ``LANES`` and reads nothing inside the block. It holds ``scan_en`` and ``scan_in`` low, and ``test_mode`` low except in one part of the ``core_reset`` run.
 
 Every run starts with ``rst_n`` and ``hresetn`` low from time zero and nothing else initialized. Each stream driver follows the AXI4-Stream rule, adds random gaps where the run asks for them (seeded by ``+seed``) and drives random data while its valid is low. ``col_ready`` is high, random, or low for long stretches. The following checks apply in every run:
 
@@ -62,7 +62,7 @@ Every run starts with ``rst_n`` and ``hresetn`` low from time zero and nothing e
    * - Color port
      - ``col_data`` holds the last color sent while ``col_valid`` is low, and is 0 after a reset. Valid and data stay unchanged until the handshake.
    * - Ports in reset
-     - ``rec_ready``, ``cb_tready``, ``res_tready`` and ``col_valid`` are low from the second ``clk`` edge after ``rst_n`` falls to the second edge after it rises.
+     - ``rec_ready``, ``cb_tready``, ``res_tready`` and ``col_valid`` are low from the second ``clk`` edge after ``rst_n`` falls to the second edge after it rises. With ``test_mode`` high, which bypasses the synchronizer, they are low from the second edge after ``rst_n`` falls to the last edge before it rises.
    * - Ring limit
      - No residual beat is accepted more than 256 lines past the start of the newest record accepted (position 0 before the first record).
    * - AHB-Lite responses
@@ -90,7 +90,7 @@ A run is chosen by ``+test=NAME``. The sign-off adds ``+period_ns`` for ``clk`` 
      - Finding or rule
      - What it does not check
    * - ``+test=workload``
-     - Every input at full rate and no ``col_ready`` stall. L is read from CONFIG first, and the case made for that L runs five chunks of the minimum size (264 records at L = 16, 198 at L = 12, 392 at L = 24), so four chunk switches. Three quarters of the records have 12 codes, and none has more than 12 codes or 128 bits. It prints ``FIGURE lanes``, ``FIGURE stream_gaussians`` (colors after the first) and ``FIGURE stream_cycles`` (``clk`` cycles from the first to the last color handshake). The goal is stream_cycles times lanes over stream_gaussians at most 48.
+     - Every input at full rate and no ``col_ready`` stall. L is read from CONFIG first, and the case made for that L runs five chunks of the minimum size (264 records at L = 16, 198 at L = 12, 392 at L = 24), so four chunk switches. Three quarters of the records have 12 codes, and none has more than 12 codes or 128 bits. It prints ``FIGURE lanes``, ``FIGURE stream_gaussians`` (colors after the first) and ``FIGURE stream_cycles`` (``clk`` cycles from the first to the last color handshake). The run fails when stream_cycles times lanes is more than 48 times stream_gaussians, because the case meets every condition under which the specification promises one color every 48/L cycles.
      - R1, R8, Throughput
      - L values other than the one built. Latency.
    * - ``+test=backpressure +seed=2``
@@ -114,9 +114,9 @@ A run is chosen by ``+test=NAME``. The sign-off adds ``+period_ns`` for ``clk`` 
      - R2, R3, R6, S2, Residual stream and ring
      - The exact ``res_tready`` limit outside the two checkpoints, where only the upper bound is checked.
    * - ``+test=core_reset +seed=6``
-     - ``rst_n`` alone for 32 cycles after 100 colors of random traffic, while a color waits on the port, with accesses to RECORDS and STATUS during it. SCRATCH must keep its value. A fresh case is offered from inside the reset, so a record, a codebook beat and a residual beat wait at the ports in the first cycle after it, and its counters must come out exact. Then a case that ends with bank 0 ready, an idle time, ``rst_n`` again, counters and BANKS read as 0, and a new load 0 used by chunk-0 records.
+     - ``rst_n`` alone for 32 cycles after 100 colors of random traffic, while a color waits on the port, with accesses to RECORDS and STATUS during it. SCRATCH must keep its value. A fresh case is offered from inside the reset, so a record, a codebook beat and a residual beat wait at the ports in the first cycle after it, and its counters must come out exact. Then a case that ends with bank 0 ready, an idle time, ``rst_n`` again, counters and BANKS read as 0, and a new load 0 used by chunk-0 records. Then three cases of eight lines, each after its own reset and each ending with records in line 7. In the second and third (``stale_high`` and ``stale_low``) the stream waits 400 cycles, so that every decoder holds a record before any line is written, and record 1 starts in line 6 and ends in line 7, or lies in line 7. A block that kept ring data across the reset gives wrong colors there. Last, with ``test_mode`` high, the backpressure case with ``col_ready`` low until the record port has been held off for 100 cycles, ``rst_n`` with every store full, and a fresh case from inside the reset with exact counters.
      - R4, S3, S5, Resets
-     - Resets shorter than the minimum.
+     - Resets shorter than the minimum. Scan shift with ``test_mode`` high.
    * - ``+test=bridge_reset +seed=7``
      - ``rst_n`` for its minimum length starting at each ``clk`` offset from 12 cycles before the address phase of a RECORDS read to 27 cycles after it, so that some reads wait while ``CLK_RESET`` rises. The read ends with OKAY and the value before the reset, or with ERROR, SCRATCH keeps its value, and later accesses behave. ``hresetn`` for four cycles at each of 10 ``hclk`` offsets, after which SCRATCH is 0 and the counters are untouched. ``hresetn`` pulses in mid-traffic while every color is checked.
      - R4, Where requests meet
@@ -133,6 +133,10 @@ A run is chosen by ``+test=NAME``. The sign-off adds ``+period_ns`` for ``clk`` 
      - After 3,000 idle cycles with both clocks running, a record, the first beat of a load and a residual beat offered in the same cycle. After 2,000 more, a record alone whose codes are already written, and then a residual beat alone for a record that waits for it.
      - R9
      - Idle power, which is measured elsewhere.
+   * - ``+test=decode +seed=12``
+     - First ``spaced``, 360 records of at most 12 codes and 128 bits with every port at full rate, each at one of several bit offsets in its line with a spare line before it, so that no two records share a line. The run fails when the colors come slower than one every 48/L cycles, as in the workload. Then ``codes`` with random gaps and ``trickle``, in which every residual beat waits 2 to 40 cycles, so that the decoders stop at the end of the written stream with partial windows. Each of these two holds every code length (1 to 25 bits) starting at every bit position of a line, in records of up to 96 codes, many of them longer than two lines, over two laps of the ring and across its end.
+     - R6, Residual codes, Throughput
+     - Throughput of ``spaced`` at an L other than 12, for which the case is not built and the run fails.
 
 R5 is a timing finding. The testbench only exercises the decoder loop, in every run, and its timing is covered by placed timing at SS.
 
@@ -141,6 +145,7 @@ What is not checked
 
 These are left out of every run, beyond the items in the table:
 
+* Throughput in the other cases, whose pauses, gaps, stalls or long records lie outside the conditions of the specification's rate.
 * The exact cycle in which a counter event meets a CLEAR or a read in the same ``clk`` cycle. The testbench checks bounds only.
 * Latency, and the number of wait states of a clk-register access beyond the 100-cycle limit.
 * Scan shift and ``scan_out``.
@@ -150,7 +155,7 @@ These are left out of every run, beyond the items in the table:
 Running the testbench
 ---------------------
 
-The sign-off runs every entry of the bench's plusargs list in its own simulation, from the project's root. While you work, you can build the testbench with Verilator and run one entry at a time. The kit's clock gate and SRAM models must be on the file list, and the simulation must start in the project's root so that it finds ``tests/cases``:
+The sign-off runs every entry of the bench's plusargs list in its own simulation, from the project's root. While you work, you can build the testbench with Verilator and run one entry at a time. The kit's clock gate and SRAM models must be on the file list, and the simulation must start in the project's root so that it finds ``tests/cases``. The platform's SRAM models OR each write into the stored word, so use copies that write the word plainly, or every case fails:
 
 .. code-block:: none
 

@@ -157,6 +157,63 @@ def error_codes(case):
     ]
 
 
+CODE_LENGTHS = list(range(1, 26, 2))
+
+
+def level_of_length(rand, length):
+    """A random legal level whose code is `length` bits long (3 to 25)."""
+    zeros = (length - 1) // 2
+    while True:
+        value = rand.randint((1 << zeros) - 1, (1 << (zeros + 1)) - 2)
+        level = model.level_value(value)
+        if level != 0 and model.LEVEL_MIN <= level <= model.LEVEL_MAX:
+            return level
+
+
+def run_range(length):
+    """Run values whose code is `length` bits long."""
+    zeros = (length - 1) // 2
+    return (1 << zeros) - 1, (1 << (zeros + 1)) - 2
+
+
+def covering_record(case, missing, load=0):
+    """A long record whose codes land on (code length, position modulo 128) pairs in `missing`.
+
+    Where no code length of the right kind is still missing at a position,
+    runs are mostly 1 bit long, so that records keep many codes, and levels
+    take any length.
+    """
+    rand = case.random
+    case.append_random_bits(rand.choice([0, 0, 1, 2, 3, 5, 11, 17, 40]))
+    position = case.stream_end
+    residuals = [0] * model.RESIDUALS
+    placed = 0
+    while placed < model.RESIDUALS:
+        left = model.RESIDUALS - placed
+        lengths = [n for n in CODE_LENGTHS if n <= 11 and run_range(n)[0] <= left]
+        wanted = [n for n in lengths if (n, position % LINE_BITS) in missing]
+        if wanted:
+            length = rand.choice(wanted)
+        else:
+            length = 1 if rand.random() < 0.9 else rand.choice(lengths)
+        low, high = run_range(length)
+        run = rand.randint(low, min(high, left))
+        missing.discard((length, position % LINE_BITS))
+        position += len(run_code(run))
+        placed += run
+        if placed == model.RESIDUALS:
+            break
+        wanted = [n for n in CODE_LENGTHS[1:] if (n, position % LINE_BITS) in missing]
+        length = rand.choice(wanted) if wanted else rand.choice(CODE_LENGTHS[1:])
+        residuals[placed] = level_of_length(rand, length)
+        missing.discard((length, position % LINE_BITS))
+        position += length
+        placed += 1
+    index = case.add_record(load, residuals=residuals)
+    assert case.stream_end == position
+    return index
+
+
 # Cases
 
 def workload(lanes):
@@ -379,6 +436,36 @@ def reset_reload():
     return case
 
 
+def stale(name, seed, first_start):
+    """Eight lines of stream whose last records lie in the first half of line 7.
+
+    With `first_start` set, record 1 starts there and the stream waits until
+    every decoder holds a record, so that the records wait for lines which
+    held the codes of the case before the reset.
+    """
+    case = Case(name, seed)
+    rand = case.random
+    case.add_load()
+    if first_start is None:
+        while case.stream_end < 6 * LINE_BITS:
+            case.add_record(0, residuals=case.random_residuals(rand.randint(1, 12), max_bits=60))
+        case.pad_to_line(0)
+    else:
+        case.add_record(0, residuals=case.random_residuals(6, max_bits=60))
+        case.append_random_bits(first_start - case.stream_end)
+        room = 7 * LINE_BITS + 40 - first_start
+        first = case.add_record(0, residuals=case.random_residuals(12 if room > 60 else 4, max_bits=room))
+        assert case.records[first]["written_end"] > 7 * LINE_BITS
+        case.pause_residual(0, 400)
+    assert case.stream_end >= 7 * LINE_BITS
+    for _ in range(2):
+        zero_record(case, 0)
+    assert case.stream_end < 7 * LINE_BITS + 64
+    case.finish(tlast_rate=0.2)
+    assert case.beats == 8
+    return case
+
+
 def bridge_records():
     case = Case("bridge_records", 9)
     for _ in range(3):
@@ -444,11 +531,52 @@ def wake():
     return case
 
 
+def spaced():
+    """Records of at most 12 codes and 128 bits that share no line with another record."""
+    case = Case("spaced", 12, 12)
+    rand = case.random
+    case.add_load()
+    for index in range(360):
+        offset, max_bits, magnitude = rand.choice([(0, 100, 31), (64, 128, 31), (100, 60, 7),
+                                                   (rand.randrange(LINE_BITS), 64, 7)])
+        case.pad_to_line(offset)
+        if index:
+            case.append_random_bits(LINE_BITS)
+        count = 12 if rand.random() < 0.75 else rand.randint(1, 11)
+        case.add_record(0, residuals=case.random_residuals(count, max_bits=max_bits, magnitude=magnitude))
+    case.finish(tlast_rate=1 / 16)
+    return case
+
+
+def codes(name, seed, trickle):
+    """Every code length at every bit position of a line, in long records over several laps.
+
+    A trickle case holds every residual beat back for a while, so that the
+    decoders wait at the end of the written stream with partial windows.
+    """
+    case = Case(name, seed)
+    rand = case.random
+    case.add_load()
+    missing = {(length, position) for length in CODE_LENGTHS for position in range(LINE_BITS)}
+    while missing or case.stream_end < 2 * RING_BITS + 4 * LINE_BITS:
+        covering_record(case, missing)
+    case.finish(tlast_rate=0.05)
+    crossings = [r for r in case.records if r["start"] // RING_BITS != (r["written_end"] - 1) // RING_BITS]
+    assert len(crossings) >= 2, "fewer than two records cross the end of the ring"
+    if trickle:
+        for beat in range(case.beats):
+            case.pause_residual(beat, rand.randint(2, 40))
+    return case
+
+
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     builders = [lambda: workload(12), lambda: workload(16), lambda: workload(24),
                 backpressure, format_errors, chunks, ring, reset_fresh, reset_banks,
-                reset_reload, bridge_records, registers, wake]
+                reset_reload, bridge_records, registers, wake, spaced,
+                lambda: codes("codes", 13, False), lambda: codes("trickle", 14, True),
+                lambda: stale("stale_before", 15, None), lambda: stale("stale_high", 16, 6 * LINE_BITS + 100),
+                lambda: stale("stale_low", 17, 7 * LINE_BITS + 3)]
     for build in builders:
         write_case(build())
 

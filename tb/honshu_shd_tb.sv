@@ -75,6 +75,7 @@ module honshu_shd_tb;
   logic         ahb_resp;
   logic [31:0]  ahb_rdata;
   logic [15:0]  scan_out;
+  logic         test_mode = 1'b0;
   logic         other_slave_busy = 1'b0;
 
   // A single-slave bus: HREADY is this slave's own HREADYOUT unless another slave holds it
@@ -110,7 +111,7 @@ module honshu_shd_tb;
     .ahb_resp     (ahb_resp),
     .ahb_rdata    (ahb_rdata),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (16'h0000),
     .scan_out     (scan_out)
   );
@@ -325,9 +326,12 @@ module honshu_shd_tb;
 
   // The bench follows the two-edge synchronizer of rst_n to know when the
   // domain is in reset: it enters on the second edge after rst_n falls and
-  // leaves on the second edge after rst_n rises.
+  // leaves on the second edge after rst_n rises. With test_mode high rst_n
+  // bypasses the synchronizer, so the ports are checked from the second edge
+  // after rst_n falls and state is dropped at the first.
   logic    sync_first = 1'b1;
   logic    sync_second = 1'b1;
+  logic    rst_n_seen = 1'b1;
   logic    clk_armed = 1'b0;
   logic    domain_in_reset = 1'b1;
   realtime reset_entered_at = 0.0;
@@ -366,9 +370,16 @@ module honshu_shd_tb;
     logic leaving;
     longint offset;
 
-    in_reset = !sync_second;
-    entering = sync_second && !sync_first;
-    leaving = !sync_second && sync_first;
+    if (test_mode) begin
+      in_reset = !rst_n && !rst_n_seen;
+      entering = !rst_n && rst_n_seen;
+      leaving = rst_n && !rst_n_seen;
+    end else begin
+      in_reset = !sync_second;
+      entering = sync_second && !sync_first;
+      leaving = !sync_second && sync_first;
+    end
+    rst_n_seen <= rst_n;
     sync_first <= rst_n;
     sync_second <= sync_first;
     clk_cycle <= clk_cycle + 1;
@@ -927,13 +938,30 @@ module honshu_shd_tb;
 
   int lanes = 0;
 
-  task automatic read_lanes();
+  task automatic read_lanes(input logic figure = 1'b1);
     logic [31:0] value;
     reg_read(ADDR_CONFIG, value);
     lanes = int'(value[7:0]);
-    $display("FIGURE lanes %0d", lanes);
+    if (figure)
+      $display("FIGURE lanes %0d", lanes);
+    else
+      $display("[%0d] CONFIG gives L = %0d", clk_cycle, lanes);
     if (value[15:8] != 8'd4)
       fail($sformatf("CONFIG gives %0d decoders, expected 4", value[15:8]));
+  endtask
+
+  // One color every 48/L cycles from the first color handshake to the last
+  task automatic check_throughput();
+    longint cycles;
+    longint colors;
+    cycles = last_color_cycle - first_color_cycle;
+    colors = longint'(col_total) - 1;
+    if (colors < 1 || cycles * lanes > 48 * colors)
+      fail($sformatf("case %s: %0d cycles for %0d colors after the first at L = %0d, slower than one color every 48/L cycles",
+                     case_name, cycles, colors, lanes));
+    else
+      $display("[%0d] case %s: %0d cycles for %0d colors after the first, one every %0.2f cycles",
+               clk_cycle, case_name, cycles, colors, real'(cycles) / real'(colors));
   endtask
 
   // Sustained workload at full rate
@@ -954,6 +982,7 @@ module honshu_shd_tb;
     $display("FIGURE stream_cycles %0d", cycles);
     $display("workload: %0d cycles for %0d colors at L = %0d, %0.2f lane cycles per color (goal 48)",
              cycles, colors, lanes, real'(cycles) * lanes / real'(colors));
+    check_throughput();
   endtask
 
   // Random gaps on every port with counter reads and a CLEAR in mid-traffic
@@ -1002,6 +1031,27 @@ module honshu_shd_tb;
     run_case("ring");
   endtask
 
+  // Records spaced a line apart at full rate, then every code length at every
+  // bit position, with the stream at full rate and then trickling in
+  task automatic test_decode();
+    bring_up();
+    read_lanes(1'b0);
+    set_gaps(0, 0, 0, 0);
+    run_case("spaced");
+    if (int'(meta_mem[12]) != lanes)
+      fail($sformatf("case spaced is built for L = %0d, the block has L = %0d", meta_mem[12], lanes));
+    else
+      check_throughput();
+
+    core_reset_between_cases();
+    set_gaps(10, 20, 0, 10);
+    run_case("codes");
+
+    core_reset_between_cases();
+    set_gaps(0, 0, 0, 0);
+    run_case("trickle");
+  endtask
+
   task automatic test_wake();
     bring_up();
     set_gaps(0, 0, 0, 0);
@@ -1012,6 +1062,7 @@ module honshu_shd_tb;
   task automatic test_core_reset();
     logic [31:0] value;
     logic error;
+    int held_off;
     bring_up();
     reg_write(ADDR_SCRATCH, 32'h600D_CAFE);
     set_gaps(20, 20, 10, 20);
@@ -1050,6 +1101,45 @@ module honshu_shd_tb;
       expect_register(ADDR_RECORDS + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, "counter after rst_n");
     expect_register(ADDR_BANKS, 32'h0, 32'hFFFF_FFFF, "BANKS after rst_n");
     run_case("reset_reload");
+
+    // Records that wait for lines which held other codes before the reset
+    core_reset_between_cases();
+    run_case("stale_before");
+    core_reset_between_cases();
+    run_case("stale_high");
+    core_reset_between_cases();
+    run_case("stale_low");
+
+    // Bypass the synchronizer and reset with every store of the block full
+    core_reset_between_cases();
+    test_mode = 1'b1;
+    $display("[%0d] test_mode high", clk_cycle);
+    @(negedge clk);
+    start_case("backpressure");
+    while (col_index < 60)
+      @(negedge clk);
+    col_stall_percent = 100;
+    held_off = 0;
+    for (int i = 0; i < 4000 && held_off < 100; i++) begin
+      @(negedge clk);
+      held_off = (rec_valid && !rec_ready) ? held_off + 1 : 0;
+    end
+    if (held_off < 100)
+      fail("record port not held off with col_ready low for 4000 cycles");
+    $display("[%0d] core reset in test mode with the block full after %0d colors", clk_cycle, col_index);
+    fork
+      pulse_core_reset();
+      begin
+        wait_domain_reset();
+        col_stall_percent = 0;
+        case_fresh = 1'b1;
+        start_case("reset_fresh");
+      end
+    join
+    wait_case_done();
+    check_case_results();
+    test_mode = 1'b0;
+    $display("[%0d] test_mode low", clk_cycle);
   endtask
 
   // Each reset alone during every cycle of a clk-register read
@@ -1461,6 +1551,7 @@ module honshu_shd_tb;
       "reset_edge":   test_reset_edge();
       "registers":    test_registers();
       "wake":         test_wake();
+      "decode":       test_decode();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
