@@ -1,0 +1,84 @@
+# Honshu-SHD build
+
+DESIGN      := honshu_shd
+BUILD       := build/$(DESIGN)
+SYNTH_DIR   := $(BUILD)/synth
+DESIGN_JSON ?= design.json
+THREADS     ?= 8
+# Lanes of the back end, passed to synthesis where they differ from the RTL's 16 (empty keeps the RTL's).
+LANES       ?= 12
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place eqcheck early check-floorplan clean FORCE
+all: place check-floorplan eqcheck
+
+# RTL files and include folders, as the design description lists them
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' \
+                $(DESIGN_JSON) $(1) 2>/dev/null)
+RTL_FILES    = $(call design_list,files)
+RTL_INCLUDES = $(call design_list,inc)
+
+# Rewrite a stage's stamp only when the content of its inputs or its settings change, so that a stage is redone
+# only then.
+define stamp
+	@mkdir -p $(dir $@)
+	@test -n "$(strip $(1))" || { echo "$@: no inputs"; exit 1; }
+	@{ sha256sum $(1) || exit 1; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+LAYOUT_INPUTS = flow/config.mk $(wildcard flow/*.tcl) $(wildcard constraints/*.sdc) tools/tools.mk
+
+# synthesis
+synth: $(BUILD)/synth.v
+$(BUILD)/synth.stamp: FORCE
+	$(if $(RTL_FILES),,$(error $(DESIGN_JSON) lists no RTL files))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc),LANES=$(LANES) INC=$(RTL_INCLUDES))
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(run_synthesis)
+
+# floorplan, SRAMs, taps, grid and scan flip-flops
+floorplan: $(BUILD)/floorplan.def
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
+	$(call stamp,$(BUILD)/synth.v $(LAYOUT_INPUTS),THREADS=$(THREADS))
+$(BUILD)/floorplan.def: $(BUILD)/floorplan.stamp
+	$(run_floorplan)
+
+# placement through detailed placement, with scan chains
+place: $(BUILD)/place.def
+$(BUILD)/place.stamp: $(BUILD)/floorplan.def FORCE
+	$(call stamp,$(BUILD)/floorplan.def $(LAYOUT_INPUTS),THREADS=$(THREADS))
+$(BUILD)/place.def: $(BUILD)/place.stamp
+	$(run_place)
+
+# the synthesized netlist against the RTL, then the placed netlist against the synthesized one
+eqcheck: $(BUILD)/equivalence/synth.passed $(BUILD)/equivalence/place.passed
+$(BUILD)/equivalence/synth.passed: $(BUILD)/synth.v
+	$(run_synth_equivalence)
+$(BUILD)/equivalence/place.passed: $(BUILD)/place.def $(BUILD)/equivalence/synth.passed
+	$(run_place_equivalence)
+
+# constraints and taps of the placed design at sign-off's early level
+early: $(BUILD)/place.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
+
+# floorplan rules on the placed design, then on each bad case, which must fail
+check-floorplan: $(BUILD)/place.def
+	python3 scripts/check_floorplan.py $(BUILD)/place.def flow/config.mk
+	@for case in tests/cases/*.sed; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  sed -f $$case $(BUILD)/place.def > $(BUILD)/bad_case.def; \
+	  if python3 scripts/check_floorplan.py $(BUILD)/bad_case.def flow/config.mk > $(BUILD)/bad_case.log 2>&1; then \
+	    echo "FAIL: $$case passed the floorplan check"; exit 1; \
+	  elif grep -q -- "$$expected" $(BUILD)/bad_case.log; then \
+	    echo "ok: $$case fails with '$$expected'"; \
+	  else \
+	    echo "FAIL: $$case did not fail with '$$expected'"; cat $(BUILD)/bad_case.log; exit 1; \
+	  fi; \
+	done
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

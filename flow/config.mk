@@ -1,0 +1,60 @@
+# Honshu-SHD layout settings
+
+# design
+export DESIGN_NAME     = honshu_shd
+export DESIGN_NICKNAME = honshu_shd
+export PLATFORM        = asap7
+export FLOW_DIR        := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# libraries: LVT first, so flip-flops and clock buffers are LVT
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DFFHQx4 has no scan twin. The platform sets this list with '=', so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# wire parasitics, with the clock on M5
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)setrc.tcl
+
+# floorplan: a 1.6:1 core at 54% of cells and SRAMs
+export CORE_UTILIZATION   = 54
+export CORE_ASPECT_RATIO  = 0.625
+export CORE_MARGIN        = 2
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
+export MACRO_CHANNEL_SHARE = 0.4
+export MACRO_HALO_SHARE    = 0.015
+export SRAM_BANK_LEVEL     = g_bank
+export TAPCELL_TCL        = $(FLOW_DIR)tapcell.tcl
+export PDN_TCL            = $(FLOW_DIR)pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export SCAN_EXCLUDE       = u_reset_sync.*
+
+# pins by edge
+export PINS_WEST  = rec_* cb_* res_*
+export PINS_EAST  = col_*
+export PINS_SOUTH = ahb_* clk rst_n hclk hresetn scan_en test_mode scan_in* scan_out*
+export PIN_CLOCK  = clk
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER     = M1
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)clock_gates.tcl
+export SCAN_CHAINS      = 16
+export SCAN_HCLK_CHAINS = 1
+
+# clock tree and later steps
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)final_report.tcl

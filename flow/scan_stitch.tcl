@@ -1,0 +1,140 @@
+# Scan chains
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Follow a clock pin back through gates, buffers and inverters to its port.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+        set next "NULL"
+        foreach pin [$net getITerms] {
+            if {![$pin isOutputSignal]} continue
+            set driver [$pin getInst]
+            foreach name {CLK A} {
+                set input [$driver findITerm $name]
+                if {$input ne "NULL"} { set next [$input getNet]; break }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# The flip-flops, by clock domain
+set domains {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set port [clock_port [$inst findITerm CLK]]
+    if {$port ni {clk hclk}} { utl::error FLW 941 "scan flip-flop [$inst getName] is clocked from '$port'" }
+    dict lappend domains $port $inst
+}
+
+# Mark flip-flops that sample another domain within two gates: no chain may end on a synchronizer's first stage.
+proc domain_of {inst} {
+    set master [[$inst getMaster] getName]
+    if {![string match SDFH* $master] && ![string match DFF* $master]} { return "" }
+    return [clock_port [$inst findITerm CLK]]
+}
+proc samples_other_domain {inst domain} {
+    set frontier [list [[$inst findITerm D] getNet]]
+    for {set level 0} {$level < 3} {incr level} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL"} continue
+            foreach pin [$net getITerms] {
+                if {![$pin isOutputSignal]} continue
+                set driver [$pin getInst]
+                set other [domain_of $driver]
+                if {$other ne "" && $other ne $domain} { return 1 }
+                if {$other ne "" || [[$driver getMaster] isBlock]} continue
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal]} { lappend next [$input getNet] }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return 0
+}
+
+# Order a domain's flip-flops in a snake over bands of the core, then cut it into chains.
+set core [$block getCoreArea]
+set band [expr {round(10.0 * $dbu)}]
+proc snake {insts band} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+}
+
+set chains {}
+set hclk_chains $::env(SCAN_HCLK_CHAINS)
+set clk_chains [expr {$::env(SCAN_CHAINS) - $hclk_chains}]
+foreach {domain count} [list clk $clk_chains hclk $hclk_chains] {
+    if {![dict exists $domains $domain]} { utl::error FLW 942 "no scan flip-flops in $domain" }
+    set ordered [snake [dict get $domains $domain] $band]
+    set total [llength $ordered]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last [expr {($chain + 1) * $total / $count - 1}]
+        set members [lrange $ordered $first $last]
+        # move a flip-flop that samples its own domain to the end
+        for {set at [expr {[llength $members] - 1}]} {$at >= 0} {incr at -1} {
+            if {![samples_other_domain [lindex $members $at] $domain]} break
+        }
+        if {$at < 0} { utl::error FLW 943 "a $domain chain holds only synchronizer stages" }
+        set tail [lindex $members $at]
+        set members [concat [lreplace $members $at $at] [list $tail]]
+        lappend chains [list $domain $members]
+    }
+}
+
+# Return the net on an output pin, making one where the pin is open.
+proc output_net {block iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set inst [$iterm getInst]
+        set net [odb::dbNet_create $block "[$inst getName]_scan_[[$iterm getMTerm] getName]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Stitch scan_in[i], the chain and scan_out[i]. The chains invert, as the scan flip-flops have only QN.
+set index 0
+foreach item $chains {
+    lassign $item domain members
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} { utl::error FLW 944 "scan port $index is missing" }
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $scan_in connect $net
+    }
+    foreach inst $members {
+        [$inst findITerm SI] connect $net
+        set net [output_net $block [$inst findITerm QN]]
+    }
+
+    # The RTL ties scan_out low: free the port from its tie cell and drive it from the chain.
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    if {$tied ne "NULL"} {
+        set loads 0
+        foreach pin [$tied getITerms] { if {[$pin isInputSignal]} { incr loads } }
+        if {$loads == 0 && [llength [$tied getBTerms]] == 0} {
+            foreach pin [$tied getITerms] { odb::dbInst_destroy [$pin getInst] }
+            odb::dbNet_destroy $tied
+        }
+    }
+    $scan_out connect $net
+    utl::info FLW 945 "scan chain $index: $domain, [llength $members] flip-flops, ends at [[lindex $members end] getName]"
+    incr index
+}
