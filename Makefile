@@ -82,3 +82,26 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include tools/ci.mk
+
+# constraints, placement legality and supplies of the placed design
+place-checks: $(BUILD)/place_checks.passed
+$(BUILD)/place_checks.passed: $(BUILD)/place.def $(wildcard constraints/*.sdc) flow/place_checks.tcl $(wildcard tests/cases/place_checks_*)
+	$(run_place_checks)
+
+# The test command: sign-off of the sources, then the flow through placement and its checks.
+CI_STEPS = ci-sources place place-checks check-floorplan eqcheck early
+.PHONY: ci ci-sources place-checks
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; break; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
+
+ci-sources:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci

@@ -1,0 +1,3 @@
+# Bad case for the placement checks: a constraint on a port that does not exist
+source [file join [file dirname [info script]] .. .. constraints func.sdc]
+set_false_path -from [get_ports no_such_port]
