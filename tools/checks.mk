@@ -1,0 +1,89 @@
+# Own checks
+
+CHECKS_DIR     = $(BUILD)/checks
+CHECKS_THREADS ?= 4
+POPPY          ?= poppy
+LAYPNR         ?= /usr/local/bin/laypnr
+
+# Netlist runs are four-state from all-X, with the kit's cell models and no timing checks.
+CHECKS_SIM   = $(POPPY) sim -nospecify --threads $(CHECKS_THREADS) -f {files} --top {top} {plusargs}
+CHECKS_TIMER = $(LAYPNR) -exit -no_init -threads $(CHECKS_THREADS) {script}
+
+# The checks read the routed views once they exist, else the placed ones. Only views without a stage rule are
+# prerequisites, so that no check starts a stage of the flow.
+ROUTED        = $(and $(wildcard $(BUILD)/final.v),$(wildcard $(BUILD)/final.odb))
+LAYOUT_NET    = $(if $(ROUTED),$(BUILD)/final.v,$(BUILD)/place.v)
+LAYOUT_DB     = $(if $(ROUTED),$(BUILD)/final.odb,$(BUILD)/place.odb)
+ROUTED_FLAG   = $(if $(ROUTED),--routed)
+CLOCK_DB      = $(firstword $(wildcard $(BUILD)/final.odb $(BUILD)/cts.odb) $(BUILD)/cts.odb)
+CLOCK_ROUTED  = $(if $(filter %final.odb,$(CLOCK_DB)),--routed)
+RESET_NETLISTS ?= $(SYNTH_DIR)/synth.v $(BUILD)/final.v
+unstaged       = $(filter-out $(BUILD)/final.%,$(1))
+
+.PHONY: own-checks scan-check reset-check power-ratio vt-mix clock-report
+own-checks: scan-check reset-check vt-mix clock-report power-ratio
+
+# Run a check on a bad copy of its input, which must fail with the message that the case names.
+# $(1) case, $(2) command that writes the bad copy, $(3) check command, $(4) log
+define expect_failure
+	@expected=$$(sed -n 's/^# expect: //p' $(1)); \
+	test -n "$$expected" || { echo "FAIL: $(1) names no expected message"; exit 1; }; \
+	$(2) || { echo "FAIL: $(1) could not be applied"; exit 1; }; \
+	if $(3) > $(4) 2>&1; then \
+	  echo "FAIL: $(1) passed the check"; exit 1; \
+	elif grep -q -- "$$expected" $(4); then \
+	  echo "ok: $(1) fails with '$$expected'"; \
+	else \
+	  echo "FAIL: $(1) did not fail with '$$expected'"; tail -20 $(4); exit 1; \
+	fi
+endef
+
+# scan shift through every chain
+SCAN_CHECK = python3 scripts/scan_check.py --simulate "$(CHECKS_SIM)"
+scan-check: $(call unstaged,$(LAYOUT_NET))
+	$(SCAN_CHECK) --work $(CHECKS_DIR)/scan $(LAYOUT_NET)
+	@mkdir -p $(CHECKS_DIR)/scan_case
+	$(call expect_failure,tests/cases/scan_enable_tied.edit,\
+	  sed -f tests/cases/scan_enable_tied.edit $(LAYOUT_NET) > $(CHECKS_DIR)/scan_case/netlist.v,\
+	  $(SCAN_CHECK) --work $(CHECKS_DIR)/scan_case $(CHECKS_DIR)/scan_case/netlist.v,\
+	  $(CHECKS_DIR)/scan_case/check.log)
+
+# outputs known after reset from all-X
+RESET_CHECK = python3 scripts/reset_check.py --simulate "$(CHECKS_SIM)"
+reset-check: $(call unstaged,$(RESET_NETLISTS))
+	$(RESET_CHECK) --work $(CHECKS_DIR)/reset $(RESET_NETLISTS)
+	@mkdir -p $(CHECKS_DIR)/reset_case
+	$(call expect_failure,tests/cases/reset_open_output.edit,\
+	  sed -f tests/cases/reset_open_output.edit $(firstword $(RESET_NETLISTS)) > $(CHECKS_DIR)/reset_case/synth.v,\
+	  $(RESET_CHECK) --work $(CHECKS_DIR)/reset_case $(CHECKS_DIR)/reset_case/synth.v,\
+	  $(CHECKS_DIR)/reset_case/check.log)
+
+# idle against workload standard-cell power at TT
+POWER_RATIO = python3 scripts/power_ratio.py --simulate "$(CHECKS_SIM)" --timer "$(CHECKS_TIMER)" $(ROUTED_FLAG)
+power-ratio: $(call unstaged,$(LAYOUT_NET) $(LAYOUT_DB))
+	$(POWER_RATIO) --work $(CHECKS_DIR)/power --netlist $(LAYOUT_NET) --design $(LAYOUT_DB)
+	@mkdir -p $(CHECKS_DIR)/power_case
+	$(call expect_failure,tests/cases/power_gates_open.edit,\
+	  sed -f tests/cases/power_gates_open.edit $(LAYOUT_NET) > $(CHECKS_DIR)/power_case/netlist.v,\
+	  $(POWER_RATIO) --work $(CHECKS_DIR)/power_case --netlist $(CHECKS_DIR)/power_case/netlist.v --design $(LAYOUT_DB),\
+	  $(CHECKS_DIR)/power_case/check.log)
+
+# threshold voltage mix
+vt-mix: $(call unstaged,$(LAYOUT_NET))
+	python3 scripts/vt_mix.py $(LAYOUT_NET)
+	@mkdir -p $(CHECKS_DIR)/vt_case
+	$(call expect_failure,tests/cases/vt_mix_slvt.edit,\
+	  sed -f tests/cases/vt_mix_slvt.edit $(LAYOUT_NET) > $(CHECKS_DIR)/vt_case/netlist.v,\
+	  python3 scripts/vt_mix.py $(CHECKS_DIR)/vt_case/netlist.v,\
+	  $(CHECKS_DIR)/vt_case/check.log)
+
+# clock arrival at SS and FF, and the placed utilization
+CLOCK_REPORT = python3 scripts/clock_report.py --timer "$(CHECKS_TIMER)" --placed $(BUILD)/place.odb
+clock-report: $(call unstaged,$(CLOCK_DB) $(BUILD)/place.odb)
+	$(CLOCK_REPORT) --work $(CHECKS_DIR)/clock --design $(CLOCK_DB) $(CLOCK_ROUTED)
+	@mkdir -p $(CHECKS_DIR)/clock_case
+	$(call expect_failure,tests/cases/clock_flop_on_port.tcl,\
+	  CASE_INPUT=$(abspath $(CLOCK_DB)) CASE_OUTPUT=$(abspath $(CHECKS_DIR)/clock_case/design.odb) \
+	  $(LAYPNR) -exit -no_init tests/cases/clock_flop_on_port.tcl > $(CHECKS_DIR)/clock_case/edit.log 2>&1,\
+	  $(CLOCK_REPORT) --work $(CHECKS_DIR)/clock_case --design $(CHECKS_DIR)/clock_case/design.odb $(CLOCK_ROUTED),\
+	  $(CHECKS_DIR)/clock_case/check.log)
