@@ -18,6 +18,8 @@ set_propagated_clock [all_clocks]
 # parasitics
 if {$::env(CLOCK_PARASITICS) eq "extracted"} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(CLOCK_WORK)/extracted_$::env(CLOCK_CORNER).spef
+    read_spef $::env(CLOCK_WORK)/extracted_$::env(CLOCK_CORNER).spef
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     source $::env(LAYER_PARASITICS_FILE)

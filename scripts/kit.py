@@ -8,6 +8,8 @@ import netlist as nl
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 VTS = ("LVT", "RVT", "SLVT")
 GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
+# the Liberty releases that the platform's flow reads
+RELEASES = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SEQ": "220123", "SIMPLE": "211120"}
 SRAMS = ("fakeram_256x128", "fakeram_256x64")
 
 
@@ -20,7 +22,8 @@ def only(pattern):
 
 def liberty(corner):
     """Standard-cell Liberty of every threshold voltage at a corner (TT, SS or FF), then the SRAMs' typical views."""
-    files = [only(f"lib/NLDM/asap7sc7p5t_{group}_{vt}_{corner}_nldm_*.lib*") for vt in VTS for group in GROUPS]
+    files = [only(f"lib/NLDM/asap7sc7p5t_{group}_{vt}_{corner}_nldm_{RELEASES[group]}.lib*")
+             for vt in VTS for group in GROUPS]
     return files + [only(f"lib/NLDM/{sram}.lib") for sram in SRAMS]
 
 

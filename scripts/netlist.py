@@ -10,7 +10,8 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x")
 PLAIN_FLOP = re.compile(r"^DFF")
 CLOCK_GATE = re.compile(r"^ICGx")
 VT_SUFFIX = re.compile(r"(_ASAP7_75t_)(SL|L|R)\b")
-PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP|FILLERxp)")
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+ASSIGN = "assign"
 
 
 class NetlistError(Exception):
@@ -84,7 +85,15 @@ class Netlist:
                 self.outputs.update(names)
             return
         if keyword == "assign":
-            raise NetlistError(f"{self.path}: assign statements are not handled: '{statement[:80]}'")
+            match = re.match(r"assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*$", statement)
+            if not match:
+                raise NetlistError(f"{self.path}: cannot read '{statement[:80]}'")
+            target, source = clean(match.group(1)), clean(match.group(2))
+            name = f"assign {target}"
+            self.instances[name] = Instance(name, ASSIGN, {"A": source, "Y": target})
+            self.loads.setdefault(source, []).append((name, "A"))
+            self.drivers.setdefault(target, []).append((name, "Y"))
+            return
         match = re.match(r"(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)\s*$", statement, re.S)
         if not match:
             raise NetlistError(f"{self.path}: cannot read statement '{statement[:80]}'")
@@ -111,7 +120,7 @@ class Netlist:
 
 
 def is_buffer(cell):
-    return bool(BUFFERS.match(cell) or INVERTERS.match(cell))
+    return cell == ASSIGN or bool(BUFFERS.match(cell) or INVERTERS.match(cell))
 
 
 def clock_root(netlist, net, memo):
@@ -150,6 +159,10 @@ def write_rvt_copy(source, target):
     with open(target, "w") as output:
         output.write(VT_SUFFIX.sub(r"\1R", text))
     return count
+
+
+def plural(count, word):
+    return f"{count} {word}" if count == 1 else f"{count} {word}s"
 
 
 def fail(message):

@@ -15,6 +15,8 @@ read_sdc $::env(POWER_SDC)
 set platform $::env(PLATFORM_DIR)
 if {$::env(POWER_PARASITICS) eq "extracted"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(POWER_WORK)/extracted.spef
+    read_spef $::env(POWER_WORK)/extracted.spef
     puts "power: parasitics extracted from the routed wires"
 } else {
     source $platform/setRC.tcl

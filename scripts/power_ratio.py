@@ -114,6 +114,7 @@ def main():
         "POWER_ACTIVITY": " ".join(activity),
         "PLATFORM_DIR": kit.PLATFORM,
         "LAYER_PARASITICS_FILE": os.path.abspath("flow/setrc.tcl"),
+        "POWER_WORK": os.path.abspath(arguments.work),
     }
     log_path = os.path.join(arguments.work, "power.log")
     status = run_timer(arguments.timer, environment, log_path, arguments.timeout)

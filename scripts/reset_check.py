@@ -27,7 +27,9 @@ def main():
         name = os.path.splitext(os.path.basename(path))[0]
         print(f"reset check: {path}", flush=True)
         if not os.path.isfile(path):
-            nl.fail(f"missing netlist {path}")
+            print(f"reset: missing netlist {path}")
+            results.append((path, False, "missing netlist"))
+            continue
         listing = simulation.prepare(path, arguments.work, f"reset_{name}", models, [arguments.bench])
         log_path = os.path.join(arguments.work, f"reset_{name}.log")
         status, verdict, lines = simulation.run(arguments.simulate, listing, "reset_xcheck_tb", "", log_path,
@@ -44,7 +46,7 @@ def main():
     failed = [path for path, passed, _ in results if not passed]
     if failed:
         nl.fail(f"outputs unknown or run broken after reset on {', '.join(failed)}")
-    print(f"PASS: every control and data output known after reset on {len(results)} netlists")
+    print(f"PASS: every control and data output known after reset on {nl.plural(len(results), 'netlist')}")
 
 
 if __name__ == "__main__":

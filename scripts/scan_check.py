@@ -67,11 +67,12 @@ def trace(netlist):
         while True:
             targets = reachable(netlist, net, parity, seen)
             if not targets:
-                problems.append(f"chain {index} is broken after {len(members)} flip-flops (net {net} reaches no scan input or scan output)")
+                problems.append(f"chain {index} is broken after {nl.plural(len(members), 'flip-flop')}: "
+                                f"net {net} reaches no scan input or scan output")
                 break
             if len(targets) > 1:
                 names = ", ".join(item[1] for item in targets[:4])
-                problems.append(f"chain {index} forks after {len(members)} flip-flops into {names}")
+                problems.append(f"chain {index} forks after {nl.plural(len(members), 'flip-flop')} into {names}")
                 break
             kind, target, path_parity = targets[0]
             if kind == "port":
@@ -106,7 +107,7 @@ def trace(netlist):
         domain = next(iter(domains)) if len(domains) == 1 else "mixed"
         if domain != CHAIN_DOMAINS[index]:
             problems.append(f"chain {index} is on {domain}, planned on {CHAIN_DOMAINS[index]}")
-        chains.append({"length": len(members), "parity": int(parity), "domain": domain, "first": members[0] if members else "-",
+        chains.append({"length": len(members), "parity": int(parity), "domain": domain,
                        "last": members[-1] if members else "-"})
         print(f"trace: chain {index:2d} on {domain:4s} {len(members):5d} flip-flops, "
               f"{'inverting' if parity else 'non-inverting'}, last {chains[-1]['last']}")

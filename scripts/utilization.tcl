@@ -30,6 +30,6 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set used [expr {$area(cells) + $area(taps) + $area(macros)}]
-puts [format "UTILIZATION cells %d cells_um2 %.1f taps %d taps_um2 %.1f macros %d macros_um2 %.1f core_um2 %.1f percent %.2f" \
+puts [format "UTILIZATION placed cells %d cells_um2 %.1f taps %d taps_um2 %.1f macros %d macros_um2 %.1f core_um2 %.1f percent %.2f" \
           $count(cells) $area(cells) $count(taps) $area(taps) $count(macros) $area(macros) $core_area \
           [expr {100.0 * $used / $core_area}]]

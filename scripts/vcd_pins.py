@@ -84,6 +84,8 @@ def main():
         for name, code in nets.items():
             output.write(f"$var wire 1 {code} {name} $end\n")
         for instance in design.instances.values():
+            if instance.cell == nl.ASSIGN:
+                continue
             connected = [(pin, net) for pin, net in instance.pins.items() if not net.startswith(("1'b", "0'b"))]
             if not connected:
                 continue

@@ -39,7 +39,8 @@ def main():
         if arguments.design.endswith(".def"):
             masters = masters_from_def(arguments.design)
         else:
-            masters = [instance.cell for instance in nl.Netlist(arguments.design).instances.values()]
+            masters = [instance.cell for instance in nl.Netlist(arguments.design).instances.values()
+                       if instance.cell != nl.ASSIGN]
     except nl.NetlistError as error:
         nl.fail(str(error))
     print(f"vt mix: {len(masters)} instances read")

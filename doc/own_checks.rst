@@ -1,0 +1,140 @@
+Honshu-SHD own checks
+=====================
+
+Sign-off judges most of the Honshu-SHD macro. Five properties of the layout lie outside it, and short scripts in ``scripts/`` cover them: the scan chains shift end to end, every output is known after the minimum resets, idle standard-cell power stays within 15% of the sustained workload, the threshold-voltage mix holds, and the clock trees reach every flip-flop at SS and FF. Each script prints its progress, ends with a ``PASS:`` or ``FAIL:`` line and exits non-zero on failure. A script that cannot run (a missing file, a line it cannot read, a crash of the simulator or the timer, a time-out) fails as well.
+
+Running the checks
+------------------
+
+Each check is a make target. ``make own-checks`` runs all five, and ``make signoff`` runs them after the sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Typical run time
+   * - ``make scan-check``
+     - ``final.v``, else ``place.v``
+     - 10 s
+   * - ``make reset-check``
+     - ``synth/synth.v`` and ``final.v``
+     - 5 s
+   * - ``make power-ratio``
+     - ``final.v`` and ``final.odb``, else ``place.v`` and ``place.odb``
+     - 2.5 min
+   * - ``make vt-mix``
+     - ``final.v``, else ``place.v``
+     - 5 s
+   * - ``make clock-report``
+     - ``final.odb``, else ``cts.odb``, and ``place.odb``
+     - 10 s
+
+The files lie in ``build/honshu_shd/``. A target takes the routed views once both ``final.v`` and ``final.odb`` exist, and the placed views until then, and it prints which it read. No target starts a stage of the flow: build the views with the flow's own targets first. The scripts write their logs and intermediate files to ``build/honshu_shd/checks/``. The tool commands and their options are set in the make include (see ``tools/README.rst``).
+
+You can check other views by overriding the make variables, for example ``make reset-check RESET_NETLISTS="build/honshu_shd/synth/synth.v build/honshu_shd/place.v"`` while the routed netlist is missing, or ``make clock-report CLOCK_DB=path/to/cts.odb``.
+
+Every target then runs its check once more on a bad copy of its input, kept in ``tests/cases/``. That run must fail with the message named on the case's ``# expect:`` line, otherwise the target fails.
+
+Netlist simulations
+-------------------
+
+The scan and reset checks, and the activity for power, simulate a gate-level netlist in four states with the kit's cell models and no timing checks. The kit ships RVT models only, so each netlist is simulated as a copy in which every cell is mapped to its RVT twin, which has the same function. Every register and SRAM word starts unknown.
+
+The scan and reset checks use the kit's SRAM models. The workload needs SRAMs that replace a word on a write, which the kit's models do not (they OR the new word into the old one), so the power runs use ``tb/fakeram_models.sv`` instead.
+
+Scan shift
+----------
+
+``scripts/scan_check.py`` first traces the chains in the netlist itself. Each chain is followed from ``scan_in[i]`` through the scan input and output of every scan flip-flop, and through buffers and inverters, until it reaches a scan output port. The trace records each chain's length, whether it inverts (each ``SDFHx`` stage inverts, because the cell has only ``QN``) and the clock domain of its flip-flops.
+
+The trace fails on any of the following:
+
+* a chain that stops, forks, runs into another chain or ends at ``scan_out[j]`` with j other than i,
+* a scan flip-flop on no chain, or a plain flip-flop other than the two ``rst_n`` synchronizer stages (``u_reset_sync``),
+* a chain with flip-flops of more than one clock, or on another clock than planned (chains 0 to 14 on ``clk``, chain 15 on ``hclk``).
+
+The testbench ``tb/scan_shift_tb.sv`` then holds ``scan_en`` and ``test_mode`` high and shifts a pseudo-random pattern, different for every chain, through all chains of one clock at 5 ns while the other clock is stopped, first ``clk`` and then ``hclk``. Each domain shifts for twice its longest chain plus 64 cycles. Because the flip-flops start unknown, the first cycle in which ``scan_out[i]`` turns known gives the chain's measured length.
+
+The check passes when, for every chain, the measured length equals the traced length, every bit after it equals the bit shifted in that many cycles before (inverted where the chain inverts), and the outputs of the stopped clock's chains never change. It reports each chain's traced and measured length.
+
+Reset from all-X
+----------------
+
+``scripts/reset_check.py`` runs ``tb/reset_xcheck_tb.sv`` on each netlist it is given. All inputs are held at idle values from time zero: no valid, no transfer on AHB-Lite (``ahb_ready`` high, ``ahb_trans`` IDLE), ``col_ready`` high, ``scan_en`` and ``test_mode`` low and all data 0. ``clk`` runs at 0.941 ns and ``hclk`` at 2.5 ns.
+
+Both resets are held for their minimum lengths only. ``rst_n`` is low for 32 rising ``clk`` edges (30.1 ns, more than 8 ``hclk`` cycles) and rises a quarter cycle after a falling edge. ``hresetn`` is low for 4 rising ``hclk`` edges and rises just after the fourth, as from a flip-flop on ``hclk``.
+
+From the third ``clk`` edge after ``rst_n`` rises, the testbench samples the outputs in the middle of each cycle for 200 ``clk`` cycles and the matching number of ``hclk`` cycles. The check fails on any X or Z bit of ``rec_ready``, ``cb_tready``, ``res_tready``, ``col_valid`` or ``col_data`` (on ``clk``), or of ``ahb_readyout``, ``ahb_resp`` or ``ahb_rdata`` (on ``hclk``), and on a netlist that is missing. It names the first unknown sample of each output.
+
+Idle power ratio
+----------------
+
+``scripts/power_ratio.py`` simulates two windows of the same netlist and takes the power of both from the same database at the typical corner (TT Liberty of the three threshold voltages, and the SRAMs' typical views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Testbench
+     - Start and length
+   * - Workload
+     - ``tb/power_workload_tb.sv`` around the testbench's run ``+test=workload``
+     - From the first color handshake to the last, with every color checked
+   * - Idle
+     - ``tb/power_idle_tb.sv``
+     - 200 ``clk`` cycles after both resets, for as many ``clk`` cycles as the workload window, with both clocks running and every input idle
+
+The simulator dumps the nets of the netlist. ``scripts/vcd_pins.py`` gives each cell pin its net's activity and starts the window's time at zero, so that the timer sees the window alone. ``scripts/power.tcl`` then reads the database, estimates parasitics from placement or, on the routed database, extracts them, reads each activity file and reports power by group.
+
+Standard-cell power is the total less the SRAM macros. The check passes when the idle standard-cell power is at most 15% of the workload's, and at least 99% of the pins have activity from the simulation in both windows. The specification asks for the routed database with extracted parasitics. On the placed database the figures use estimated parasitics and ideal clocks, and the script says so in its verdict.
+
+Threshold-voltage mix
+---------------------
+
+``scripts/vt_mix.py`` counts the standard cells of a netlist or DEF by the threshold voltage in their names (``_L``, ``_R``, ``_SL``). Tap, fill and decap cells and the SRAMs are left out. It passes when SLVT is at most 32% and RVT at least 35% of the cells counted, and fails on any other cell name.
+
+Clock trees
+-----------
+
+``scripts/clock_report.py`` runs ``scripts/clock_report.tcl`` on a database with a built tree, once with the SS and once with the FF Liberty. Clocks are propagated and the OCV derates of the constraints are removed, so that the figures are plain arrivals. On ``cts.odb`` the parasitics are estimated from placement, and on ``final.odb`` they are extracted.
+
+For each clock it takes the late arrival of the rising edge at every flip-flop clock pin and reports the minimum, mean and maximum, the skew (maximum less minimum), the number of clock buffers and the range of buffer levels above the flip-flops. Clock gates are followed but not counted as levels. It also reports the utilization of ``place.odb``: standard cells, taps and SRAMs over the core area, fill left out.
+
+The specification sets no skew or insertion limit beyond sign-off's port window, so the figures are reported without a bar. The check fails when a clock has no flip-flops or no buffers, when a flip-flop has no arrival or hangs on the clock port with no buffer above it, or when ``clk`` and ``hclk`` together do not reach every flip-flop of the design.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Expected failure
+   * - ``scan_enable_tied.edit``
+     - ``SE`` of one ``hclk`` scan flip-flop (``u_regs.scratch[5]``) tied low
+     - chain 15 delivers no known bit
+   * - ``reset_open_output.edit``
+     - ``col_valid`` cut from its driver in the synthesized netlist
+     - ``col_valid`` is Z after reset
+   * - ``power_gates_open.edit``
+     - The clock gates of the basis evaluator, the lane array and the four decoders enabled for good
+     - idle power above 15% of the workload
+   * - ``vt_mix_slvt.edit``
+     - The RVT ``INVx1`` and ``AO32x1`` cells swapped to SLVT
+     - SLVT above 32%
+   * - ``clock_flop_on_port.tcl``
+     - One color-queue flip-flop moved from the tree to the ``clk`` port net
+     - a flip-flop straight on the port
+
+The ``.edit`` cases are sed scripts applied to a copy of the netlist. The ``.tcl`` case edits a copy of the database.
+
+What is not checked
+-------------------
+
+* Shift timing. The simulations have no delays, so the chains are checked for connection and order, and hold on the shift paths is left to timing sign-off.
+* Capture through the functional logic in test mode. Only shifting is simulated.
+* Resets longer than the minimum, or released in other orders and at other offsets.
+* Glitch power. Activity comes from a simulation without delays.
+* The SRAMs' own power, which the ratio leaves out as the specification does.

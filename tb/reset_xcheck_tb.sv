@@ -1,0 +1,189 @@
+// Netlist reset from all-X
+
+`timescale 1ns/1ps
+
+module reset_xcheck_tb;
+
+  localparam real CLK_PERIOD  = 0.941;
+  localparam real HCLK_PERIOD = 2.5;
+  localparam int  CORE_RESET_CYCLES   = 32;
+  localparam int  CORE_RESET_HCLKS    = 8;
+  localparam int  FABRIC_RESET_CYCLES = 4;
+  localparam int  CHECK_CYCLES        = 200;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  // idle inputs
+  logic         rec_valid = 1'b0;
+  logic [95:0]  rec_data = '0;
+  logic         cb_tvalid = 1'b0;
+  logic [127:0] cb_tdata = '0;
+  logic         cb_tlast = 1'b0;
+  logic         res_tvalid = 1'b0;
+  logic [127:0] res_tdata = '0;
+  logic         res_tlast = 1'b0;
+  logic         col_ready = 1'b1;
+  logic         ahb_sel = 1'b0;
+  logic [11:0]  ahb_addr = '0;
+  logic [1:0]   ahb_trans = 2'b00;
+  logic         ahb_write = 1'b0;
+  logic [2:0]   ahb_size = 3'd2;
+  logic [31:0]  ahb_wdata = '0;
+  logic         ahb_ready = 1'b1;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+
+  logic         rec_ready;
+  logic         cb_tready;
+  logic         res_tready;
+  logic         col_valid;
+  logic [63:0]  col_data;
+  logic         ahb_readyout;
+  logic         ahb_resp;
+  logic [31:0]  ahb_rdata;
+  logic [15:0]  scan_out;
+
+  honshu_shd dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .rec_valid    (rec_valid),
+    .rec_ready    (rec_ready),
+    .rec_data     (rec_data),
+    .cb_tvalid    (cb_tvalid),
+    .cb_tready    (cb_tready),
+    .cb_tdata     (cb_tdata),
+    .cb_tlast     (cb_tlast),
+    .res_tvalid   (res_tvalid),
+    .res_tready   (res_tready),
+    .res_tdata    (res_tdata),
+    .res_tlast    (res_tlast),
+    .col_valid    (col_valid),
+    .col_ready    (col_ready),
+    .col_data     (col_data),
+    .ahb_sel      (ahb_sel),
+    .ahb_addr     (ahb_addr),
+    .ahb_trans    (ahb_trans),
+    .ahb_write    (ahb_write),
+    .ahb_size     (ahb_size),
+    .ahb_wdata    (ahb_wdata),
+    .ahb_ready    (ahb_ready),
+    .ahb_readyout (ahb_readyout),
+    .ahb_resp     (ahb_resp),
+    .ahb_rdata    (ahb_rdata),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // clocks, hclk out of phase with clk
+  always #(CLK_PERIOD / 2.0) clk = ~clk;
+  initial begin
+    #0.313;
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  int failures = 0;
+  int core_checks = 0;
+  int fabric_checks = 0;
+
+  int unknown_samples [string];
+
+  // Report the first unknown sample of each output, count the rest.
+  function automatic void check_known(input string name, input logic [127:0] value, input int width,
+                                      input string clock);
+    string bits;
+    logic  unknown;
+    bits = "";
+    unknown = 1'b0;
+    for (int i = width - 1; i >= 0; i--) begin
+      bits = {bits, $sformatf("%b", value[i])};
+      unknown |= $isunknown(value[i]);
+    end
+    if (!unknown)
+      return;
+    failures++;
+    if (!unknown_samples.exists(name)) begin
+      unknown_samples[name] = 0;
+      $display("reset: %s is %s at %0.3f ns (%s)", name, bits, $realtime, clock);
+    end
+    unknown_samples[name]++;
+  endfunction
+
+  // Sample in the middle of each cycle, away from the zero-delay edges.
+  task automatic check_core_outputs();
+    check_known("rec_ready", rec_ready, 1, "clk");
+    check_known("cb_tready", cb_tready, 1, "clk");
+    check_known("res_tready", res_tready, 1, "clk");
+    check_known("col_valid", col_valid, 1, "clk");
+    check_known("col_data", col_data, 64, "clk");
+    core_checks++;
+  endtask
+
+  task automatic check_fabric_outputs();
+    check_known("ahb_readyout", ahb_readyout, 1, "hclk");
+    check_known("ahb_resp", ahb_resp, 1, "hclk");
+    check_known("ahb_rdata", ahb_rdata, 32, "hclk");
+    fabric_checks++;
+  endtask
+
+  int core_reset_cycles;
+
+  initial begin
+    core_reset_cycles = CORE_RESET_CYCLES;
+    while (core_reset_cycles * CLK_PERIOD < CORE_RESET_HCLKS * HCLK_PERIOD)
+      core_reset_cycles++;
+    $display("reset: rst_n low for %0d clk cycles, hresetn low for %0d hclk cycles, then %0d idle clk cycles",
+             core_reset_cycles, FABRIC_RESET_CYCLES, CHECK_CYCLES);
+
+    fork
+      // release hresetn after an hclk edge, as a flip-flop on hclk would
+      begin
+        repeat (FABRIC_RESET_CYCLES) @(posedge hclk);
+        #0.1 hresetn = 1'b1;
+        $display("reset: hresetn released at %0.3f ns", $realtime);
+      end
+
+      // release rst_n a quarter cycle after a falling clk edge
+      begin
+        repeat (core_reset_cycles) @(posedge clk);
+        @(negedge clk);
+        #(CLK_PERIOD / 4.0) rst_n = 1'b1;
+        $display("reset: rst_n released at %0.3f ns", $realtime);
+      end
+    join
+
+    // wait for the synchronizer, then check every cycle of each domain
+    repeat (3) @(posedge clk);
+    $display("reset: clk domain out of reset at %0.3f ns, checking outputs", $realtime);
+    fork
+      repeat (CHECK_CYCLES) begin
+        @(negedge clk);
+        check_core_outputs();
+      end
+      repeat (CHECK_CYCLES * CLK_PERIOD / HCLK_PERIOD) begin
+        @(negedge hclk);
+        check_fabric_outputs();
+      end
+    join
+
+    foreach (unknown_samples[name])
+      $display("reset: %s unknown in %0d samples", name, unknown_samples[name]);
+    $display("reset: %0d clk samples, %0d hclk samples, %0d unknown", core_checks, fabric_checks,
+             failures);
+    if (failures != 0) begin
+      $display("BENCH FAIL %0d unknown output samples after reset", failures);
+      $error("outputs unknown after reset");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
