@@ -19,7 +19,7 @@ foreach folder $::env(SYNTH_INCLUDE_DIRS) { lappend options -include $folder }
 # Give values the RTL leaves open as soon as it is read, so that the word-level reference below agrees with the netlist.
 read_rtl -top $::env(SYNTH_TOP) -undefined fixed {*}$options {*}$::env(SYNTH_RTL_FILES)
 
-# Keep every register of the RTL so that the rtl check can pair them, and keep register polarity for equivalence.
+# Keep every register of the RTL, so that the register check at sign-off can pair them, and keep their polarity.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

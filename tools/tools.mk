@@ -107,7 +107,7 @@ define prove
 endef
 
 define run_synth_equivalence
-	rm -rf $(EQ_DIR)/synth && mkdir -p $(EQ_DIR)/synth/inputs
+	rm -rf $(EQ_DIR)/synth $@ && mkdir -p $(EQ_DIR)/synth/inputs
 	$(drop_scan_out) $(SYNTH_DIR)/words.v > $(EQ_DIR)/synth/inputs/golden.v
 	$(drop_scan_out) $(BUILD)/synth.v > $(EQ_DIR)/synth/inputs/candidate.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/synth/inputs/stages
@@ -116,7 +116,7 @@ define run_synth_equivalence
 endef
 
 define run_place_equivalence
-	rm -rf $(EQ_DIR)/place && mkdir -p $(EQ_DIR)/place/inputs
+	rm -rf $(EQ_DIR)/place $@ && mkdir -p $(EQ_DIR)/place/inputs
 	$(drop_scan_out) $(BUILD)/synth.v > $(EQ_DIR)/place/inputs/golden.v
 	$(drop_scan_out) $(BUILD)/place.v > $(EQ_DIR)/place/inputs/candidate.v
 	$(call prove,$(EQ_DIR)/place,)
@@ -125,3 +125,77 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# Clock tree, routing, repair and final views: the flow's later steps on laypnr, then laypnr's own routed repair
+ORFS_REPORTS = $(BUILD)/orfs/reports/asap7/$(DESIGN)/base
+ORFS_LOGS    = $(BUILD)/orfs/logs/asap7/$(DESIGN)/base
+STAGE_LIBS_slow = $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
+STAGE_LIBS_fast = $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(SYNTH_MACRO_LIBS)
+
+# laypnr's tree builder spends skew on slack unless -max_skew bounds it. Port registers must stay within 30 ps of the
+# mean arrival, so the whole tree is held to 25 ps.
+CTS_SETTINGS = CTS_ARGS="-max_skew 25"
+
+# Time a stage in mode $(2) at corner $(3), with parasitics $(4) (placement or extracted), behind its built tree.
+define time_stage
+	cd $(BUILD) && STAGE=$(1) TIMING_NAME=$(2).$(3) TIMING_SDC=$(abspath constraints/$(2).sdc) \
+	  TIMING_LIBS="$(STAGE_LIBS_$(3))" CLOCK_TREE_BUILT=1 TIMING_PARASITICS=$(4) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYER_PARASITICS_FILE=$(abspath flow/setrc.tcl) \
+	  $(LAYPNR) -exit -no_init $(abspath flow/report_timing.tcl) > $(1).$(2).$(3).timing.rpt 2>&1 \
+	  || { tail $(1).$(2).$(3).timing.rpt; exit 1; }
+	@echo "$(1) $(2) $(3):" $$(grep -E "^(tns|worst slack)" $(BUILD)/$(1).$(2).$(3).timing.rpt | tr '\n' ' ')
+endef
+
+define time_stage_all
+	$(call time_stage,$(1),func,slow,$(2))
+	$(call time_stage,$(1),func,fast,$(2))
+	$(call time_stage,$(1),shift,slow,$(2))
+	$(call time_stage,$(1),shift,fast,$(2))
+endef
+
+define run_cts
+	$(ORFS) clean_cts clean_route clean_finish > /dev/null
+	$(ORFS) $(CTS_SETTINGS) do-cts > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
+	@grep -h "CTS-0901\|RSZ-0032\|RSZ-0040" $(ORFS_LOGS)/4_1_cts.log || true
+	$(call save_stage,4_cts,cts)
+	$(call time_stage_all,cts,placement)
+endef
+
+# The router stops on overflow and leaves its congestion report, which is kept beside the stage.
+define run_route
+	$(ORFS) clean_route clean_finish > /dev/null
+	$(ORFS) do-5_1_grt > $(BUILD)/route.grt.log 2>&1 || { cp $(ORFS_REPORTS)/congestion.rpt $(BUILD)/route.congestion.rpt; \
+	  tail -30 $(BUILD)/route.grt.log; echo "global route overflows: see $(BUILD)/route.congestion.rpt"; exit 1; }
+	sed -n '/Final congestion report/,/^Total/p; /GRT-9011/p' $(ORFS_LOGS)/5_1_grt.log > $(BUILD)/route.congestion.rpt
+	@awk '/^Total/ { total = $$NF } END { if (total != "0") { print "global route: overflow " total; exit 1 } }' \
+	  $(BUILD)/route.congestion.rpt
+	@cat $(BUILD)/route.congestion.rpt
+	$(ORFS) do-5_2_route > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
+	@echo "detailed route: $$(grep -c '^violation type' $(ORFS_REPORTS)/5_route_drc.rpt) violations left"
+	$(call save_stage,5_2_route,route)
+	$(call time_stage_all,route,extracted)
+endef
+
+# Repair on extracted wires with laypnr's repair_routed_timing, which routes and extracts again after each round.
+define run_eco
+	$(ORFS) run RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=$(abspath $(BUILD)/route.odb) \
+	  ECO_OUTPUT=$(abspath $(BUILD)/eco.odb) > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }
+	@sed -n '/^eco: /p; /^worst slack\|^tns/p' $(BUILD)/eco.log
+	cd $(BUILD) && STAGE=eco STAGE_NETLIST=1 $(LAYPNR) -exit -no_init $(abspath flow/write_views.tcl) \
+	  > eco.views.log 2>&1 || { tail eco.views.log; exit 1; }
+	$(call time_stage_all,eco,extracted)
+endef
+
+# Fill, the final report and the GDS merge with KLayout run on the repaired database in the flow's place of the
+# routed one. The final DEF is the one that the GDS is streamed from.
+define run_final
+	$(ORFS) clean_finish > /dev/null
+	cp $(BUILD)/eco.odb $(ORFS_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
+	$(ORFS) do-gds > $(BUILD)/final.gds.log 2>&1 || { tail -30 $(BUILD)/final.gds.log; exit 1; }
+	@grep -h "Percentage drop\|^Net  " $(ORFS_LOGS)/6_report.log || true
+	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
+endef
