@@ -5,8 +5,8 @@ BUILD       := build/$(DESIGN)
 SYNTH_DIR   := $(BUILD)/synth
 DESIGN_JSON ?= design.json
 THREADS     ?= 8
-# Lanes of the back end, passed to synthesis where they differ from the RTL's 16 (empty keeps the RTL's).
-LANES       ?= 12
+# Lanes of the back end, passed to synthesis only when set (empty keeps the RTL's 12).
+LANES       ?=
 
 include tools/tools.mk
 
@@ -54,9 +54,13 @@ $(BUILD)/place.def: $(BUILD)/place.stamp
 
 # the synthesized netlist against the RTL, then the placed netlist against the synthesized one
 eqcheck: $(BUILD)/equivalence/synth.passed $(BUILD)/equivalence/place.passed
-$(BUILD)/equivalence/synth.passed: $(BUILD)/synth.v
+$(BUILD)/equivalence/synth.stamp: $(BUILD)/synth.v FORCE
+	$(call stamp,$(BUILD)/synth.v $(SYNTH_DIR)/words.v tools/tools.mk,THREADS=$(THREADS))
+$(BUILD)/equivalence/synth.passed: $(BUILD)/equivalence/synth.stamp
 	$(run_synth_equivalence)
-$(BUILD)/equivalence/place.passed: $(BUILD)/place.def $(BUILD)/equivalence/synth.passed
+$(BUILD)/equivalence/place.stamp: $(BUILD)/place.def FORCE
+	$(call stamp,$(BUILD)/synth.v $(BUILD)/place.v tools/tools.mk,THREADS=$(THREADS))
+$(BUILD)/equivalence/place.passed: $(BUILD)/equivalence/place.stamp $(BUILD)/equivalence/synth.passed
 	$(run_place_equivalence)
 
 # constraints and taps of the placed design at sign-off's early level
@@ -90,18 +94,72 @@ place-checks: $(BUILD)/place_checks.passed
 $(BUILD)/place_checks.passed: $(BUILD)/place.def $(wildcard constraints/*.sdc) flow/place_checks.tcl $(wildcard tests/cases/place_checks_*)
 	$(run_place_checks)
 
-# The test command: sign-off of the sources, then the flow through placement and its checks.
-CI_STEPS = ci-sources place place-checks check-floorplan eqcheck early
+# The test command: sign-off of the sources, then the flow through placement and its checks. The proof of the
+# synthesized netlist takes most of the time, so it runs beside the other steps.
+CI_STEPS = ci-sources place place-checks check-floorplan early eqcheck
 .PHONY: ci ci-sources place-checks
 ci:
 	@passed=0; failed=0; \
+	echo "ci: synth"; \
+	$(MAKE) --no-print-directory synth || { echo "0 passed, 1 failed"; exit 1; }; \
+	echo "ci: proving the synthesized netlist in the background"; \
+	$(MAKE) --no-print-directory -o $(BUILD)/synth.stamp -o $(BUILD)/synth.v $(BUILD)/equivalence/synth.passed > $(BUILD)/ci_equivalence.log 2>&1 & proof=$$!; \
 	for step in $(CI_STEPS); do \
+	  if [ $$step = eqcheck ]; then \
+	    echo "ci: waiting for the synthesized netlist's proof"; \
+	    wait $$proof || { cat $(BUILD)/ci_equivalence.log; failed=$$((failed + 1)); echo "ci: eqcheck FAILED"; break; }; \
+	    cat $(BUILD)/ci_equivalence.log; \
+	  fi; \
 	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; break; fi; \
 	done; \
+	wait; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
 
 ci-sources:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
+
+# clock tree, with the port budgets read again from the built tree before timing repair
+.PHONY: cts route eco final signoff
+cts: $(BUILD)/cts.def
+$(BUILD)/cts.stamp: $(BUILD)/place.def FORCE
+	$(call stamp,$(BUILD)/place.def $(LAYOUT_INPUTS),THREADS=$(THREADS))
+$(BUILD)/cts.def: $(BUILD)/cts.stamp
+	$(run_cts)
+
+# global route, judged for congestion, then detailed route on M1 to M7
+route: $(BUILD)/route.def
+$(BUILD)/route.stamp: $(BUILD)/cts.def FORCE
+	$(call stamp,$(BUILD)/cts.def $(LAYOUT_INPUTS),THREADS=$(THREADS))
+$(BUILD)/route.def: $(BUILD)/route.stamp
+	$(run_route)
+
+# repair of the last violations on the routed database
+eco: $(BUILD)/eco.def
+$(BUILD)/eco.stamp: $(BUILD)/route.def FORCE
+	$(call stamp,$(BUILD)/route.def $(LAYOUT_INPUTS) tools/eco.tcl,THREADS=$(THREADS))
+$(BUILD)/eco.def: $(BUILD)/eco.stamp
+	$(run_eco)
+
+# fill, final views and the merged GDS
+final: $(BUILD)/final.gds
+$(BUILD)/final.stamp: $(BUILD)/eco.def FORCE
+	$(call stamp,$(BUILD)/eco.def $(LAYOUT_INPUTS),THREADS=$(THREADS))
+$(BUILD)/final.gds: $(BUILD)/final.stamp
+	$(run_final)
+$(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.gds
+
+# The whole sign-off of the final layout, then the project's own checks. Both run, and either failure fails the target.
+SIGNOFF_ARGS ?= -j 4
+-include tools/checks.mk
+signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	else \
+	  echo "signoff: no own-checks target (tools/checks.mk), so the project's own checks did not run"; status=1; \
+	fi; \
+	exit $$status

@@ -12,13 +12,13 @@ set root_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
 set core [$block getCoreArea]
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates [$inst getName] }
 }
 set step [expr {round(2.0 * $dbu)}]
 set x [expr {$root_x - [llength $gates] * $step / 2}]
 set y [expr {[$core yMin] + round(1.0 * $dbu)}]
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
-    $inst setLocation $x $y
+foreach name [lsort -dictionary $gates] {
+    [$block findInst $name] setLocation $x $y
     incr x $step
 }
 utl::info FLW 952 "[llength $gates] clock gates placed by the clock root"

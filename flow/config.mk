@@ -22,12 +22,16 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)setrc.tcl
 
 # floorplan: a 1.6:1 core at 54% of cells and SRAMs
-export CORE_UTILIZATION   = 54
-export CORE_ASPECT_RATIO  = 0.625
-export CORE_MARGIN        = 2
+# The outline was sized at RTL freeze from the synthesized area at 54% and a
+# height of 0.625 times the width, with 2 um margins, and is fixed since.
+export OUTLINE_UTILIZATION = 54
+export OUTLINE_ASPECT_RATIO = 0.625
+export DIE_AREA           = 0 0 246.312 155.445
+export CORE_AREA          = 2.052 2.160 244.296 153.360
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
 export MACRO_CHANNEL_SHARE = 0.4
 export MACRO_HALO_SHARE    = 0.015
+export MACRO_STACK_GAP_ROWS = 1
 export SRAM_BANK_LEVEL     = g_bank
 export TAPCELL_TCL        = $(FLOW_DIR)tapcell.tcl
 export PDN_TCL            = $(FLOW_DIR)pdn.tcl
@@ -42,7 +46,9 @@ export PIN_CLOCK  = clk
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl
 
 # routing layers
-export MIN_ROUTING_LAYER     = M1
+# The router's own M1 wires break the kit's V0 rule (V0.M1.AUX.3) at some cell pins, so signals are routed from M2,
+# as on the stock platform, and reach the cells' M1 pins through V1.
+export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
@@ -53,8 +59,17 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)clock_gates.tcl
 export SCAN_CHAINS      = 16
 export SCAN_HCLK_CHAINS = 1
 
-# clock tree and later steps
+# clock tree, with timing repaired against the built tree at both corners
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
-export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)final_report.tcl
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)pre_global_route.tcl
+
+# routed repair, in ps
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN  = 5
+
+# fill and final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_report.tcl

@@ -35,11 +35,29 @@ set channel [expr {floor($spare * $::env(MACRO_CHANNEL_SHARE) / 3 / $site_width)
 set halo [expr {ceil(($core_uy - $core_ly) * $::env(MACRO_HALO_SHARE) / $row_height) * $row_height}]
 puts "SRAM row: channel $channel um, halo $halo um"
 
+# Lower an SRAM's bottom edge to the nearest place where its M4 pins lie on the M4 tracks.
+set tracks [[$block findTrackGrid [[$block getTech] findLayer M4]] getGridY]
+set track_origin [lindex $tracks 0]
+set track_step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+proc on_track {bottom master origin step dbu} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        break
+    }
+    set bottom [expr {round($bottom * $dbu)}]
+    return [expr {($bottom - ($bottom + $centre - $origin) % $step) / double($dbu)}]
+}
+
 # residual column at the west end, pins facing east
+# An SRAM's lowest pin lies 48 nm above its edge, and M4 must keep 72 nm from a wide shape such as the obstruction
+# of the SRAM below, so the stacked SRAMs must not abut. Leave MACRO_STACK_GAP_ROWS rows between them.
 set y $core_uy
 foreach name $residual {
-    set y [expr {$y - $residual_height}]
+    set y [on_track [expr {$y - $residual_height}] [[$block findInst $name] getMaster] $track_origin $track_step $dbu]
     place_macro -macro_name $name -location [list $core_lx $y] -orientation MY -exact
+    set y [expr {$y - $::env(MACRO_STACK_GAP_ROWS) * $row_height}]
 }
 
 # Pair the codebook SRAMs by the bank index in their names; the rest of a name is its channel.
@@ -56,7 +74,7 @@ if {[dict size $pairs] != 3} { utl::error FLW 903 "expected three codebook chann
 
 # Pack the channels at the east end, each pair with bank 0 mirrored on the west and bank 1 on the east,
 # pins facing each other across the channel. Neighbouring pairs abut back to back.
-set y [expr {$core_uy - $codebook_height}]
+set y [on_track [expr {$core_uy - $codebook_height}] $master $track_origin $track_step $dbu]
 set x [expr {$core_ux - 3 * (2 * $sram_width + $channel)}]
 set channels {}
 foreach key [lsort -dictionary [dict keys $pairs]] {

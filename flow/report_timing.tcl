@@ -26,6 +26,7 @@ if {$tree_built} { set_propagated_clock [all_clocks] }
 
 report_wns
 report_tns
+report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 report_checks -path_delay max -group_path_count 5 -format end

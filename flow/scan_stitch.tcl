@@ -61,7 +61,6 @@ proc samples_other_domain {inst domain} {
 }
 
 # Order a domain's flip-flops in a snake over bands of the core, then cut it into chains.
-set core [$block getCoreArea]
 set band [expr {round(10.0 * $dbu)}]
 proc snake {insts band} {
     set keyed {}
@@ -84,7 +83,7 @@ foreach {domain count} [list clk $clk_chains hclk $hclk_chains] {
         set first [expr {$chain * $total / $count}]
         set last [expr {($chain + 1) * $total / $count - 1}]
         set members [lrange $ordered $first $last]
-        # move a flip-flop that samples its own domain to the end
+        # end the chain on a flip-flop that samples its own domain
         for {set at [expr {[llength $members] - 1}]} {$at >= 0} {incr at -1} {
             if {![samples_other_domain [lindex $members $at] $domain]} break
         }

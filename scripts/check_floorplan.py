@@ -26,19 +26,27 @@ def read_config(path):
 
 
 def read_sizes():
+    """Size of each cell, and the centre height of the first signal pin of each SRAM."""
     sizes = {}
+    pins = {}
     for path in glob.glob(os.path.join(LEF_DIR, "*.lef")):
-        master = None
+        master = pin = None
+        signal = False
         for line in open(path):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
-                master = words[1]
+                master, pin, signal = words[1], None, False
             elif master and len(words) >= 4 and words[0] == "SIZE":
                 sizes[master] = (float(words[1]), float(words[3]))
-                master = None
+            elif master and len(words) >= 2 and words[0] == "PIN":
+                pin, signal = words[1], False
+            elif pin and words[:2] == ["USE", "SIGNAL"]:
+                signal = True
+            elif pin and signal and words[:1] == ["RECT"] and master not in pins:
+                pins[master] = (float(words[2]) + float(words[4])) / 2
     if not sizes:
         sys.exit(f"FAIL: no cell sizes found in {LEF_DIR}")
-    return sizes
+    return sizes, pins
 
 
 def sections(text):
@@ -59,6 +67,9 @@ class Design:
         die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
         self.die = [value / self.dbu for value in die]
         parts = sections(text)
+
+        tracks = re.search(r"^TRACKS Y (-?\d+) DO \d+ STEP (\d+) LAYER M4 ;", text, re.M)
+        self.m4_tracks = (int(tracks.group(1)), int(tracks.group(2))) if tracks else None
 
         self.rows = []
         for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
@@ -144,17 +155,25 @@ def check_utilization(design, settings, sizes, core, check):
         if not component["master"].startswith(("FILLER", "DECAP")):
             area += width * height
     utilization = 100.0 * area / ((ux - lx) * (uy - ly))
-    target = float(settings["CORE_UTILIZATION"])
+    target = float(settings["OUTLINE_UTILIZATION"])
     print(f"utilization {utilization:.1f}% against a target of {target:.0f}%")
     check.expect(target - 1.0 <= utilization <= target + UTILIZATION_GROWTH,
                  f"utilization {utilization:.1f}% lies outside {target:.0f}% to {target + UTILIZATION_GROWTH:.0f}%")
     aspect = (uy - ly) / (ux - lx)
-    wanted = float(settings["CORE_ASPECT_RATIO"])
+    wanted = float(settings["OUTLINE_ASPECT_RATIO"])
     print(f"core {ux - lx:.2f} x {uy - ly:.2f} um, height over width {aspect:.3f}")
     check.expect(abs(aspect - wanted) <= ASPECT_TOLERANCE * wanted, f"core aspect {aspect:.3f} is not {wanted}")
 
 
-def planned_macros(design, settings, sizes, core):
+def on_track(design, pins, master, bottom):
+    """Lower a bottom edge to where the SRAM's M4 pins lie on the M4 tracks."""
+    origin, step = design.m4_tracks
+    bottom = round(bottom * design.dbu)
+    centre = round(pins[master] * design.dbu)
+    return (bottom - (bottom + centre - origin) % step) / design.dbu
+
+
+def planned_macros(design, settings, sizes, pins, core):
     lx, ly, ux, uy, row_height, site_width = core
     residual = sorted((name for name, c in design.components.items() if c["master"] == "fakeram_256x64"), key=natural)
     codebook = sorted((name for name, c in design.components.items() if c["master"] == "fakeram_256x128"), key=natural)
@@ -165,9 +184,11 @@ def planned_macros(design, settings, sizes, core):
     halo = math.ceil((uy - ly) * float(settings["MACRO_HALO_SHARE"]) / row_height - 1e-9) * row_height
     plan = {}
     top = uy
+    gap = int(settings.get("MACRO_STACK_GAP_ROWS", "0")) * row_height
     for name in residual:
-        top -= residual_height
+        top = on_track(design, pins, "fakeram_256x64", top - residual_height)
         plan[name] = (lx, top, "FN")
+        top -= gap
     pattern = re.escape(settings["SRAM_BANK_LEVEL"]) + r"\\?\[(\d+)\\?\]"
     pairs = {}
     for name in codebook:
@@ -175,7 +196,7 @@ def planned_macros(design, settings, sizes, core):
         if match:
             pairs.setdefault(re.sub(pattern, "*", name), {})[match.group(1)] = name
     x = ux - 3 * (2 * sram_width + channel)
-    y = uy - codebook_height
+    y = on_track(design, pins, "fakeram_256x128", uy - codebook_height)
     for key in sorted(pairs, key=natural):
         if "0" in pairs[key]:
             plan[pairs[key]["0"]] = (x, y, "FN")
@@ -190,8 +211,10 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-def check_macros(design, settings, sizes, core, check):
-    plan, halo, residual, codebook = planned_macros(design, settings, sizes, core)
+def check_macros(design, settings, sizes, pins, core, check):
+    if not check.expect(design.m4_tracks is not None, "the DEF has no M4 tracks"):
+        return
+    plan, halo, residual, codebook = planned_macros(design, settings, sizes, pins, core)
     check.expect(residual == 2 and codebook == 6 and len(plan) == 8,
                  f"found {residual} residual and {codebook} codebook SRAMs, {len(plan)} of them with a planned place")
     keepouts = []
@@ -255,8 +278,9 @@ def routing_layers(settings):
 
 
 def check_layers(settings, check):
-    check.expect(settings["MIN_ROUTING_LAYER"] == "M1" and settings["MAX_ROUTING_LAYER"] == "M7",
-                 f"signal layers are {settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']}, not M1 to M7")
+    low, high = int(settings["MIN_ROUTING_LAYER"][1:]), int(settings["MAX_ROUTING_LAYER"][1:])
+    check.expect(1 <= low <= high and high == 7,
+                 f"signal layers are {settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']}, not within M1 to M7 up to M7")
     print(f"signal layers {settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']}")
 
 
@@ -344,12 +368,12 @@ def main():
         sys.exit("usage: check_floorplan.py PLACED.def CONFIG.mk")
     design = Design(sys.argv[1])
     settings = read_config(sys.argv[2])
-    sizes = read_sizes()
+    sizes, pins = read_sizes()
     core = core_of(design)
     check = Checker()
     print(f"checking {sys.argv[1]}")
     check_utilization(design, settings, sizes, core, check)
-    check_macros(design, settings, sizes, core, check)
+    check_macros(design, settings, sizes, pins, core, check)
     check_pins(design, settings, check)
     check_layers(settings, check)
     check_scan(design, settings, check)

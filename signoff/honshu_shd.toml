@@ -4,10 +4,14 @@ include = "signoff/honshu_shd.limits.toml"
 design = "design.json"
 patience = 3
 
+# The build folder can be set with -D build=FOLDER to judge a layout built elsewhere.
+[vars]
+build = "build/honshu_shd"
+
 [files]
-synth = "build/honshu_shd/synth.v"
-def = "build/honshu_shd/final.def"
-gds = "build/honshu_shd/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # functional mode
 [[mode]]
@@ -33,6 +37,67 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
+# fabric reset, synchronous to hclk like the AHB-Lite inputs
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
+# scan ports in the functional mode, held idle but timed like the color port
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+# every port in scan shift, at 5 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [power]
 mode = "func"
 workload = "test=workload"
+
+# ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["col_data[54]", "col_data[55]", "col_data[56]", "col_data[57]", "col_data[58]",
+         "col_data[59]", "col_data[60]", "col_data[61]", "col_data[62]", "col_data[63]"]
+reason = "bits 63 to 54 of a color are zero by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "a transfer starts on ahb_trans[1] alone, because IDLE and BUSY both get a zero-wait OKAY"
+
+# crossings of the register bridge and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_bridge.request", "u_regs.u_bridge.acknowledge"]
+reason = "the bridge's request and acknowledge are levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage2"]
+reason = "the clk domain's reset state reaches hclk only through the bridge's third synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and reaches only the two-flop reset synchronizer, which test_mode bypasses in shift"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bridge.held_write", "u_regs.u_bridge.held_index", "u_regs.u_bridge.held_write_data"]
+reason = "held address and write data, read in clk only while the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bridge.read_data"]
+to = ["u_regs.read_data"]
+reason = "read data held in clk, taken in hclk only once the synchronized acknowledge is seen"
+
