@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run of the flow. WNS and TNS are setup at SS in the functional mode, hold is the worst hold slack, and overflow and DRC count come from global and detailed routing. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - First synthesis, L = 12, 16, 24 (first_synthesis.rst)
+     - 109c7fc
+     - synthesis
+     - (estimate only)
+     - (estimate only)
+     - -
+     - -
+     - -
+     - 19,567 at L = 12
+   * - First placement (first_placement.rst)
+     - 93a34e0
+     - detailed placement
+     - -30.1
+     - -110.3
+     - +16.6 (ideal clocks)
+     - -
+     - -
+     - 21,316
+   * - First clock tree and route (first_route.rst)
+     - f74d6bc, later stages added
+     - routing, repair, fill and GDS
+     - +16.8 (flow, SS)
+     - 0
+     - +8.1 (flow, FF)
+     - 1, then 0
+     - 1 router (SRAM abutment)
+     - 21,893 (cells and SRAMs)
+   * - Grid through M7 and the SRAM gap (grid_and_stack_gap.rst)
+     - f74d6bc, later stages added
+     - routing, repair, fill and GDS
+     - +18.6 (flow, SS)
+     - 0
+     - +7.7 (flow, FF)
+     - 0
+     - 0 router
+     - 22,021 (flow, with taps)
+   * - First full pass (first_full_pass.rst)
+     - faee902
+     - GDS and whole sign-off
+     - +27.2 (sign-off, SS)
+     - 0
+     - +7.9 (sign-off, FF)
+     - 0
+     - 0 router, 1 DRC deck marker
+     - 21,891 (cells and SRAMs)
