@@ -199,3 +199,12 @@ define run_final
 	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
 endef
+
+# The routed netlist against the synthesized one; with the proof of synthesis this ties it to the RTL.
+define run_final_equivalence
+	rm -rf $(EQ_DIR)/final && mkdir -p $(EQ_DIR)/final/inputs
+	$(drop_scan_out) $(BUILD)/synth.v > $(EQ_DIR)/final/inputs/golden.v
+	$(drop_scan_out) $(BUILD)/final.v > $(EQ_DIR)/final/inputs/candidate.v
+	$(call prove,$(EQ_DIR)/final,)
+	touch $@
+endef
