@@ -163,3 +163,8 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v
 	  echo "signoff: no own-checks target (tools/checks.mk), so the project's own checks did not run"; status=1; \
 	fi; \
 	exit $$status
+
+# the routed netlist against the RTL, through the synthesized one
+eqcheck-final: $(BUILD)/equivalence/final.passed
+$(BUILD)/equivalence/final.passed: $(BUILD)/final.v $(BUILD)/equivalence/synth.passed
+	$(run_final_equivalence)
