@@ -27,6 +27,7 @@ The design is **not signed off**. The whole flow runs from RTL to GDS at full si
 | Reset in four states | no unknown output after reset | none, on the synthesized and routed netlists | own reset check |
 | Utilization | 54% at the floorplan | 54%, then 60.1% routed | sign-off `placement` |
 | Routing | no violation, M1 to M7 | 0 router violations, no overflow, nothing above M7 | sign-off `routing` |
+| Equivalence of the routed netlist | proved equal to the RTL, scan held off | proved, through the synthesized netlist | `make eqcheck-final`, CI's `eqcheck` |
 | Power on the workload, TT | none stated | 66.4 mW, 36.3 mW of it SRAMs (estimate) | sign-off `power` |
 
 ## RTL freeze
