@@ -6,7 +6,7 @@ Honshu-SHD is the spherical-harmonic color decoder of a splatting headset SoC: a
 
 ## Status
 
-The design is **not signed off**. The whole flow runs from RTL to GDS at full size, and the first whole sign-off run in both modes failed on the four items listed in `signoff/pending`. Figures come from the first full pass (runs/first_full_pass.rst), built from the flow of commit `faee902`, unless a row says otherwise. The outline is frozen at RTL freeze (below).
+The design is **not signed off**. The whole flow runs from RTL to GDS at full size, and the first whole sign-off run in both modes failed on four items, which stand in `signoff/pending` with one open item of the own checks. Figures come from the first full pass (runs/first_full_pass.rst), built from the flow of commit `faee902`, unless a row says otherwise. The outline is frozen at RTL freeze (below).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
