@@ -6,7 +6,7 @@ Honshu-SHD is the spherical-harmonic color decoder of a splatting headset SoC: a
 
 ## Status
 
-The design is **not signed off**. The whole flow runs from RTL to GDS at full size, and the first whole sign-off run in both modes failed on four items, which stand in `signoff/pending` with one open item of the own checks. Figures come from the first full pass (runs/first_full_pass.rst), built from the flow of commit `faee902`, unless a row says otherwise. The outline is frozen at RTL freeze (below).
+The design is **not signed off**. The whole flow runs from RTL to GDS at full size, and the first whole sign-off run in both modes failed on four items, which stand in `signoff/pending` with one open item of the own checks. Figures come from the first full pass (run record "First full pass" in runs/), built from the flow of commit `faee902`, unless a row says otherwise. The outline is frozen at RTL freeze (below).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -20,7 +20,7 @@ The design is **not signed off**. The whole flow runs from RTL to GDS at full si
 | Idle to full-load standard-cell power | at most 15% | 5.1% (1.944 mW against 37.991 mW, TT, routed, extracted) | own power ratio |
 | Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 6.1%, RVT 63.9% | own Vt count |
 | Throughput | at most 48 lane cycles per color | 48.00 (3,956 cycles for 989 colors at L = 12) | testbench `+test=workload` |
-| Lane count | 12, 16 or 24, nearest 50,000 cells | L = 12 (71,042 cells; 72,152 at 16, 78,910 at 24) | runs/first_synthesis.rst |
+| Lane count | 12, 16 or 24, nearest 50,000 cells | L = 12 (71,042 cells; 72,152 at 16, 78,910 at 24) | run record "First synthesis and the lane count" |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | sign-off `coverage` |
 | Scan | every chain shifts | 16 chains shift on the routed netlist | own scan check |
@@ -32,7 +32,7 @@ The design is **not signed off**. The whole flow runs from RTL to GDS at full si
 
 ## RTL freeze
 
-The RTL is frozen at L = 12. Synthesis gives 71,042 cells and 19,567 um2 with the SRAMs (9,736 um2 of standard cells and 9,831 um2 of SRAMs, runs/first_synthesis.rst). At 54% starting utilization and a 1.6:1 ratio the outline is a core of 242.244 x 151.2 um (36,627 um2) in a die of 246.312 x 155.445 um (38,288 um2), and it is fixed in `flow/config.mk`. From now on an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at L = 12. Synthesis gives 71,042 cells and 19,567 um2 with the SRAMs (9,736 um2 of standard cells and 9,831 um2 of SRAMs, run record "First synthesis and the lane count"). At 54% starting utilization and a 1.6:1 ratio the outline is a core of 242.244 x 151.2 um (36,627 um2) in a die of 246.312 x 155.445 um (38,288 um2), and it is fixed in `flow/config.mk`. From now on an RTL change needs a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
@@ -47,7 +47,7 @@ Open, each with its figure in `signoff/pending`:
 - The own clock report's bad case fails on the routed database for another reason than the one it names.
 - Hand-off views (LEF, Liberty for each corner, SPEF, SDC) are not written yet, and no ECO stage has been needed so far.
 
-CI does not run the whole sign-off: it runs the sign-off of the sources and the flow through placement with its checks. The whole run (`make signoff`) takes about 40 minutes and was run once, as described in runs/first_full_pass.rst.
+CI does not run the whole sign-off: it runs the sign-off of the sources and the flow through placement with its checks. The whole run (`make signoff`) takes about 40 minutes and was run once, as described in the run record "First full pass".
 
 ## Using the repository
 
