@@ -53,7 +53,7 @@ CI does not run the whole sign-off: it runs the sign-off of the sources and the 
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: sign-off of the sources (lock, design, bench, coverage, mutants), synthesis, floorplan and placement, the placement and floorplan checks, equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF. `.ci/run` calls it. It takes about 45 minutes, most of it the proof of the synthesized netlist. |
+| `make ci` | The test command: sign-off of the sources (lock, design, bench, coverage, mutants), synthesis, floorplan and placement, the placement and floorplan checks, equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF. `.ci/run` calls it. It takes about 40 minutes, most of it the proof of the synthesized netlist. |
 | `make synth`, `make floorplan`, `make place` | One stage each. A stage is redone only when the content of its inputs changes. |
 | `make eqcheck`, `make early`, `make check-floorplan`, `make place-checks` | Checks of the placed design. |
 | `make final`, `make signoff`, `make own-checks` | The rest of the flow to GDS, the whole sign-off, and the project's own checks on the routed database. |
