@@ -33,6 +33,12 @@ if {![llength $gates]} { error "synthesis: no instantiated clock gate found" }
 set_dont_touch $gates
 puts "synthesis: [llength $gates] instantiated clock gates kept"
 
+# Keep the reset synchronizer's bypass cells, so that test_mode = 0 cuts rst_n off from the core reset.
+set bypass [get_cells -hierarchical *u_bypass_*]
+if {[llength $bypass] != 3} { error "synthesis: [llength $bypass] reset bypass cells found, 3 expected" }
+set_dont_touch $bypass
+puts "synthesis: [llength $bypass] reset bypass cells kept"
+
 # The stages guide equivalence, and the word-level design as read, with the netlist's flip-flop names, is its reference.
 synthesize -stages $out/stages -words $out/words.v
 
