@@ -88,3 +88,8 @@ output_ns = [0.0, 1.25]
 figure = "lane_cycles_per_gaussian"
 value = "bench_stream_cycles * bench_lanes / bench_stream_gaussians"
 max = 48
+
+# outline fixed at RTL freeze: 54% of the synthesized area on a 1.6:1 core, 2 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 38290
