@@ -10,8 +10,8 @@ LANES       ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan clean FORCE
-all: place check-floorplan eqcheck
+.PHONY: all synth floorplan place equivalence early check-floorplan clean FORCE
+all: place check-floorplan equivalence
 
 # RTL files and include folders, as the design description lists them
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' \
@@ -53,7 +53,7 @@ $(BUILD)/place.def: $(BUILD)/place.stamp
 	$(run_place)
 
 # the synthesized netlist against the RTL, then the placed netlist against the synthesized one
-eqcheck: $(BUILD)/equivalence/synth.passed $(BUILD)/equivalence/place.passed
+equivalence: $(BUILD)/equivalence/synth.passed $(BUILD)/equivalence/place.passed
 $(BUILD)/equivalence/synth.stamp: $(BUILD)/synth.v FORCE
 	$(call stamp,$(BUILD)/synth.v $(SYNTH_DIR)/words.v tools/tools.mk,THREADS=$(THREADS))
 $(BUILD)/equivalence/synth.passed: $(BUILD)/equivalence/synth.stamp
@@ -96,7 +96,7 @@ $(BUILD)/place_checks.passed: $(BUILD)/place.def $(wildcard constraints/*.sdc) f
 
 # The test command: sign-off of the sources, then the flow through placement and its checks. The proof of the
 # synthesized netlist takes most of the time, so it runs beside the other steps.
-CI_STEPS = ci-sources place place-checks check-floorplan early eqcheck
+CI_STEPS = ci-sources place place-checks check-floorplan early equivalence
 .PHONY: ci ci-sources place-checks
 ci:
 	@passed=0; failed=0; \
@@ -105,9 +105,9 @@ ci:
 	echo "ci: proving the synthesized netlist in the background"; \
 	$(MAKE) --no-print-directory -o $(BUILD)/synth.stamp -o $(BUILD)/synth.v $(BUILD)/equivalence/synth.passed > $(BUILD)/ci_equivalence.log 2>&1 & proof=$$!; \
 	for step in $(CI_STEPS); do \
-	  if [ $$step = eqcheck ]; then \
+	  if [ $$step = equivalence ]; then \
 	    echo "ci: waiting for the synthesized netlist's proof"; \
-	    wait $$proof || { cat $(BUILD)/ci_equivalence.log; failed=$$((failed + 1)); echo "ci: eqcheck FAILED"; break; }; \
+	    wait $$proof || { cat $(BUILD)/ci_equivalence.log; failed=$$((failed + 1)); echo "ci: equivalence FAILED"; break; }; \
 	    cat $(BUILD)/ci_equivalence.log; \
 	  fi; \
 	  echo "ci: $$step"; \
@@ -152,19 +152,17 @@ $(BUILD)/final.gds: $(BUILD)/final.stamp
 $(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.gds
 
 # The whole sign-off of the final layout, then the project's own checks. Both run, and either failure fails the target.
+# The sign-off command has a line of its own, without $(MAKE), so that make -n only prints it.
 SIGNOFF_ARGS ?= -j 4
 -include tools/checks.mk
 signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
-	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
-	else \
-	  echo "signoff: no own-checks target (tools/checks.mk), so the project's own checks did not run"; status=1; \
-	fi; \
-	exit $$status
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
+	$(MAKE) --no-print-directory own-checks; echo $$? > $(BUILD)/own_checks.status
+	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "signoff: the sign-off run failed"; exit 1; }
+	@test "$$(cat $(BUILD)/own_checks.status)" = 0 || \
+	  { echo "signoff: the own checks failed, or tools/checks.mk gives no own-checks target"; exit 1; }
 
 # the routed netlist against the RTL, through the synthesized one
-eqcheck-final: $(BUILD)/equivalence/final.passed
+equivalence-final: $(BUILD)/equivalence/final.passed
 $(BUILD)/equivalence/final.passed: $(BUILD)/final.v $(BUILD)/equivalence/synth.passed
 	$(run_final_equivalence)

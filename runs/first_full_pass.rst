@@ -79,7 +79,7 @@ Global routing ended with no overflow. The horizontal layers that carry the wide
 
 The grid was the one fix this pass needed before it routed clean: an earlier pass of the same netlist dropped 7.1% on VDD, because the stacks from M5 to M8 were built under only half of the M8 straps, and the south half of the core was fed sideways. Straps on M7 that join M6 to the mesh took the drop to 0.83%. One router spacing violation on M4 beside the lower residual SRAM went away once stacked SRAMs kept one row apart with their pins on the M4 tracks.
 
-Equivalence: the routed netlist was proved equal to the synthesized netlist with ``scan_en`` held at 0 (``make eqcheck-final``: 13,077 registers paired, 27,255 compare points, 4 s), and that synthesized netlist, byte for byte the one that CI builds, is proved equal to the RTL in CI. Glitches and clock-domain crossings are not part of either proof.
+Equivalence: the routed netlist was proved equal to the synthesized netlist with ``scan_en`` held at 0 (``make equivalence-final``: 13,077 registers paired, 27,255 compare points, 4 s), and that synthesized netlist, byte for byte the one that CI builds, is proved equal to the RTL in CI. Glitches and clock-domain crossings are not part of either proof.
 
 The own clock report passed on the routed database, but its bad case (a flip-flop moved onto the clock port net) failed for another reason than the one it names, because the timing run of the damaged routed copy stops. Figures on the SRAMs rest on their typical-only views and are estimates.
 

@@ -56,4 +56,4 @@ Timing was already met on this layout, at every corner and in both modes, by the
 
 The SRAMs were left on the register tree rather than taken off it before the tree was built. In a first routed layout of the same flow, without the skew bound, their clock pins arrived within 5 ps of the mean arrival of the flip-flops at SS and FF, and the port registers within 8 ps. The SRAMs' own 50 ps hold requirement is met by hold buffers.
 
-Note that laypnr's ``extract_parasitics`` gives the timer no wires unless the SPEF is read back (or ``-for_timing`` is given). The first routed reports of this run were taken without that and showed false hold misses of up to 47 ps, so the stage reports now read the SPEF back. Not checked in this run: the decks, the function group and the own checks.
+Note that the router's extraction gives the timer no wires unless the SPEF is read back. The first routed reports of this run were taken without that and showed false hold misses of up to 47 ps, so the stage reports now read the SPEF back. Not checked in this run: the decks, the function group and the own checks.

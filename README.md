@@ -27,7 +27,7 @@ The design is **not signed off**. The whole flow runs from RTL to GDS at full si
 | Reset in four states | no unknown output after reset | none, on the synthesized and routed netlists | own reset check |
 | Utilization | 54% at the floorplan | 54%, then 60.1% routed | sign-off `placement` |
 | Routing | no violation, M1 to M7 | 0 router violations, no overflow, nothing above M7 | sign-off `routing` |
-| Equivalence of the routed netlist | proved equal to the RTL, scan held off | proved, through the synthesized netlist | `make eqcheck-final`, CI's `eqcheck` |
+| Equivalence of the routed netlist | proved equal to the RTL, scan held off | proved, through the synthesized netlist | `make equivalence-final`, CI's `equivalence` |
 | Power on the workload, TT | none stated | 66.4 mW, 36.3 mW of it SRAMs (estimate) | sign-off `power` |
 
 ## RTL freeze
@@ -55,7 +55,7 @@ CI does not run the whole sign-off: it runs the sign-off of the sources and the 
 | --- | --- |
 | `make ci` | The test command: sign-off of the sources (lock, design, bench, coverage, mutants), synthesis, floorplan and placement, the placement and floorplan checks, equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF. `.ci/run` calls it. It takes about 40 minutes, most of it the proof of the synthesized netlist. |
 | `make synth`, `make floorplan`, `make place` | One stage each. A stage is redone only when the content of its inputs changes. |
-| `make eqcheck`, `make early`, `make check-floorplan`, `make place-checks` | Checks of the placed design. |
+| `make equivalence`, `make early`, `make check-floorplan`, `make place-checks` | Checks of the placed design. |
 | `make final`, `make signoff`, `make own-checks` | The rest of the flow to GDS, the whole sign-off, and the project's own checks on the routed database. |
 | `python3 model/shd_model.py` | Self-test of the reference model. |
 | `python3 model/make_cases.py` | Regenerates `tests/cases/`. |
