@@ -128,7 +128,7 @@ Wide buses. Three groups of wires cross the logic band: 576 residual bits from t
 Power grid
 ----------
 
-The grid has rails on M1 and M2, straps on M5 and M6 (M5 crosses the SRAMs' M4 pins) and a mesh on M8 and M9. The block's supply pins are its M9 straps. Signals route on M1 to M7. For IR analysis each 256x128 SRAM adds 3 mW and each 256x64 SRAM 1.5 mW at full rate, and the static drop must stay within 3% on each rail. The block's share of the chip's drop budget is that 3%, because the chip's own drop to the block's pins adds to it.
+The grid has rails on M1 and M2, straps on M5, M6 and M7 (M5 crosses the SRAMs' M4 pins, and M7 joins M6 to the mesh) and a mesh on M8 and M9. The block's supply pins are its M9 straps. Signals route on M2 to M7 and reach the cells' M1 pins through V1, because the router's own M1 wires broke the kit's V0 rule (V0.M1.AUX.3) beside some cell pins. For IR analysis each 256x128 SRAM adds 3 mW and each 256x64 SRAM 1.5 mW at full rate, and the static drop must stay within 3% on each rail. The block's share of the chip's drop budget is that 3%, because the chip's own drop to the block's pins adds to it.
 
 Power and threshold voltage
 ---------------------------
