@@ -68,8 +68,8 @@ export HOLD_SLACK_MARGIN      = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)pre_global_route.tcl
 
 # routed repair, in ps
-export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN  = 5
+export ECO_SETUP_MARGIN = 30
+export ECO_HOLD_MARGIN  = 10
 
 # fill and final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_report.tcl
