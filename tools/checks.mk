@@ -84,6 +84,9 @@ clock-report: $(call unstaged,$(CLOCK_DB) $(BUILD)/place.odb)
 	@mkdir -p $(CHECKS_DIR)/clock_case
 	$(call expect_failure,tests/cases/clock_flop_on_port.tcl,\
 	  CASE_INPUT=$(abspath $(CLOCK_DB)) CASE_OUTPUT=$(abspath $(CHECKS_DIR)/clock_case/design.odb) \
-	  $(LAYPNR) -exit -no_init tests/cases/clock_flop_on_port.tcl > $(CHECKS_DIR)/clock_case/edit.log 2>&1,\
+	  $(LAYPNR) -exit -no_init -threads $(CHECKS_THREADS) tests/cases/clock_flop_on_port.tcl > $(CHECKS_DIR)/clock_case/edit.log 2>&1,\
 	  $(CLOCK_REPORT) --work $(CHECKS_DIR)/clock_case --design $(CHECKS_DIR)/clock_case/design.odb $(CLOCK_ROUTED),\
 	  $(CHECKS_DIR)/clock_case/check.log)
+
+# congestion map of the clock-tree stage, from a global route of the router's own
+CONGESTION_MAP = python3 scripts/congestion_map.py --router "$(LAYPNR) -exit -no_init -threads $(THREADS) {script}"
