@@ -151,11 +151,13 @@ $(BUILD)/final.gds: $(BUILD)/final.stamp
 	$(run_final)
 $(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.gds
 
-# The whole sign-off of the final layout, then the project's own checks. Both run, and either failure fails the target.
+# The hand-off views and their check, the whole sign-off of the final layout, then the project's own checks. The
+# sign-off and the own checks both run, and either failure fails the target.
 # The sign-off command has a line of its own, without $(MAKE), so that make -n only prints it.
 SIGNOFF_ARGS ?= -j 4
 -include tools/checks.mk
-signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v
+include tools/views.mk
+signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(BUILD)/own_checks.status
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "signoff: the sign-off run failed"; exit 1; }
@@ -166,3 +168,10 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v
 equivalence-final: $(BUILD)/equivalence/final.passed
 $(BUILD)/equivalence/final.passed: $(BUILD)/final.v $(BUILD)/equivalence/synth.passed
 	$(run_final_equivalence)
+
+# layout pictures for the run records: cells by unit on the final DEF, and the congestion map of the clock-tree DEF
+.PHONY: pictures
+pictures:
+	python3 scripts/unit_picture.py $(BUILD)/final.def runs/layout_units.png
+	$(CONGESTION_MAP) --work $(BUILD)/congestion $(BUILD)/cts.def runs/layout_congestion.png
+	python3 scripts/bus_routes.py $(BUILD)/final.def

@@ -57,6 +57,7 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# No sources are given, because the chip's bumps are not placed yet: each supply is fed over its M9 pins.
 [power]
 mode = "func"
 workload = "test=workload"
@@ -101,3 +102,11 @@ from = ["u_regs.u_bridge.read_data"]
 to = ["u_regs.read_data"]
 reason = "read data held in clk, taken in hclk only once the synchronized acknowledge is seen"
 
+# hand-off views, written by make views from the final database
+[[rebuilt]]
+committed = "views/honshu_shd.lef"
+built = "$build/views/honshu_shd.lef"
+
+[[rebuilt]]
+committed = "views/honshu_shd_*.lib"
+built = "$build/views/honshu_shd_*.lib"
