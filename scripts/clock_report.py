@@ -70,7 +70,13 @@ def main():
                 flops = int(line.split()[1])
         if status != 0 or flops is None:
             failures.append(f"{corner}: the timing run failed (log {log_path})")
+            for line in open(log_path):
+                if line.startswith(("Error", "[ERROR")):
+                    failures.append(f"{corner}: {line.strip()}")
             continue
+        unbuffered = {}
+        for clock, values in read_lines(log_path, "UNBUFFERED"):
+            unbuffered.setdefault(clock, []).append(values["instance"])
         sinks = 0
         for clock in CLOCKS:
             values = found.get(clock)
@@ -83,7 +89,10 @@ def main():
             if int(values["buffers"]) == 0:
                 failures.append(f"{corner}: {clock} has no clock tree")
             elif int(values["unbuffered"]):
-                failures.append(f"{corner}: {nl.plural(int(values['unbuffered']), 'flip-flop')} on {clock} straight on the port, with no buffer above")
+                names = ", ".join(unbuffered.get(clock, []))
+                count = nl.plural(int(values["unbuffered"]), "flip-flop")
+                failures.append(f"{corner}: {count} on {clock} straight on the port, with no buffer above "
+                                f"({names or 'not named'})")
             rows.append((clock, corner, values))
         if sinks != flops:
             failures.append(f"{corner}: {sinks} flip-flops on clk and hclk, {flops} in the design")

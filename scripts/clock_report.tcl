@@ -74,7 +74,7 @@ foreach clock [all_clocks] {
     set name [get_name $clock]
     set times {}
     set missing 0
-    set unbuffered 0
+    set unbuffered {}
     set levels {}
     array unset tree
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -88,7 +88,7 @@ foreach clock [all_clocks] {
         }
         lappend times $late
         lassign [buffers_above [$inst findITerm CLK]] depth buffers
-        if {$depth <= 0} { incr unbuffered }
+        if {$depth <= 0} { lappend unbuffered $inst_name }
         lappend levels $depth
         foreach buffer $buffers { set tree($buffer) 1 }
     }
@@ -104,5 +104,10 @@ foreach clock [all_clocks] {
     set levels [lsort -integer $levels]
     puts [format "CLOCK %s sinks %d missing %d min_ps %.1f mean_ps %.1f max_ps %.1f skew_ps %.1f buffers %d levels %d-%d unbuffered %d" \
               $name $count $missing $low $mean $high [expr {$high - $low}] [array size tree] \
-              [lindex $levels 0] [lindex $levels end] $unbuffered]
+              [lindex $levels 0] [lindex $levels end] [llength $unbuffered]]
+
+    # Name the first few flip-flops that hang on the port.
+    foreach inst_name [lrange [lsort $unbuffered] 0 4] {
+        puts "UNBUFFERED $name instance $inst_name"
+    }
 }
