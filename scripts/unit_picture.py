@@ -1,0 +1,250 @@
+#!/usr/bin/env python3
+# Layout picture by unit
+
+import argparse
+import collections
+import re
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import kit
+import layout_def
+import netlist as nl
+
+# units from west to east, with the names of their cells
+UNITS = (
+    ("record intake and loaders", 0xE6862E, r"u_front_end\.u_record_queue\.|u_back_end\.u_codebook\."),
+    ("residual ring and fetch", 0xBCBD22, r"u_front_end\.u_residual_buffer\."),
+    ("decoder windows and codes", 0xD62728, r"u_front_end\.g_decoder\[\d\]\.u_decoder\.(?!store_)"),
+    ("decoder residual stores", 0xF4A6A0, r"u_front_end\.g_decoder\[\d\]\.u_decoder\.store_"),
+    ("sequencer", 0xE377C2, r"u_back_end\.u_sequencer\."),
+    ("basis evaluator", 0x2CA02C, r"u_back_end\.u_basis\."),
+    ("lanes", 0x1F77B4, r"u_back_end\.u_lane_array\."),
+    ("color queue", 0x9467BD, r"u_back_end\.u_color_queue\."),
+    ("registers and bridge", 0x17BECF, r"u_regs\."),
+)
+CLOCK = ("clock tree and reset", 0x505050, r"u_reset_sync\.")
+UNTRACED = ("not traced", 0xC8C8C8, r"$^")
+GROUPS = UNITS + (CLOCK, UNTRACED)
+PATTERNS = [re.compile(pattern) for _, _, pattern in GROUPS]
+SRAM_FILL = 0xF0F0F0
+INK = 0x202020
+
+# Clock and scan pins are not followed, and neither are nets with more sinks than this (resets, enables, scan
+# enable), which would carry one unit's colour across the block.
+SKIPPED_PINS = {"CLK", "SI", "SE", "clk"}
+FANOUT_LIMIT = 48
+CHANNELS = ("red", "green", "blue")
+
+
+def unit_of_name(name):
+    for index, pattern in enumerate(PATTERNS):
+        if pattern.match(name):
+            return index
+    return None
+
+
+def sram_label(name):
+    words = name.split(".")
+    if "u_codebook" in words:
+        bank = name.split("g_bank[")[1][0]
+        channel = int(name.split("g_channel[")[1][0])
+        return f"codebook {CHANNELS[channel]} bank {bank}"
+    for word in words:
+        if word.startswith("u_ring_"):
+            return f"residual ring {word[len('u_ring_'):]}"
+    return words[-2] if len(words) > 1 else name
+
+
+def trace_units(design, masters, cells):
+    """Give each logic cell the unit of its nearest named cell, first through the cells it drives, then through
+    the cells that drive it."""
+    index_of = {component.name: index for index, component in enumerate(cells)}
+    inputs = [[] for _ in cells]
+    outputs = [[] for _ in cells]
+    drivers = []
+    sinks = []
+    clock_nets = set()
+    for net, pins in design.connections.items():
+        driver = None
+        loads = []
+        for instance, pin in pins:
+            index = index_of.get(instance)
+            if index is None:
+                continue
+            direction = masters[cells[index].master].directions.get(pin)
+            if direction == "OUTPUT":
+                driver = index
+            elif pin not in SKIPPED_PINS:
+                loads.append(index)
+            if pin in ("CLK", "clk") and direction == "INPUT":
+                clock_nets.add(len(drivers))
+        if net.startswith("clknet_") or net in ("clk", "hclk"):
+            clock_nets.add(len(drivers))
+        if len(loads) > FANOUT_LIMIT:
+            loads = []
+        number = len(drivers)
+        drivers.append(driver)
+        sinks.append(loads)
+        if driver is not None:
+            outputs[driver].append(number)
+        for load in loads:
+            inputs[load].append(number)
+
+    # seed units from names, and the clock tree from the clock nets
+    unit = [unit_of_name(component.name) for component in cells]
+    clock_group = GROUPS.index(CLOCK)
+    for number in clock_nets:
+        driver = drivers[number]
+        if driver is not None and unit[driver] is None:
+            unit[driver] = clock_group
+    seeds = sum(1 for value in unit if value is not None)
+
+    # walk back from each named cell through the logic that feeds it
+    queue = collections.deque(index for index, value in enumerate(unit) if value is not None and value != clock_group)
+    while queue:
+        index = queue.popleft()
+        for number in inputs[index]:
+            driver = drivers[number]
+            if driver is not None and unit[driver] is None:
+                unit[driver] = unit[index]
+                queue.append(driver)
+    backward = sum(1 for value in unit if value is not None) - seeds
+
+    # then forward from every cell with a unit, for logic that feeds only ports or wide nets
+    queue = collections.deque(index for index, value in enumerate(unit) if value is not None and value != clock_group)
+    while queue:
+        index = queue.popleft()
+        for number in outputs[index]:
+            for load in sinks[number]:
+                if unit[load] is None:
+                    unit[load] = unit[index]
+                    queue.append(load)
+    forward = sum(1 for value in unit if value is not None) - seeds - backward
+    print(f"unit picture: {seeds} cells named or on the clock, {backward} traced from their loads, "
+          f"{forward} from their drivers", flush=True)
+    untraced = GROUPS.index(UNTRACED)
+    return [untraced if value is None else value for value in unit]
+
+
+def label(shapes, text, x, y, size, vertical=False):
+    """Write text as polygons, size being the letter height in um, from its lower left corner (or upward)."""
+    import klayout.db as db
+
+    generator = db.TextGenerator.default_generator()
+    scale = size / (generator.height() * generator.dbu())
+    region = generator.text(text, 0.001, scale)
+    rotation = 1 if vertical else 0
+    shapes.insert(region.transformed(db.Trans(rotation, False, round(x * 1000), round(y * 1000))))
+
+
+def text_size(text, length, largest):
+    """Letter height that fits the text into a length in um."""
+    return min(largest, length / (0.8 * len(text)))
+
+
+def draw(design, masters, cells, units, srams, image, width, caption):
+    import klayout.db as db
+    import klayout.lay as lay
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("units")
+    layers = [layout.layer(number + 1, 0) for number in range(len(GROUPS))]
+    sram_layer = layout.layer(100, 0)
+    frame_layer = layout.layer(101, 0)
+    text_layer = layout.layer(102, 0)
+    text_shapes = top.shapes(text_layer)
+
+    # cells, SRAMs and the die
+    for component, group in zip(cells, units):
+        top.shapes(layers[group]).insert(db.DBox(*component.box(masters, design.dbu)))
+    for component in srams:
+        x0, y0, x1, y1 = component.box(masters, design.dbu)
+        top.shapes(sram_layer).insert(db.DBox(x0, y0, x1, y1))
+        name = sram_label(component.name)
+        size = text_size(name, 0.85 * (y1 - y0), 3.2)
+        label(text_shapes, name, (x0 + x1 + size) / 2, y0 + 0.08 * (y1 - y0), size, vertical=True)
+    die = db.DBox(*(value / design.dbu for value in design.die))
+    top.shapes(frame_layer).insert(db.DPath([db.DPoint(die.left, die.bottom), db.DPoint(die.left, die.top),
+                                             db.DPoint(die.right, die.top), db.DPoint(die.right, die.bottom),
+                                             db.DPoint(die.left, die.bottom)], 0.4))
+
+    # Lay out the legend below the die in rows of three, west to east first.
+    counts = collections.Counter(units)
+    columns = 3
+    step_x = die.width() / columns
+    step_y = 5.5
+    for number, (name, _, _) in enumerate(GROUPS):
+        x = die.left + (number % columns) * step_x
+        y = die.bottom - 7.0 - (number // columns) * step_y
+        top.shapes(layers[number]).insert(db.DBox(x, y, x + 3.5, y + 3.5))
+        label(text_shapes, f"{name} ({counts[number]})", x + 5.0, y + 0.4, 2.8)
+    rows = (len(GROUPS) + columns - 1) // columns
+    label(text_shapes, caption, die.left, die.bottom - 7.0 - rows * step_y, 2.8)
+    bottom = die.bottom - 9.0 - rows * step_y
+
+    view = lay.LayoutView()
+    view.show_layout(layout, False)
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    styles = [(layer, color, color) for layer, (_, color, _) in zip(layers, GROUPS)]
+    styles += [(sram_layer, SRAM_FILL, INK), (frame_layer, INK, INK), (text_layer, INK, INK)]
+    for layer, fill, frame in styles:
+        info = layout.get_info(layer)
+        node = lay.LayerPropertiesNode()
+        node.source = f"{info.layer}/{info.datatype}@1"
+        node.fill_color = fill
+        node.frame_color = frame
+        node.dither_pattern = 0
+        view.insert_layer(view.end_layers(), node)
+    view.max_hier()
+
+    margin = 2.0
+    area = db.DBox(die.left - margin, bottom, die.right + margin, die.top + margin)
+    height = round(width * area.height() / area.width())
+    view.zoom_box(area)
+    view.save_image(image, width, height)
+    return height
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Picture of a layout with its standard cells coloured by unit.")
+    parser.add_argument("def_file")
+    parser.add_argument("image")
+    parser.add_argument("--width", type=int, default=900)
+    arguments = parser.parse_args()
+
+    print(f"unit picture: reading {arguments.def_file}", flush=True)
+    if not os.path.isfile(arguments.def_file):
+        nl.fail(f"missing file {arguments.def_file}")
+    masters = layout_def.read_lefs(kit.lefs())
+    design = layout_def.read_def(arguments.def_file)
+    cells = []
+    srams = []
+    for component in design.components:
+        if component.master in kit.SRAMS:
+            srams.append(component)
+        elif not nl.PHYSICAL_ONLY.match(component.master):
+            cells.append(component)
+    print(f"unit picture: {len(cells)} logic cells, {len(srams)} SRAMs, {len(design.connections)} nets", flush=True)
+    if len(srams) != 8:
+        nl.fail(f"expected 8 SRAMs, found {len(srams)}")
+
+    units = trace_units(design, masters, cells)
+    counts = collections.Counter(units)
+    for number, (name, _, _) in enumerate(GROUPS):
+        print(f"unit picture: {name}: {counts[number]} cells", flush=True)
+    named = sum(counts[number] for number in range(len(UNITS)))
+    if named < 0.9 * len(cells):
+        nl.fail(f"only {named} of {len(cells)} cells traced to a unit")
+
+    caption = f"{os.path.basename(arguments.def_file)}: standard cells by unit, SRAMs labelled, fill and taps left out"
+    height = draw(design, masters, cells, units, srams, arguments.image, arguments.width, caption)
+    size = os.path.getsize(arguments.image)
+    print(f"unit picture: wrote {arguments.image}, {arguments.width} x {height} px, {size // 1024} kB")
+
+
+if __name__ == "__main__":
+    main()
