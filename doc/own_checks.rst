@@ -114,7 +114,7 @@ Bad inputs
      - Expected failure
    * - ``scan_enable_tied.edit``
      - ``SE`` of one ``hclk`` scan flip-flop (``u_regs.scratch[5]``) tied low
-     - chain 15 delivers no known bit
+     - chain 15 fails: no known bit reaches ``scan_out[15]``, or the chain is shorter than the netlist's, depending on whether the captured ``D`` is known
    * - ``reset_open_output.edit``
      - ``col_valid`` cut from its driver in the synthesized netlist
      - ``col_valid`` is Z after reset
@@ -126,7 +126,7 @@ Bad inputs
      - SLVT above 32%
    * - ``clock_flop_on_port.tcl``
      - One color-queue flip-flop moved from the tree to the ``clk`` port net
-     - a flip-flop straight on the port
+     - a flip-flop straight on the port, named in the message. On a routed database the case routes the two nets it changed again, so that the timing run completes.
 
 The ``.edit`` cases are sed scripts applied to a copy of the netlist. The ``.tcl`` case edits a copy of the database.
 
