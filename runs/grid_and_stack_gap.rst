@@ -46,4 +46,4 @@ Sign-off's routing and drop checks were run on this layout alone:
 
 The placement changed with the grid, which explains the new placed WNS. The flow's own drop report (``6_report.log``) reads 8.0% on VDD. It prices every cell at the slow corner with default activity, which is far above the workload's power that sign-off uses, so it is not the figure to judge.
 
-The floorplan check still plans the residual SRAMs edge to edge, so ``make check-floorplan`` fails on ``u_ring_low`` until its plan leaves the same gap. The specification's grid section still names straps on M5 and M6 only.
+The floorplan check plans the same gap from ``MACRO_STACK_GAP_ROWS``. At the time of this run the specification's grid section still named straps on M5 and M6 only.

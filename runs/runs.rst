@@ -60,3 +60,12 @@ Each row is one run of the flow. WNS and TNS are setup at SS in the functional m
      - 0
      - 0 router, 1 DRC deck marker
      - 21,891 (cells and SRAMs)
+   * - Second full pass (second_full_pass.rst)
+     - 7f5b6f4 and flow/reset_bypass.tcl
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +24.4 (sign-off, SS)
+     - 0
+     - +7.2 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC deck markers
+     - 21,847 (cells and SRAMs)
