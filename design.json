@@ -63,10 +63,10 @@
       "+test=format +seed=3",
       "+test=chunks +seed=4",
       "+test=ring +seed=5",
-      "+test=core_reset +seed=6",
-      "+test=bridge_reset +seed=7",
-      "+test=reset_edge +seed=8",
-      "+test=registers +seed=9",
+      "+test=core_reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=bridge_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_edge +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=registers +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=wake +seed=10",
       "+test=decode +seed=12"
     ]

@@ -45,12 +45,14 @@ Test cases
 
 A stream offers an item only after the case has received ``gate`` colors, and then waits ``pause`` more cycles. This is how a case holds one stream back while another runs ahead. A checkpoint reads BANKS, or counts the residual beats accepted, at a given number of colors plus a delay.
 
+The generator also writes the testbench's bad cases, ``bench_NAME.edit``, which are described under Resets below.
+
 Testbench
 ---------
 
 The top module is ``honshu_shd_tb`` in ``tb/honshu_shd_tb.sv``, with the block instantiated as ``dut``. It uses no DPI, writes no files, does not override ``LANES`` and reads nothing inside the block. It holds ``scan_en`` and ``scan_in`` low, and ``test_mode`` low except in one part of the ``core_reset`` run.
 
-Every run starts with ``rst_n`` and ``hresetn`` low from time zero and nothing else initialized. Each stream driver follows the AXI4-Stream rule, adds random gaps where the run asks for them (seeded by ``+seed``) and drives random data while its valid is low. ``col_ready`` is high, random, or low for long stretches. The following checks apply in every run:
+Most runs start with ``rst_n`` and ``hresetn`` low from time zero and nothing else initialized. The ``core_reset`` and ``reset_edge`` runs start with both resets high instead, so that the block runs from its start state for 24 ``clk`` cycles before the first reset. No output is judged before a reset has acted on it. Each stream driver follows the AXI4-Stream rule, adds random gaps where the run asks for them (seeded by ``+seed``) and drives random data while its valid is low. ``col_ready`` is high, random, or low for long stretches. The following checks apply in every run:
 
 .. list-table::
    :header-rows: 1
@@ -62,11 +64,11 @@ Every run starts with ``rst_n`` and ``hresetn`` low from time zero and nothing e
    * - Color port
      - ``col_data`` holds the last color sent while ``col_valid`` is low, and is 0 after a reset. Valid and data stay unchanged until the handshake.
    * - Ports in reset
-     - ``rec_ready``, ``cb_tready``, ``res_tready`` and ``col_valid`` are low from the second ``clk`` edge after ``rst_n`` falls to the second edge after it rises. With ``test_mode`` high, which bypasses the synchronizer, they are low from the second edge after ``rst_n`` falls to the last edge before it rises.
+     - ``rec_ready``, ``cb_tready``, ``res_tready`` and ``col_valid`` are low from the second ``clk`` edge after ``rst_n`` falls to the second edge after it rises. With ``test_mode`` high, which bypasses the synchronizer, they are low from the second edge after ``rst_n`` falls to the last edge before it rises. Out of reset, an unknown value on a ready, on ``col_valid`` or on the data of a valid color fails the run.
    * - Ring limit
      - No residual beat is accepted more than 256 lines past the start of the newest record accepted (position 0 before the first record).
    * - AHB-Lite responses
-     - ERROR takes two cycles. ``ahb_rdata`` is 0 except in the last cycle of an OKAY read. Outside data phases and during ``hresetn``, ``ahb_readyout`` is high and ``ahb_resp`` low. hclk registers answer without wait states. Wrong sizes and unaligned addresses end with ERROR.
+     - ERROR takes two cycles. ``ahb_rdata`` is 0 except in the last cycle of an OKAY read. Outside data phases and during ``hresetn``, ``ahb_readyout`` is high and ``ahb_resp`` low. hclk registers answer without wait states. Wrong sizes and unaligned addresses end with ERROR. After the first ``hresetn``, an unknown value on an AHB output fails the run.
    * - Clock domain flag
      - A clk-register access ends with ERROR when ``CLK_RESET`` is known to be 1 and with OKAY when it is known to be 0. STATUS agrees with the clk domain. The testbench takes the flag as settled two ``clk`` and four ``hclk`` cycles after the clk domain enters or leaves reset, whatever ``hresetn`` does. That is one ``hclk`` cycle more than the specification states, to allow for the start of the transfer.
    * - Counters
@@ -113,19 +115,19 @@ A run is chosen by ``+test=NAME``. The sign-off adds ``+period_ns`` for ``clk`` 
      - The stream a full ring ahead of the first record (exactly 256 beats accepted). Two records sharing a line across a 1,500-cycle pause in the records with the ring full (exactly 256 lines past their line). A record just under one ring after the previous start whose codes cross into the next lap. Records 156 lines ahead of a stream that pauses 1,000 cycles. Two records sharing a line across a pause in the stream. A corrupted bit that gives a format error, and one that makes a record read 21 bits into the next record. A stream that ends exactly at the last record's last code.
      - R2, R3, R6, S2, Residual stream and ring
      - The exact ``res_tready`` limit outside the two checkpoints, where only the upper bound is checked.
-   * - ``+test=core_reset +seed=6``
-     - ``rst_n`` alone for 32 cycles after 100 colors of random traffic, while a color waits on the port, with accesses to RECORDS and STATUS during it. SCRATCH must keep its value. A fresh case is offered from inside the reset, so a record, a codebook beat and a residual beat wait at the ports in the first cycle after it, and its counters must come out exact. Then a case that ends with bank 0 ready, an idle time, ``rst_n`` again, counters and BANKS read as 0, and a new load 0 used by chunk-0 records. Then three cases of eight lines, each after its own reset and each ending with records in line 7. In the second and third (``stale_high`` and ``stale_low``) the stream waits 400 cycles, so that every decoder holds a record before any line is written, and record 1 starts in line 6 and ends in line 7, or lies in line 7. A block that kept ring data across the reset gives wrong colors there. Last, with ``test_mode`` high, the backpressure case with ``col_ready`` low until the record port has been held off for 100 cycles, ``rst_n`` with every store full, and a fresh case from inside the reset with exact counters.
+   * - ``+test=core_reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6``
+     - Both resets at their minimum length from the start state, falling together, with a fresh case offered in the first cycle after ``rst_n``. Then ``rst_n`` alone three times in the ``reset_traffic`` case, each when a color is held on the port, a record is offered, accepted records wait for their colors and both streams are part-way. SCRATCH is written and read during the reset and keeps its value. The fresh case after the reset is offered from inside it in the first round and from the first cycle after it in the others, and its counters must come out exact. Then a case that ends with bank 0 ready, an idle time, ``rst_n`` again, counters and BANKS read as 0, and a new load 0 used by chunk-0 records. Then three cases of eight lines, each after its own reset and each ending with records in line 7. In the second and third (``stale_high`` and ``stale_low``) the stream waits 400 cycles, so that every decoder holds a record before any line is written, and record 1 starts in line 6 and ends in line 7, or lies in line 7. A block that kept ring data across the reset gives wrong colors there. Last, with ``test_mode`` high, the backpressure case with ``col_ready`` low until the record port has been held off for 100 cycles, ``rst_n`` with every store full, and a fresh case from inside the reset with exact counters.
      - R4, S3, S5, Resets
      - Resets shorter than the minimum. Scan shift with ``test_mode`` high.
-   * - ``+test=bridge_reset +seed=7``
-     - ``rst_n`` for its minimum length starting at each ``clk`` offset from 12 cycles before the address phase of a RECORDS read to 27 cycles after it, so that some reads wait while ``CLK_RESET`` rises. The read ends with OKAY and the value before the reset, or with ERROR, SCRATCH keeps its value, and later accesses behave. ``hresetn`` for four cycles at each of 10 ``hclk`` offsets, after which SCRATCH is 0 and the counters are untouched. ``hresetn`` pulses in mid-traffic while every color is checked.
+   * - ``+test=bridge_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7``
+     - ``rst_n`` for its minimum length from each ``clk`` offset between 12 cycles before and 30 cycles after the address phase of a RECORDS read or a CLEAR write, then from every second offset up to 44. The reset thus meets every cycle of the request and acknowledge handshake, its return to zero and the RES_PACKETS read in the cycle after the access. Each access ends with OKAY or ERROR, a read with OKAY returns the value before the reset, a read after a CLEAR that ended with OKAY returns 0, and SCRATCH keeps its value. ``hresetn`` for four cycles from each of 13 ``hclk`` offsets after the address phase of a RECORDS read or of a CLEAR write with bit 0 low, followed by a read of another counter on the first edge with ``hresetn`` high. That read must end with OKAY and the counter's value, SCRATCH is 0 after it, and all six counters keep their values. ``hresetn`` pulses in mid-traffic during a COLORS read, each followed by a counter read in the first cycle after it, while every color is checked.
      - R4, Where requests meet
      - Offsets of less than one ``clk`` cycle.
-   * - ``+test=reset_edge +seed=8``
-     - CLEAR writes offered while ``hresetn`` is low, which must be ignored. An access whose address phase is on the first ``hclk`` edge with ``hresetn`` high (a SCRATCH write that must not be lost, an ID read, a RECORDS read that must end with OKAY, because ``hresetn`` leaves ``CLK_RESET`` alone). Accesses that start late in a ``rst_n`` reset and go on across its end: ERROR first, then OKAY once STATUS reads 0, never ERROR after OKAY. A CLEAR write in reset.
+   * - ``+test=reset_edge +seed=8 +verilator+rand+reset+2 +verilator+seed+8``
+     - ``hresetn`` alone from the start state with a SCRATCH write on its first edge, then ``rst_n`` alone from the start state with a fresh case offered in the first cycle after it. CLEAR writes offered while ``hresetn`` is low, which must be ignored. An access whose address phase is on the first ``hclk`` edge with ``hresetn`` high (a SCRATCH write that must not be lost, an ID read, a RECORDS read that must end with OKAY, because ``hresetn`` leaves ``CLK_RESET`` alone). Accesses that start late in a ``rst_n`` reset and go on across its end: ERROR first, then OKAY once STATUS reads 0, never ERROR after OKAY. A CLEAR write in reset. A RECORDS read on the first ``hclk`` edge after the clk domain leaves reset, and a STATUS read on each of the next ten edges with a RECORDS read pipelined behind it, which must end with OKAY once STATUS has read 0. Both resets at their minimum length in mid-traffic with a COLORS read in flight, ``hresetn`` falling with ``rst_n``, inside it and rising with it. Last, ``hclk`` at 5.3 ``clk`` periods, where eight ``hclk`` cycles (39.9 ns) set the minimum length of ``rst_n``, and that reset from every third ``clk`` offset across a RECORDS read.
      - R4, S4, Resets
      - The exact cycle at which ``CLK_RESET`` falls.
-   * - ``+test=registers +seed=9``
+   * - ``+test=registers +seed=9 +verilator+rand+reset+2 +verilator+seed+9``
      - Reset values with ``hresetn`` released before ``rst_n``. ID, CONFIG and STATUS, SCRATCH with walking ones and other patterns, writes to read-only and unmapped registers ignored, every wrong size and unaligned address, IDLE, BUSY and unselected transfers, a transfer held by another slave's HREADY, pipelined transfers. Counters and BANKS after a case with format errors, wrong ``cb_tlast`` beats, residual packets and six colors that fall exactly halfway between two values. CLEAR with a wrong size, with bit 0 low and with bit 0 high.
      - Registers, Color arithmetic
      - Counter wrap at 2\ :sup:`32`. Unspecified bits of CONFIG, STATUS and BANKS.
@@ -140,6 +142,108 @@ A run is chosen by ``+test=NAME``. The sign-off adds ``+period_ns`` for ``clk`` 
 
 R5 is a timing finding. The testbench only exercises the decoder loop, in every run, and its timing is covered by placed timing at SS.
 
+Resets
+------
+
+Every reset pulse after power-up has exactly its minimum length, and so do the first resets of ``core_reset`` and ``reset_edge``. The other runs hold both resets a few cycles longer from time zero. ``rst_n`` is low for 32 ``clk`` cycles or 8 ``hclk`` cycles, whichever is longer (30.112 ns at the nominal clocks), and it changes a quarter or three quarters of a cycle after a falling ``clk`` edge. ``hresetn`` comes from an ``hclk`` flip-flop and is low on exactly four edges. The table gives the runs that cover each reset rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Rule
+     - Run
+     - What is checked
+   * - No port accepts a transfer in reset
+     - every run
+     - The clk ports are closed from the second ``clk`` edge after ``rst_n`` falls to the second edge after it rises. During ``hresetn`` the slave is idle and ignores CLEAR writes, and a clk-register access ends with ERROR while ``CLK_RESET`` is 1.
+   * - ``rst_n`` alone in mid-traffic
+     - ``core_reset``
+     - Three resets, each with a color held on the port, a record offered, records waiting for colors, the residual stream part-way and a load part-way. Every color of the next case, its counters and BANKS are exact, and SCRATCH keeps its value.
+   * - ``hresetn`` alone in mid-traffic
+     - ``bridge_reset``
+     - Pulses during a COLORS read while every color is checked. SCRATCH is 0 and counters keep counting.
+   * - Record and stream beats in the first cycle after ``rst_n``
+     - ``core_reset``, ``reset_edge``
+     - A record, a residual beat and a codebook beat are offered in the first ``clk`` cycle after the reset, which the run checks. The case's colors and counters are exact, whether the block takes them in that cycle or later.
+   * - AHB access in the first cycle after ``hresetn``
+     - ``reset_edge``, ``bridge_reset``
+     - SCRATCH writes, ID reads and counter reads on the first edge with ``hresetn`` high, also after a reset that cut a handshake at any cycle. Each ends with OKAY and the right value.
+   * - clk-register access right after ``rst_n``
+     - ``reset_edge``
+     - A read on the first ``hclk`` edge after the clk domain leaves reset, and a STATUS read on each of the next ten edges with a read pipelined behind it. ERROR only while ``CLK_RESET`` is 1, OKAY once STATUS has read 0.
+   * - Each reset alone at its minimum length
+     - every reset run
+     - Both lengths above. The 8-``hclk`` bound of ``rst_n`` is used in ``reset_edge`` with ``hclk`` at 5.3 ``clk`` periods.
+   * - Both resets together at their minimum length
+     - ``core_reset``, ``reset_edge``
+     - Falling together from the start state, and in mid-traffic falling together, nested and rising together, with a COLORS read in flight.
+   * - From a random start state
+     - ``core_reset``, ``reset_edge``, ``bridge_reset``, ``registers``
+     - The block runs from its start state before the first reset. The sign-off starts these runs random (below).
+   * - A reset in each cycle of a register transfer
+     - ``bridge_reset``, ``reset_edge``
+     - ``rst_n`` from every ``clk`` offset across a read and a write and the read behind them, at both clock ratios. ``hresetn`` from every ``hclk`` offset across a read and a write.
+
+The sign-off builds the testbench with ``--x-initial unique`` and starts every variable at 0 unless the plusargs say otherwise. An all-zero start hides a flip-flop that a reset should clear to 0 but leaves alone. The four runs in the table above therefore add ``+verilator+rand+reset+2`` and a seed, so that every flip-flop, memory word and uninitialized variable starts random. The netlist runs of the sign-off add their own start after these plusargs. In a four-state simulator the block starts unknown. The checks compare with ``!==`` and fail on an unknown handshake or AHB output, so an unknown value never passes as 0 there.
+
+Each check of this section has a bad case in ``tests/cases/bench_NAME.edit``. The first line of the file gives the message that the run must fail with, and the header names the file to edit, the run and the start. ``make bench-cases`` applies each case to a copy of the sources, runs the named plusargs in the simulator from the named start, and fails unless every case fails with its message. ``make signoff`` runs it with the own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 16 14
+
+   * - Bad case
+     - Fault
+     - Run
+     - Start
+   * - ``bench_port_unknown``
+     - ``rec_ready``'s flip-flop left out of the clk reset
+     - ``core_reset``
+     - four-state
+   * - ``bench_ahb_unknown``
+     - The AHB response flip-flop left out of ``hresetn``
+     - ``reset_edge``
+     - four-state
+   * - ``bench_scratch_unreset``
+     - SCRATCH left out of ``hresetn``
+     - ``core_reset``
+     - four-state
+   * - ``bench_first_write_lost``
+     - The slave takes transfers only from the second edge after ``hresetn``
+     - ``reset_edge``
+     - zero
+   * - ``bench_scratch_core_reset``
+     - SCRATCH cleared by the clk reset
+     - ``core_reset``
+     - zero
+   * - ``bench_first_cycle_late``
+     - The testbench offers the fresh case a cycle late
+     - ``core_reset``
+     - zero
+   * - ``bench_not_in_flight``
+     - The testbench resets after every stream has ended
+     - ``core_reset``
+     - zero
+   * - ``bench_stale_read``
+     - A request rises while the previous acknowledge is still seen
+     - ``bridge_reset``
+     - zero
+   * - ``bench_clear_ignored``
+     - CLEAR ends with OKAY but clears nothing
+     - ``bridge_reset``
+     - zero
+   * - ``bench_clear_any_data``
+     - CLEAR clears whatever bit 0 holds
+     - ``bridge_reset``
+     - zero
+   * - ``bench_status_early``
+     - STATUS.CLK_RESET falls before the flag that ends clk-register accesses
+     - ``reset_edge``
+     - zero
+
+The three four-state cases pass from an all-zero start. ``bench_scratch_unreset`` also fails ``core_reset`` from the sign-off's random start with seed 6, but not from every seed, because the start state can load 0 into SCRATCH before the first reset.
+
 What is not checked
 -------------------
 
@@ -148,14 +252,16 @@ These are left out of every run, beyond the items in the table:
 * Throughput in the other cases, whose pauses, gaps, stalls or long records lie outside the conditions of the specification's rate.
 * The exact cycle in which a counter event meets a CLEAR or a read in the same ``clk`` cycle. The testbench checks bounds only.
 * Latency, and the number of wait states of a clk-register access beyond the 100-cycle limit.
+* Resets shorter than their minimum length, and the 8-``hclk`` bound of ``rst_n`` at clock ratios other than 5.3.
+* A reset of the bridge's acknowledge synchronizer by ``hresetn``. The RTL keeps it out of reset, but the testbench cannot see the difference at the nominal clocks, because the acknowledge of a cut handshake leaves the synchronizer before the first access after ``hresetn``.
 * Scan shift and ``scan_out``.
 * Traffic that breaks the host's rules (records beyond the chunk rule, codes that overlap the previous record's, starts a ring or more apart).
-* Clock ratios other than the nominal ones, unless you give ``+period_ns`` and ``+hclk_ns`` yourself.
+* Clock ratios other than the nominal ones, outside the last part of ``reset_edge``, unless you give ``+period_ns`` and ``+hclk_ns`` yourself.
 
 Running the testbench
 ---------------------
 
-The sign-off runs every entry of the bench's plusargs list in its own simulation, from the project's root. While you work, you can build the testbench with Verilator and run one entry at a time. The kit's clock gate and SRAM models must be on the file list, and the simulation must start in the project's root so that it finds ``tests/cases``. The platform's SRAM models OR each write into the stored word, so use copies that write the word plainly, or every case fails:
+The sign-off runs every entry of the bench's plusargs list in its own simulation, from the project's root. While you work, you can build the testbench with Verilator and run one entry at a time. The kit's cell and SRAM models must be on the file list, and the simulation must start in the project's root so that it finds ``tests/cases``. The platform's SRAM models OR each write into the stored word, so use copies that write the word plainly, or every case fails:
 
 .. code-block:: none
 
@@ -163,4 +269,4 @@ The sign-off runs every entry of the bench's plusargs list in its own simulation
        tb/honshu_shd_tb.sv rtl/*.sv CELL_AND_SRAM_MODELS
    build/tb/Vhonshu_shd_tb +test=ring +seed=5 +period_ns=0.941
 
-Every run of the list takes well under a second of simulation at RTL.
+Every run of the list takes well under a second of simulation at RTL. The plusargs of a reset run include its random start, so the same entry repeats the sign-off's run.

@@ -46,6 +46,7 @@ module honshu_shd_tb;
   logic rst_n = 1'b0;
   logic hresetn = 1'b0;
   real  clk_period = 0.941;
+  real  clk_low_time = 0.470;
   real  hclk_period = 2.5;
   int   reset_cycles = 32;
 
@@ -337,6 +338,12 @@ module honshu_shd_tb;
   realtime reset_entered_at = 0.0;
   realtime reset_activity_at = 0.0;
 
+  // What the input ports offer and take in the first clk cycle after a reset
+  logic       first_cycle_due = 1'b0;
+  logic       first_cycle_seen = 1'b0;
+  logic [2:0] first_cycle_offer = '0;
+  logic [2:0] first_cycle_taken = '0;
+
   // Event counts since the last clk reset, in counter register order
   longint  event_count [COUNTERS];
   longint  clear_floor [COUNTERS];
@@ -390,9 +397,23 @@ module honshu_shd_tb;
     if (in_reset)
       clk_armed = 1'b1;
     if (clk_armed && in_reset) begin
-      if (rec_ready || cb_tready || res_tready || col_valid)
-        fail($sformatf("port open while the clk domain is in reset: rec_ready %0d cb_tready %0d res_tready %0d col_valid %0d",
+      if (rec_ready !== 1'b0 || cb_tready !== 1'b0 || res_tready !== 1'b0 || col_valid !== 1'b0)
+        fail($sformatf("port open while the clk domain is in reset: rec_ready %b cb_tready %b res_tready %b col_valid %b",
                        rec_ready, cb_tready, res_tready, col_valid));
+    end
+
+    // Catch unknown handshakes, which a four-state start would otherwise pass
+    if (clk_armed && !in_reset && ($isunknown({rec_ready, cb_tready, res_tready, col_valid})
+                                   || (col_valid === 1'b1 && $isunknown(col_data))))
+      fail($sformatf("unknown value on a clk port out of reset: rec_ready %b cb_tready %b res_tready %b col_valid %b col_data %h",
+                     rec_ready, cb_tready, res_tready, col_valid, col_data));
+
+    // Note the first cycle after a reset
+    if (first_cycle_due && !in_reset) begin
+      first_cycle_offer = {rec_valid, res_tvalid, cb_tvalid};
+      first_cycle_taken = {rec_valid && rec_ready, res_tvalid && res_tready, cb_tvalid && cb_tready};
+      first_cycle_due = 1'b0;
+      first_cycle_seen = 1'b1;
     end
 
     // Check colors: order, value, hold and stability
@@ -466,9 +487,12 @@ module honshu_shd_tb;
       newest_start = 0;
       cb_beats = 0;
       last_color = '0;
+      first_cycle_due = 1'b0;
+      first_cycle_seen = 1'b0;
     end
     if (leaving) begin
       domain_in_reset = 1'b0;
+      first_cycle_due = 1'b1;
     end
   end
 
@@ -486,13 +510,16 @@ module honshu_shd_tb;
 
   always @(posedge hclk) begin
     // Check the slave outputs of the cycle that ends here
+    if (ahb_armed && $isunknown({ahb_readyout, ahb_resp, ahb_rdata}))
+      fail($sformatf("unknown value on the AHB outputs after hresetn: readyout %b resp %b rdata %h",
+                     ahb_readyout, ahb_resp, ahb_rdata));
     if (ahb_armed) begin
       if (slave_in_reset || !phase_active) begin
-        if ((!ahb_readyout || ahb_resp || ahb_rdata != 32'h0) && slave_in_reset)
-          fail($sformatf("AHB slave not idle during hresetn: readyout %0d resp %0d rdata 0x%08h",
+        if ((ahb_readyout !== 1'b1 || ahb_resp !== 1'b0 || ahb_rdata !== 32'h0) && slave_in_reset)
+          fail($sformatf("AHB slave not idle during hresetn: readyout %b resp %b rdata 0x%08h",
                          ahb_readyout, ahb_resp, ahb_rdata));
-        else if (!ahb_readyout || ahb_resp || ahb_rdata != 32'h0)
-          fail($sformatf("AHB slave not idle outside a data phase: readyout %0d resp %0d rdata 0x%08h",
+        else if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0 || ahb_rdata !== 32'h0)
+          fail($sformatf("AHB slave not idle outside a data phase: readyout %b resp %b rdata 0x%08h",
                          ahb_readyout, ahb_resp, ahb_rdata));
       end else if (!ahb_readyout) begin
         if (ahb_rdata != 32'h0)
@@ -581,24 +608,51 @@ module honshu_shd_tb;
     ahb_addr = noise[17:6];
   endtask
 
-  // One transfer. Call just after hclk_step.
-  task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [2:0] size,
-                              input logic [31:0] wdata, output logic [31:0] rdata,
-                              output logic error, output logic aborted);
-    int waits;
-    rdata = '0;
-    error = 1'b0;
-    aborted = 1'b0;
-
-    // Address phase
+  task automatic ahb_drive_address(input logic write, input logic [11:0] address, input logic [2:0] size);
     ahb_sel = 1'b1;
     ahb_trans = 2'b10;
     ahb_addr = address;
     ahb_write = write;
     ahb_size = size;
+  endtask
+
+  // One transfer. Call just after hclk_step.
+  task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [2:0] size,
+                              input logic [31:0] wdata, output logic [31:0] rdata,
+                              output logic error, output logic aborted);
+    ahb_drive_address(write, address, size);
     hclk_sample_step();
     while (seen_resetn && !seen_ready)
       hclk_sample_step();
+    ahb_data_phase(write, address, wdata, rdata, error, aborted);
+  endtask
+
+  // One word transfer whose address phase starts on the next hclk edge, from
+  // any point in the cycle. In the low half of hclk the bus is already
+  // stable, so it is sampled at once.
+  task automatic ahb_transfer_at_next_edge(input logic write, input logic [11:0] address,
+                                           input logic [31:0] wdata, output logic [31:0] rdata,
+                                           output logic error, output logic aborted);
+    ahb_drive_address(write, address, 3'd2);
+    if (hclk) begin
+      hclk_sample_step();
+    end else begin
+      seen_ready = ahb_ready;
+      seen_resetn = hresetn;
+      hclk_step();
+    end
+    while (seen_resetn && !seen_ready)
+      hclk_sample_step();
+    ahb_data_phase(write, address, wdata, rdata, error, aborted);
+  endtask
+
+  // The rest of a transfer. Call just after the edge of its address phase.
+  task automatic ahb_data_phase(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                                output logic [31:0] rdata, output logic error, output logic aborted);
+    int waits;
+    rdata = '0;
+    error = 1'b0;
+    aborted = 1'b0;
     ahb_started_at = $realtime - DRIVE_DELAY;
     ahb_started_in_reset = domain_in_reset;
     ->ahb_address_sampled;
@@ -674,8 +728,14 @@ module honshu_shd_tb;
   // Word access with all checks, leaving ERROR to the caller
   task automatic reg_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error);
-    logic aborted;
     hclk_step();
+    reg_access_now(write, address, wdata, rdata, error);
+  endtask
+
+  // The same with the address phase on the next hclk edge. Call just after hclk_step.
+  task automatic reg_access_now(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                                output logic [31:0] rdata, output logic error);
+    logic aborted;
     ahb_transfer(write, address, 3'd2, wdata, rdata, error, aborted);
     if (aborted)
       fail($sformatf("AHB access to 0x%03h aborted", address));
@@ -719,14 +779,19 @@ module honshu_shd_tb;
   endtask
 
   // Counter read checked against the events seen by the bench
-  task automatic check_counter(input int index, input string what);
+  task automatic check_counter(input int index, input string what, input logic now = 1'b0);
     logic [11:0] address;
     logic [31:0] value;
+    logic error;
     longint low;
     longint high;
     address = ADDR_RECORDS + 12'(4 * index);
     low = event_count[index];
-    reg_read(address, value);
+    if (!now)
+      hclk_step();
+    reg_access_now(1'b0, address, '0, value, error);
+    if (error)
+      fail($sformatf("%s: read of 0x%03h ended with ERROR", what, address));
     low = low - clear_ceiling[index];
     high = event_count[index] - clear_floor[index];
     if (longint'(value) < low || longint'(value) > high)
@@ -763,13 +828,50 @@ module honshu_shd_tb;
     rst_n = value;
   endtask
 
+  // The minimum length of rst_n is 32 clk cycles and 8 hclk cycles
+  function automatic real core_reset_ns();
+    if (8.0 * hclk_period > 32.0 * clk_period)
+      return 8.0 * hclk_period;
+    return 32.0 * clk_period;
+  endfunction
+
+  function automatic real clk_edge_distance(input real phase);
+    real distance;
+    distance = phase;
+    if (clk_period - phase < distance)
+      distance = clk_period - phase;
+    if (phase > clk_low_time && phase - clk_low_time < distance)
+      distance = phase - clk_low_time;
+    if (phase <= clk_low_time && clk_low_time - phase < distance)
+      distance = clk_low_time - phase;
+    return distance;
+  endfunction
+
+  // rst_n low for exactly its minimum length. It falls a quarter or three
+  // quarters of a cycle after a falling clk edge, whichever keeps both of its
+  // edges further from the clk edges.
   task automatic pulse_core_reset();
-    drive_core_reset(1'b0);
-    repeat (reset_cycles - 1) @(negedge clk);
-    drive_core_reset(1'b1);
+    real length;
+    real start;
+    real early_end;
+    real late_end;
+    length = core_reset_ns();
+    early_end = clk_period / 4.0 + length;
+    late_end = 3.0 * clk_period / 4.0 + length;
+    early_end = early_end - clk_period * $floor(early_end / clk_period);
+    late_end = late_end - clk_period * $floor(late_end / clk_period);
+    start = clk_period / 4.0;
+    if (clk_edge_distance(late_end) > clk_edge_distance(early_end))
+      start = 3.0 * clk_period / 4.0;
+    @(negedge clk);
+    #(start);
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
   endtask
 
-  // hresetn comes from a flip-flop on hclk, as in an AHB-Lite system
+  // hresetn comes from a flip-flop on hclk, as in an AHB-Lite system, and is
+  // low for exactly four edges. It returns just after the last of them.
   task automatic pulse_fabric_reset();
     hclk_step();
     hresetn = 1'b0;
@@ -777,9 +879,36 @@ module honshu_shd_tb;
     hresetn = 1'b1;
   endtask
 
+  // Both resets at their minimum length. hresetn falls on the first hclk edge
+  // after rst_n falls (align 0), lies in the middle of rst_n (align 1), or
+  // rises on the first hclk edge after rst_n rises (align 2).
+  task automatic pulse_both_resets(input int align);
+    fork
+      pulse_core_reset();
+      begin
+        @(negedge rst_n);
+        if (align == 1)
+          #(core_reset_ns() / 2.0 - 2.0 * hclk_period);
+        else if (align == 2)
+          #(core_reset_ns() - 5.0 * hclk_period);
+        pulse_fabric_reset();
+      end
+    join
+  endtask
+
   task automatic wait_domain_reset();
     while (!domain_in_reset)
       @(negedge clk);
+  endtask
+
+  // Keep both resets high from time zero, so that the block runs from its
+  // start state until a reset acts. Nothing is judged before then.
+  task automatic run_from_start_state();
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    repeat (24) @(negedge clk);
+    $display("[%0d] start state, no reset yet: rec_ready %b cb_tready %b res_tready %b col_valid %b col_data %h ahb_readyout %b ahb_rdata %h",
+             clk_cycle, rec_ready, cb_tready, res_tready, col_valid, col_data, ahb_readyout, ahb_rdata);
   endtask
 
   // Both resets asserted from time zero and released together
@@ -790,6 +919,72 @@ module honshu_shd_tb;
     drive_core_reset(1'b1);
     case_fresh = 1'b1;
     wait_clk_domain();
+  endtask
+
+  // Start a fresh case between the two clk edges that follow the rise of
+  // rst_n, so that its first record and beats are offered in the first cycle
+  // after the reset
+  task automatic offer_case_after_core_reset(input string name);
+    @(posedge rst_n);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    case_fresh = 1'b1;
+    start_case(name);
+  endtask
+
+  // Every input port must offer an item in the first cycle after rst_n
+  task automatic check_first_cycle(input string what);
+    wait (first_cycle_seen);
+    if (first_cycle_offer != 3'b111)
+      fail($sformatf("%s: record, residual and codebook ports offered %03b in the first clk cycle after rst_n, expected 111",
+                     what, first_cycle_offer));
+    else
+      $display("[%0d] %s: record, residual and codebook offered in the first cycle after rst_n, taken %03b",
+               clk_cycle, what, first_cycle_taken);
+  endtask
+
+  // Wait until accepted records wait for colors, a record is offered, both
+  // streams are part-way and a color is on the port, then hold that color
+  // there. A load takes at least 768 cycles, so it is still part-way a few
+  // cycles later.
+  function automatic string missing_in_flight();
+    string missing;
+    missing = "";
+    if (!rec_valid || rec_index >= rec_total || event_count[0] <= event_count[1] + 1)
+      missing = {missing, " records"};
+    if (!res_tvalid || res_index == 0 || res_index >= res_total)
+      missing = {missing, " residual stream"};
+    if (!cb_tvalid || cb_beats % LOAD_BEATS == 0 || cb_index >= cb_total)
+      missing = {missing, " codebook load"};
+    if (!col_valid)
+      missing = {missing, " color"};
+    return missing;
+  endfunction
+
+  task automatic wait_in_flight(input int colors, input string what);
+    string missing;
+    int stall;
+    stall = col_stall_percent;
+    for (int i = 0; i < STALL_LIMIT && col_index < colors; i++)
+      @(negedge clk);
+    missing = missing_in_flight();
+    for (int i = 0; i < 6000 && (missing != "" || col_stall_percent != 100); i++) begin
+      if (missing == "" && col_stall_percent != 100) begin
+        col_stall_percent = 100;
+        repeat (3) @(negedge clk);
+      end else begin
+        col_stall_percent = stall;
+        @(negedge clk);
+      end
+      missing = missing_in_flight();
+    end
+    if (missing != "" || col_ready) begin
+      fail($sformatf("%s: not in flight:%s", what, missing));
+      return;
+    end
+    $display("[%0d] %s: %0d colors sent, %0d records waiting, residual beat %0d of %0d, codebook beat %0d of load %0d, a color held on the port",
+             clk_cycle, what, col_index, event_count[0] - event_count[1], res_index, res_total,
+             cb_beats % LOAD_BEATS, cb_beats / LOAD_BEATS);
   endtask
 
   // Case control
@@ -1058,39 +1253,64 @@ module honshu_shd_tb;
     run_case("wake");
   endtask
 
-  // rst_n alone in mid-traffic, then a fresh case from the first cycle
-  task automatic test_core_reset();
+  // rst_n alone in mid-traffic, three times. The fresh case is offered from
+  // inside the reset in the first round and from the first cycle after it in
+  // the others.
+  task automatic core_reset_in_traffic(input int round);
     logic [31:0] value;
     logic error;
-    int held_off;
-    bring_up();
-    reg_write(ADDR_SCRATCH, 32'h600D_CAFE);
+    logic [31:0] scratch;
+    string what;
+    what = $sformatf("rst_n in mid-traffic, round %0d", round);
     set_gaps(20, 20, 10, 20);
     @(negedge clk);
-    start_case("backpressure");
-    while (col_index < 100)
-      @(negedge clk);
-
-    // Hold a color on the port so that the reset meets a pending color
-    col_stall_percent = 100;
-    repeat (20 + random_below(STREAM_AHB, 8)) @(negedge clk);
-    if (!col_valid)
-      fail("no color waits on the port when rst_n is asserted");
-    $display("[%0d] core reset in mid-traffic after %0d colors, one waiting on the port", clk_cycle, col_index);
+    start_case("reset_traffic");
+    wait_in_flight(30 + 40 * round, what);
+    scratch = 32'h600D_0000 | 32'(round);
     fork
       pulse_core_reset();
       begin
         wait_domain_reset();
         set_gaps(0, 0, 0, 0);
-        case_fresh = 1'b1;
-        start_case("reset_fresh");
+        col_stall_percent = 0;
+        if (round == 0) begin
+          case_fresh = 1'b1;
+          start_case("reset_fresh");
+        end else begin
+          streams_live = 1'b0;
+        end
+        reg_write(ADDR_SCRATCH, scratch);
+        expect_register(ADDR_SCRATCH, scratch, 32'hFFFF_FFFF, {what, ", SCRATCH written in rst_n"});
         reg_access(1'b0, ADDR_RECORDS, '0, value, error);
         reg_access(1'b0, ADDR_STATUS, '0, value, error);
       end
+      if (round > 0)
+        offer_case_after_core_reset("reset_fresh");
     join
+    check_first_cycle(what);
     wait_case_done();
     check_case_results();
-    expect_register(ADDR_SCRATCH, 32'h600D_CAFE, 32'hFFFF_FFFF, "SCRATCH after rst_n");
+    expect_register(ADDR_SCRATCH, scratch, 32'hFFFF_FFFF, {what, ", SCRATCH after rst_n"});
+  endtask
+
+  task automatic test_core_reset();
+    int held_off;
+
+    // Both resets at their minimum length, falling together from the start state
+    run_from_start_state();
+    fork
+      pulse_both_resets(0);
+      offer_case_after_core_reset("reset_fresh");
+    join
+    check_first_cycle("both resets from the start state");
+    wait_case_done();
+    check_case_results();
+    expect_register(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after both resets");
+
+    for (int round = 0; round < 3; round++) begin
+      core_reset_between_cases();
+      core_reset_in_traffic(round);
+    end
 
     // Banks must be cleared by a reset after the block has gone idle
     core_reset_between_cases();
@@ -1142,57 +1362,151 @@ module honshu_shd_tb;
     $display("[%0d] test_mode low", clk_cycle);
   endtask
 
-  // Each reset alone during every cycle of a clk-register read
+  // rst_n at a clk offset from the address phase of a RECORDS read or a
+  // CLEAR write, with a RES_PACKETS read in the cycle after it. A negative
+  // offset starts the reset before the access, so that it waits while
+  // CLK_RESET rises.
+  task automatic core_reset_in_transfer(input logic write, input int offset);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] next_value;
+    logic error;
+    logic next_error;
+    logic aborted;
+    string what;
+    address = write ? ADDR_CLEAR : ADDR_RECORDS;
+    what = $sformatf("rst_n at clk offset %0d of a RECORDS read", offset);
+    if (write)
+      what = $sformatf("rst_n at clk offset %0d of a CLEAR write", offset);
+    reg_write(ADDR_SCRATCH, 32'h5EED_0000 | 32'(offset + 64) | (32'(write) << 8));
+    fork
+      begin
+        if (offset < 0) begin
+          @(negedge rst_n);
+          repeat (-offset) @(negedge clk);
+        end
+        hclk_step();
+        ahb_transfer(write, address, 3'd2, 32'h1, value, error, aborted);
+        if (!aborted && !write && !error && value != 32'd3)
+          fail($sformatf("%s: read returned %0d, expected 3 or ERROR", what, value));
+        check_domain_rules(address, value, error);
+        ahb_transfer(1'b0, ADDR_RES_PACKETS, 3'd2, '0, next_value, next_error, aborted);
+        if (!aborted && !next_error && write && !error && next_value != 32'd0)
+          fail($sformatf("%s: RES_PACKETS read behind it returned %0d, expected 0 after the CLEAR", what, next_value));
+        else if (!aborted && !next_error && next_value != 32'd0 && next_value != 32'd1)
+          fail($sformatf("%s: RES_PACKETS read behind it returned %0d, expected 1 before the reset or 0 after it",
+                         what, next_value));
+        check_domain_rules(ADDR_RES_PACKETS, next_value, next_error);
+      end
+      begin
+        if (offset >= 0) begin
+          @(ahb_address_sampled);
+          repeat (offset) @(negedge clk);
+        end
+        pulse_core_reset();
+      end
+    join
+    $display("[%0d] %s: access ended with %s (%0d), the read behind it with %s (%0d)", clk_cycle, what,
+             response_name(error), value, response_name(next_error), next_value);
+    case_fresh = 1'b1;
+    wait_clk_domain();
+    expect_register(ADDR_RECORDS, 32'h0, 32'hFFFF_FFFF, {what, ", RECORDS after rst_n"});
+    expect_register(ADDR_SCRATCH, 32'h5EED_0000 | 32'(offset + 64) | (32'(write) << 8), 32'hFFFF_FFFF,
+                    {what, ", SCRATCH after rst_n"});
+    run_case("bridge_records");
+  endtask
+
+  // hresetn for four cycles from an hclk offset after the address phase of
+  // a RECORDS read or of a CLEAR write with bit 0 low, then a read of
+  // another counter whose address phase is on the first edge with hresetn
+  // high. The counters keep the bridge_records values throughout.
+  task automatic fabric_reset_in_transfer(input logic write, input int offset);
+    logic [11:0] address;
+    logic [11:0] next_address;
+    logic [31:0] next_expected;
+    logic [31:0] value;
+    logic [31:0] next_value;
+    logic error;
+    logic next_error;
+    logic aborted;
+    logic next_aborted;
+    string what;
+    address = write ? ADDR_CLEAR : ADDR_RECORDS;
+    next_address = write ? ADDR_RECORDS : ADDR_RES_PACKETS;
+    next_expected = write ? 32'd3 : 32'd1;
+    what = $sformatf("hresetn at hclk offset %0d of a RECORDS read", offset);
+    if (write)
+      what = $sformatf("hresetn at hclk offset %0d of a CLEAR write", offset);
+    reg_write(ADDR_SCRATCH, 32'hC0DE_0000 | 32'(offset) | (32'(write) << 8));
+    fork
+      begin
+        hclk_step();
+        ahb_transfer(write, address, 3'd2, 32'h0, value, error, aborted);
+        if (!aborted && error)
+          fail($sformatf("%s: access ended with ERROR", what));
+        else if (!aborted && !write && value != 32'd3)
+          fail($sformatf("%s: read returned %0d, expected 3", what, value));
+      end
+      begin
+        @(ahb_address_sampled);
+        repeat (offset) hclk_step();
+        hresetn = 1'b0;
+        repeat (4) hclk_step();
+        hresetn = 1'b1;
+        ahb_transfer(1'b0, next_address, 3'd2, '0, next_value, next_error, next_aborted);
+        if (next_aborted || next_error || next_value != next_expected)
+          fail($sformatf("%s: read of 0x%03h in the first cycle after it ended with error %0d aborted %0d value %0d, expected OKAY and %0d",
+                         what, next_address, next_error, next_aborted, next_value, next_expected));
+        check_domain_rules(next_address, next_value, next_error);
+      end
+    join
+    if (aborted)
+      $display("[%0d] %s: access dropped, then 0x%03h read %0d in the first cycle after it", clk_cycle, what,
+               next_address, next_value);
+    else
+      $display("[%0d] %s: access completed, then 0x%03h read %0d in the first cycle after it", clk_cycle, what,
+               next_address, next_value);
+    expect_register(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, {what, ", SCRATCH after hresetn"});
+    for (int i = 0; i < COUNTERS; i++)
+      expect_register(ADDR_RECORDS + 12'(4 * i), meta_mem[4 + i], 32'hFFFF_FFFF,
+                      $sformatf("%s, %s after hresetn", what, counter_names[i]));
+  endtask
+
   task automatic test_bridge_reset();
     logic [31:0] value;
     logic error;
     logic aborted;
+    int offset;
     bring_up();
     set_gaps(0, 0, 0, 0);
     run_case("bridge_records");
 
-    // A negative offset starts the reset before the read, so that the read
-    // waits while CLK_RESET rises.
-    for (int offset = -12; offset < 28; offset++) begin
-      reg_write(ADDR_SCRATCH, 32'h5EED_0000 | 32'(offset + 12));
-      fork
-        begin
-          if (offset < 0) begin
-            @(negedge rst_n);
-            repeat (-offset) @(negedge clk);
-          end
-          hclk_step();
-          ahb_transfer(1'b0, ADDR_RECORDS, 3'd2, '0, value, error, aborted);
-          if (aborted)
-            fail($sformatf("read aborted with rst_n at offset %0d", offset));
-          else if (!error && value != 32'd3)
-            fail($sformatf("read with rst_n at offset %0d returned %0d, expected 3 or ERROR", offset, value));
-        end
-        begin
-          if (offset >= 0) begin
-            @(ahb_address_sampled);
-            repeat (offset) @(negedge clk);
-          end
-          pulse_core_reset();
-        end
-      join
-      $display("[%0d] rst_n at clk offset %0d: read ended with %s", clk_cycle, offset,
-               response_name(error));
-      case_fresh = 1'b1;
-      wait_clk_domain();
-      expect_register(ADDR_RECORDS, 32'h0, 32'hFFFF_FFFF, "RECORDS after rst_n");
-      expect_register(ADDR_SCRATCH, 32'h5EED_0000 | 32'(offset + 12), 32'hFFFF_FFFF, "SCRATCH after rst_n");
-      run_case("bridge_records");
-    end
+    // rst_n over the whole handshake of a read and of a write, return to zero
+    // included, then more coarsely over the read behind it
+    for (int write = 0; write < 2; write++)
+      for (int offset = -12; offset <= 44; offset += offset < 30 ? 1 : 2)
+        core_reset_in_transfer(1'(write), offset);
 
-    for (int offset = 0; offset < 10; offset++) begin
-      reg_write(ADDR_SCRATCH, 32'hC0DE_0000 | offset);
+    // hresetn over the same handshakes
+    for (int write = 0; write < 2; write++)
+      for (int offset = 0; offset <= 12; offset++)
+        fabric_reset_in_transfer(1'(write), offset);
+
+    // hresetn alone in mid-traffic during a COLORS read, then a counter read
+    // in the first cycle after it, while every color is checked
+    core_reset_between_cases();
+    set_gaps(20, 20, 10, 30);
+    @(negedge clk);
+    start_case("backpressure");
+    while (!case_complete()) begin
+      repeat (100 + random_below(STREAM_AHB, 300)) @(negedge clk);
+      offset = random_below(STREAM_AHB, 8);
       fork
         begin
           hclk_step();
-          ahb_transfer(1'b0, ADDR_RECORDS, 3'd2, '0, value, error, aborted);
-          if (!aborted && (error || value != 32'd3))
-            fail($sformatf("read with hresetn at offset %0d ended with error %0d value %0d", offset, error, value));
+          ahb_transfer(1'b0, ADDR_COLORS, 3'd2, '0, value, error, aborted);
+          if (!aborted && error)
+            fail("COLORS read ended with ERROR around hresetn in mid-traffic");
         end
         begin
           @(ahb_address_sampled);
@@ -1200,34 +1514,105 @@ module honshu_shd_tb;
           hresetn = 1'b0;
           repeat (4) hclk_step();
           hresetn = 1'b1;
+          check_counter(random_below(STREAM_AHB, COUNTERS), "counter in the first cycle after hresetn in mid-traffic", 1'b1);
         end
       join
-      if (aborted)
-        $display("[%0d] hresetn at hclk offset %0d: read abandoned", clk_cycle, offset);
-      else
-        $display("[%0d] hresetn at hclk offset %0d: read completed", clk_cycle, offset);
-      expect_register(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after hresetn");
-      wait_clk_domain();
-      expect_register(ADDR_RES_PACKETS, 32'd1, 32'hFFFF_FFFF, "RES_PACKETS after hresetn");
-      expect_register(ADDR_RECORDS, 32'd3, 32'hFFFF_FFFF, "RECORDS after hresetn");
-      reg_write(ADDR_SCRATCH, 32'h1234_5678 ^ offset);
-      expect_register(ADDR_SCRATCH, 32'h1234_5678 ^ offset, 32'hFFFF_FFFF, "SCRATCH after hresetn");
-    end
-
-    // hresetn alone in mid-traffic leaves decoding alone
-    core_reset_between_cases();
-    set_gaps(20, 20, 10, 30);
-    @(negedge clk);
-    start_case("backpressure");
-    while (!case_complete()) begin
-      repeat (100 + random_below(STREAM_AHB, 300)) @(negedge clk);
-      pulse_fabric_reset();
       expect_register(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after hresetn in mid-traffic");
-      wait_clk_domain();
-      check_counter(random_below(STREAM_AHB, COUNTERS), "counter after hresetn in mid-traffic");
     end
     wait_case_done();
     check_case_results();
+  endtask
+
+  // A RECORDS read whose address phase is on the first hclk edge after the clk
+  // domain leaves reset (step -1), or a STATUS read on edge step + 1 with a
+  // RECORDS read pipelined behind it. Once STATUS has read 0, the read must
+  // end with OKAY, because CLK_RESET does not rise again.
+  task automatic access_after_core_reset(input int step);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic error;
+    logic aborted;
+    string what;
+    status = 32'h1;
+    fork
+      pulse_core_reset();
+      begin
+        @(posedge rst_n);
+        repeat (2) @(posedge clk);
+        #(DRIVE_DELAY / 5.0);
+        if (step < 0) begin
+          ahb_transfer_at_next_edge(1'b0, ADDR_RECORDS, '0, value, error, aborted);
+        end else begin
+          repeat (step) hclk_step();
+          ahb_drive_address(1'b0, ADDR_STATUS, 3'd2);
+          hclk_step();
+          ahb_drive_address(1'b0, ADDR_RECORDS, 3'd2);
+          hclk_sample_step();
+          while (!seen_readyout)
+            hclk_sample_step();
+          status = seen_rdata;
+          ahb_data_phase(1'b0, ADDR_RECORDS, '0, value, error, aborted);
+        end
+        check_domain_rules(ADDR_RECORDS, value, error);
+        if (!aborted && !status[0] && error)
+          fail($sformatf("RECORDS read %0d edges after the clk reset ended with ERROR after STATUS read CLK_RESET 0",
+                         step + 2));
+      end
+    join
+    if (step < 0)
+      what = "RECORDS read on the first hclk edge after the clk reset";
+    else
+      what = $sformatf("STATUS read on hclk edge %0d after the clk reset gave %0d, RECORDS read behind it", step + 1,
+                       status[0]);
+    $display("[%0d] %s ended with %s", clk_cycle, what, response_name(error));
+    case_fresh = 1'b1;
+    wait_clk_domain();
+  endtask
+
+  // Both resets at their minimum length in mid-traffic, with a COLORS read
+  // in flight when they start, a SCRATCH write on the first edge after
+  // hresetn and a fresh case offered in the first cycle after rst_n
+  task automatic both_resets_in_traffic(input int align);
+    logic [31:0] value;
+    logic [31:0] scratch;
+    logic error;
+    logic aborted;
+    string what;
+    what = $sformatf("both resets in mid-traffic, alignment %0d", align);
+    scratch = 32'hB0B0_0000 | 32'(align);
+    core_reset_between_cases();
+    set_gaps(20, 20, 10, 20);
+    @(negedge clk);
+    start_case("reset_traffic");
+    wait_in_flight(50 + 30 * align, what);
+    fork
+      begin
+        hclk_step();
+        ahb_transfer(1'b0, ADDR_COLORS, 3'd2, '0, value, error, aborted);
+        if (aborted)
+          $display("[%0d] %s: COLORS read in flight dropped by hresetn", clk_cycle, what);
+        else
+          $display("[%0d] %s: COLORS read in flight ended with %s", clk_cycle, what, response_name(error));
+        @(posedge hresetn);
+        reg_access_now(1'b1, ADDR_SCRATCH, scratch, value, error);
+        expect_register(ADDR_SCRATCH, scratch, 32'hFFFF_FFFF, {what, ", SCRATCH written in the first cycle after hresetn"});
+      end
+      begin
+        @(ahb_address_sampled);
+        pulse_both_resets(align);
+      end
+      begin
+        wait_domain_reset();
+        streams_live = 1'b0;
+        set_gaps(0, 0, 0, 0);
+        col_stall_percent = 0;
+      end
+      offer_case_after_core_reset("reset_fresh");
+    join
+    check_first_cycle(what);
+    wait_case_done();
+    check_case_results();
+    expect_register(ADDR_SCRATCH, scratch, 32'hFFFF_FFFF, {what, ", SCRATCH at the end"});
   endtask
 
   // Accesses in the first cycle after each reset
@@ -1239,8 +1624,24 @@ module honshu_shd_tb;
     logic        first_write [3];
     logic        seen_okay;
     logic        flag_low;
-    bring_up();
+    real         nominal_hclk;
+
+    // hresetn alone, then rst_n alone, each at its minimum length from the start state
+    run_from_start_state();
+    pulse_fabric_reset();
+    reg_access_now(1'b1, ADDR_SCRATCH, 32'h5747_0001, value, error);
+    expect_register(ADDR_SCRATCH, 32'h5747_0001, 32'hFFFF_FFFF, "SCRATCH written in the first cycle after hresetn");
+    expect_register(ADDR_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID after hresetn alone");
     set_gaps(0, 0, 0, 0);
+    fork
+      pulse_core_reset();
+      offer_case_after_core_reset("reset_fresh");
+    join
+    check_first_cycle("rst_n alone from the start state");
+    wait_case_done();
+    check_case_results();
+    expect_register(ADDR_SCRATCH, 32'h5747_0001, 32'hFFFF_FFFF, "SCRATCH after rst_n alone");
+    core_reset_between_cases();
     run_case("bridge_records");
 
     // Offer CLEAR writes during hresetn, which must be ignored, then put an
@@ -1315,6 +1716,28 @@ module honshu_shd_tb;
       $display("[%0d] accesses across the end of rst_n: ERROR, then OKAY (round %0d)", clk_cycle, round);
     end
     run_case("reset_fresh");
+
+    // clk-register accesses from each hclk edge after the clk reset ends
+    for (int step = -1; step < 10; step++)
+      access_after_core_reset(step);
+
+    // Both resets together, falling together, nested and rising together
+    for (int align = 0; align < 3; align++)
+      both_resets_in_traffic(align);
+
+    // With hclk slower than a quarter of clk, eight hclk cycles outlast 32 clk
+    // cycles and set the minimum length of rst_n. Sweep a reset of that
+    // length over a read handshake.
+    nominal_hclk = hclk_period;
+    hclk_period = 5.3 * clk_period;
+    repeat (4) hclk_step();
+    $display("[%0d] hclk at %0.3f ns, rst_n low for %0.3f ns", clk_cycle, hclk_period, core_reset_ns());
+    core_reset_between_cases();
+    run_case("bridge_records");
+    for (int offset = -12; offset <= 60; offset += 3)
+      core_reset_in_transfer(1'b0, offset);
+    hclk_period = nominal_hclk;
+    repeat (4) hclk_step();
   endtask
 
   // Registers, responses and counters after a known case
@@ -1496,7 +1919,6 @@ module honshu_shd_tb;
 
   initial begin
     realtime clk_high;
-    realtime clk_low;
 
     // Read the run's arguments
     if (!$value$plusargs("test=%s", test_name))
@@ -1519,10 +1941,10 @@ module honshu_shd_tb;
 
     // Start both clocks, hclk out of phase
     clk_high = real'($rtoi(clk_period * 500.0 + 0.5)) / 1000.0;
-    clk_low = clk_period - clk_high;
+    clk_low_time = clk_period - clk_high;
     fork
       forever begin
-        #(clk_low) clk = 1'b1;
+        #(clk_low_time) clk = 1'b1;
         #(clk_high) clk = 1'b0;
       end
       begin
