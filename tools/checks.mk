@@ -21,7 +21,7 @@ RESET_NETLISTS ?= $(SYNTH_DIR)/synth.v $(BUILD)/final.v
 unstaged       = $(filter-out $(BUILD)/final.%,$(1))
 
 .PHONY: own-checks scan-check reset-check power-ratio vt-mix clock-report
-own-checks: scan-check reset-check vt-mix clock-report power-ratio
+own-checks: scan-check reset-check vt-mix clock-report power-ratio bench-cases
 
 # Run a check on a bad copy of its input, which must fail with the message that the case names.
 # $(1) case, $(2) command that writes the bad copy, $(3) check command, $(4) log
@@ -90,3 +90,12 @@ clock-report: $(call unstaged,$(CLOCK_DB) $(BUILD)/place.odb)
 
 # congestion map of the clock-tree stage, from a global route of the router's own
 CONGESTION_MAP = python3 scripts/congestion_map.py --router "$(LAYPNR) -exit -no_init -threads $(THREADS) {script}"
+
+# testbench bad cases: each edits a copy of the RTL and must fail its run with the message it names
+CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+.PHONY: bench-cases
+bench-cases:
+	python3 scripts/bench_cases.py --work $(CHECKS_DIR)/bench_cases --models $(CELL_MODELS) \
+	  --simulate "$(POPPY) sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) {start} -f {files} --top {top} {plusargs}" \
+	  --zero-start "--x-initial 0" tests/cases/bench_*.edit
