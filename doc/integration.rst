@@ -1,40 +1,208 @@
 Honshu-SHD integration notes
 ============================
 
-Honshu-SHD is delivered as a hard macro, ``honshu_shd``, placed twice on the chip, once per eye. This page lists what you must provide around it. The behaviour at its ports is specified in the interface document (Honshu-SHD interface), and the plan of the block in the specification (Honshu-SHD specification).
+Honshu-SHD is delivered as a hard macro, ``honshu_shd``, placed twice on the chip, once per eye. This page gives what you need to place, supply, clock, time and test it. The behaviour at its ports is specified in the interface document (Honshu-SHD interface), and the plan of the block in the specification (Honshu-SHD specification). Figures on this page come from the closure run (run record Closure), whose commit the README's status table names.
 
-Placement and supplies
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Where
+     - Contents
+   * - Layout
+     - ``build/honshu_shd/views/honshu_shd.gds`` (``make views``)
+     - The routed block with fill, streamed from the final database
+   * - Abstract
+     - ``views/honshu_shd.lef``
+     - Outline, signal pins, the M9 supply pins and obstructions
+   * - Timing
+     - ``views/honshu_shd_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - One timing model for each corner, each written in a session with only that corner loaded, from the functional mode's constraints without driving cells
+   * - Netlist
+     - ``build/honshu_shd/views/honshu_shd.v``
+     - The routed netlist, for flat timing and gate-level simulation
+   * - Parasitics
+     - ``build/honshu_shd/views/honshu_shd.SS.spef``, ``.TT.spef``, ``.FF.spef``
+     - Extracted from the routed block. The kit has one set of extraction rules, so the three files differ only in rounding.
+   * - Constraints
+     - ``build/honshu_shd/views/honshu_shd.func.sdc``, ``.shift.sdc``
+     - The block's constraints of each mode, with the port budgets resolved to the built clock tree
+
+The timing models carry the functional mode only. The SRAM views in the kit are typical only, so every arc through an SRAM is an estimate.
+
+Outline and pins
+----------------
+
+The die is 246.312 x 155.445 um (38,288 um2), with the core inset by about 2 um on each side. The views are drawn in the R0 orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span
+   * - West
+     - M4
+     - 360: ``rec_*``, ``cb_*``, ``res_*``
+     - y = 32.2 to 66.6 um
+   * - East
+     - M4
+     - 66: ``col_*``
+     - y = 0.8 to 66.6 um
+   * - South
+     - M5
+     - 124: ``ahb_*``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - x = 0.8 to 215.7 um
+
+Place each copy so that the depth sorter and the DMA reach its west edge and the blender its east edge with short wires, because the port budgets leave 420 to 470 ps of the 941 ps cycle outside the block.
+
+The second copy can be mirrored about the vertical axis (MY) to face the other eye's sorter. Its record and stream pins then lie on the east edge and its color pins on the west edge, and the south pins run in the opposite order. The timing models do not depend on the orientation. A copy mirrored about the horizontal axis (MX) puts the SRAM row on the south side and needs its rows flipped, so keep both copies in R0 or MY.
+
+Supplies and keep-outs
 ----------------------
-
-The macro's outline is a 1.6:1 rectangle, wider than tall. Records and both streams enter on the west edge, colors leave on the east edge, and the AHB-Lite port, the clocks, the resets and the scan pins are on the south edge. Place each copy so that the depth sorter and the DMA reach its west edge and the blender its east edge with short wires, because the port budgets leave 420 to 470 ps of the 941 ps cycle outside the block.
-
-Signals use M1 to M7 inside the block. M8 and M9 carry its power mesh, and its supply pins (``VDD`` and ``VSS``) are M9 straps. Connect them to the chip's grid over their whole length. The block's static IR-drop limit is 3% on each rail, measured from its own pins, so the chip's drop to those pins adds to it and must be budgeted at the chip level.
-
-Clocks and resets
------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - What you provide
+     - Layer
+     - Shape
+   * - ``VDD``
+     - M9
+     - 12 vertical straps, 1.6 um wide, on a 20 um pitch, over the full core height
+   * - ``VSS``
+     - M9
+     - 12 vertical straps, interleaved with ``VDD``
+
+Connect every strap to the chip's grid over its whole length. The block has one supply at 0.63 V (SS). Its own static drop at full load is given in the table below. The specification allows 3% on each rail in all, and the drops of the block and of the chip's grid to its pins add, so the chip's grid must stay within the remainder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power on the sustained workload, TT
+     - 66.5 mW, of which 36.3 mW in the SRAMs (an estimate from typical-only views), about 95 mA at 0.7 V
+   * - Idle power of the standard cells, clock running and no records, TT
+     - 1.881 mW, 4.9% of their 38.012 mW on the workload (own power ratio script)
+   * - Static drop inside the block, VDD and VSS
+     - VDD 0.83% (5.8 mV), VSS 1.09% (7.7 mV)
+   * - Left for the chip's grid, each rail
+     - VDD 2.17%, VSS 1.91%
+
+The abstract obstructs M1 to M8 over the whole outline, and M9 everywhere except the supply straps. Route no chip signal over the block. Keep other cells out of the outline.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Insertion delay to the flip-flops, SS
+     - Insertion delay, FF
+     - Skew, SS
    * - ``clk``
-     - 1.0625 GHz, balanced to the block's pin. Port budgets count from the mean arrival of this clock at the block's port registers.
+     - 1.0625 GHz (941 ps)
+     - 330 to 348 ps, mean 340 ps
+     - 181 to 199 ps, mean 193 ps
+     - 18.2 ps
    * - ``hclk``
-     - The AHB-Lite fabric clock, 400 MHz, asynchronous to ``clk``.
+     - 400 MHz, asynchronous to ``clk``
+     - 126 to 128 ps, mean 127 ps
+     - 63 to 66 ps, mean 65 ps
+     - 2.2 ps
+
+At TT the mean arrival at the port registers is 241 ps on ``clk`` and 85 ps on ``hclk`` (sign-off's clock report). The block's port budgets count from the mean arrival of its clock at the port registers (332 ps on ``clk`` at SS), which the timing models already contain as clock-to-output and setup times at the pin. Balance the chip's clock to each copy's ``clk`` pin. Hold at the ports depends on the chip's wires to them, which the models cannot see, so time the top flat with the routed netlist and SPEF as well as with the models.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Kind
+     - Minimum length
    * - ``rst_n``
-     - Active low, asynchronous. The block samples it with two ``clk`` flip-flops. Hold it low for at least 32 ``clk`` cycles and 8 ``hclk`` cycles.
+     - Active low, asynchronous at the pin. The block samples both edges with two ``clk`` flip-flops.
+     - 32 ``clk`` cycles and 8 ``hclk`` cycles
    * - ``hresetn``
-     - Active low, synchronous to ``hclk``: drive it from a flip-flop on ``hclk``, as the AHB-Lite master's reset. Hold it low for at least 4 ``hclk`` cycles.
-   * - ``scan_en``, ``test_mode``
-     - Tie to the chip's test controller. Both must be low in functional use.
+     - Active low, synchronous to ``hclk``. Drive it from a flip-flop on ``hclk``, as the AHB-Lite master's reset.
+     - 4 ``hclk`` cycles
+
+Either reset can be asserted alone. While the clk domain is in reset, no stream or record port accepts a transfer and ``col_valid`` is low. Software polls ``STATUS.CLK_RESET`` after a core reset before it reads the counters.
+
+Register map
+------------
+
+The AHB-Lite slave decodes ``ahb_addr[11:0]`` and takes word transfers only. Registers in the ``clk`` domain are reached through a handshake and add about six ``hclk`` wait states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - Domain
+     - Access
+   * - 0x000
+     - ``ID`` (0x53484401)
+     - hclk
+     - RO
+   * - 0x004
+     - ``CONFIG``: lane count and decoder count
+     - hclk
+     - RO
+   * - 0x008
+     - ``STATUS``: bit 0 ``CLK_RESET``
+     - hclk
+     - RO
+   * - 0x00C
+     - ``SCRATCH``
+     - hclk
+     - RW
+   * - 0x010 to 0x028
+     - ``RECORDS``, ``COLORS``, ``FORMAT_ERRORS``, ``LOADS``, ``LOAD_ERRORS``, ``RES_PACKETS``, ``BANKS``
+     - clk
+     - RO
+   * - 0x02C
+     - ``CLEAR``
+     - clk
+     - WO
+
+Scan
+----
+
+The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``hclk`` flip-flops. The scan flip-flops have only an inverted output, so some chains invert from input to output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - From input to output
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+     - ``clk``
+     - 865 flip-flops
+     - inverting
+   * - 2, 4, 7, 9, 12, 14
+     - ``clk``
+     - 866 flip-flops
+     - non-inverting
+   * - 15
+     - ``hclk``
+     - 79 flip-flops
+     - inverting
+
+Hold ``test_mode`` high and ``scan_en`` high to shift, and shift one clock at a time at up to 200 MHz with the other clock stopped. ``test_mode`` bypasses the core reset synchronizer, so ``rst_n`` then resets the clk domain directly. In functional use tie both low. The two flip-flops of the reset synchronizer are on no chain.
 
 Host rules
 ----------
 
-The three input ports must be independent: never make one of them wait for another's ready. A record's load must lie within three loads of the previous record's, so at most two codebook loads in a row may have no records. Every load must be sent, in order. A record's residual codes must start at or after the end of the previous record's codes and less than one ring of 32768 bits after the previous record's start. Software polls ``STATUS.CLK_RESET`` after a core reset before it reads the counters.
-
-Timing views
-------------
-
-Use the Liberty views of the macro at the slow, typical and fast corners, written from the routed block. The SRAM views in the kit are typical only, so every figure that rests on them is an estimate.
+The three input ports must be independent: never make one of them wait for another's ready. A record's load must lie within three loads of the previous record's, so at most two codebook loads in a row may have no records. Every load must be sent, in order. A record's residual codes must start at or after the end of the previous record's codes and less than one ring of 32768 bits after the previous record's start.
