@@ -69,3 +69,12 @@ Each row is one run of the flow. WNS and TNS are setup at SS in the functional m
      - 0
      - 0 router, 0 DRC deck markers
      - 21,847 (cells and SRAMs)
+   * - Closure (closure.rst)
+     - be076c7, clean checkout
+     - GDS, views and whole sign-off, SIGNOFF PASS, own checks pass
+     - +37.2 (sign-off, SS)
+     - 0
+     - +12.6 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC deck markers
+     - 21,837 (cells and SRAMs)
