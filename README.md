@@ -34,7 +34,7 @@ The design is **signed off**: `make signoff` from a clean checkout of commit `be
 
 ## Release 1.0
 
-Release 1.0 is the build of commit `be076c7` from a clean checkout: `make signoff` built every stage, the views included, and gave SIGNOFF PASS in func and shift with every own check passing (run record "Closure"). `signoff run signoff/honshu_shd.toml --release` on that build then passed as well: SIGNOFF PASS, 29 checks passed, with the release bars and the record check against the `runs/signoff.csv` of that run; lock, frozen, antenna, levels and faults were not applicable (the clone had no copy of the locked limits beside it, nothing is frozen, the kit has no antenna rules, the block has no hardened sub-blocks and no [[fault]] is listed). Its figures are those of the status table.
+Release 1.0 is the build of commit `be076c7` from a clean checkout: `make signoff` built every stage, the views included, and gave SIGNOFF PASS in func and shift with every own check passing (run record "Closure"). `signoff run signoff/honshu_shd.toml --release` on that build then passed as well: SIGNOFF PASS, 29 checks passed, with the release bars and the record check against the `runs/signoff.csv` of that run; lock, frozen, antenna, levels and faults were not applicable (the clone had no copy of the locked limits beside it, nothing is frozen, the kit has no antenna rules, the block has no hardened sub-blocks and no [[fault]] is listed). `signoff lock` in the working repository, which has the locked limits beside it, passes on the same limits file. The release figures are those of the status table.
 
 The commits after `be076c7` change documents, the equivalence proof's time budget in CI and the record file only. None of them changes the RTL, the testbench, the constraints, the layout scripts and settings, or the views.
 
