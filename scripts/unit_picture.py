@@ -16,8 +16,8 @@ import netlist as nl
 UNITS = (
     ("record intake and loaders", 0xE6862E, r"u_front_end\.u_record_queue\.|u_back_end\.u_codebook\."),
     ("residual ring and fetch", 0xBCBD22, r"u_front_end\.u_residual_buffer\."),
-    ("decoder windows and codes", 0xD62728, r"u_front_end\.g_decoder\[\d\]\.u_decoder\.(?!store_)"),
-    ("decoder residual stores", 0xF4A6A0, r"u_front_end\.g_decoder\[\d\]\.u_decoder\.store_"),
+    ("decoder windows and codes", 0xD62728, r"u_front_end\.g_decoder\[\d\]\.u_decoder\.(?!store_|g_store\[)"),
+    ("decoder residual stores", 0xF4A6A0, r"u_front_end\.g_decoder\[\d\]\.u_decoder\.(store_|g_store\[)"),
     ("sequencer", 0xE377C2, r"u_back_end\.u_sequencer\."),
     ("basis evaluator", 0x2CA02C, r"u_back_end\.u_basis\."),
     ("lanes", 0x1F77B4, r"u_back_end\.u_lane_array\."),
