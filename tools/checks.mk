@@ -68,6 +68,14 @@ power-ratio: $(call unstaged,$(LAYOUT_NET) $(LAYOUT_DB))
 	  $(POWER_RATIO) --work $(CHECKS_DIR)/power_case --netlist $(CHECKS_DIR)/power_case/netlist.v --design $(LAYOUT_DB),\
 	  $(CHECKS_DIR)/power_case/check.log)
 
+# standard-cell power of the sustained workload window by unit, from the power check's activity and parasitics
+UNIT_POWER_DEF = $(if $(ROUTED),$(BUILD)/final.def,$(BUILD)/place.def)
+.PHONY: unit-power
+unit-power: $(call unstaged,$(LAYOUT_DB))
+	python3 scripts/unit_power.py --def $(UNIT_POWER_DEF) --design $(LAYOUT_DB) \
+	  --spef $(CHECKS_DIR)/power/extracted.spef --vcd $(CHECKS_DIR)/power/workload_pins.vcd \
+	  --timer "$(CHECKS_TIMER)" --work $(CHECKS_DIR)/unit_power --title "sustained workload window"
+
 # threshold voltage mix
 vt-mix: $(call unstaged,$(LAYOUT_NET))
 	python3 scripts/vt_mix.py $(LAYOUT_NET)
