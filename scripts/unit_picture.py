@@ -209,11 +209,41 @@ def draw(design, masters, cells, units, srams, image, width, caption):
     return height
 
 
+def print_crossings(design, masters, cells, units):
+    """Signal nets whose driver and loads lie in different units, with their half-perimeter wire length."""
+    index_of = {component.name: index for index, component in enumerate(cells)}
+    pairs = collections.defaultdict(lambda: [0, 0.0])
+    for pins in design.connections.values():
+        driver = None
+        loads = []
+        for instance, pin in pins:
+            index = index_of.get(instance)
+            if index is None or pin in SKIPPED_PINS:
+                continue
+            if masters[cells[index].master].directions.get(pin) == "OUTPUT":
+                driver = index
+            else:
+                loads.append(index)
+        if driver is None or not loads or len(loads) > FANOUT_LIMIT:
+            continue
+        xs = [cells[index].x / design.dbu for index in [driver] + loads]
+        ys = [cells[index].y / design.dbu for index in [driver] + loads]
+        length = max(xs) - min(xs) + max(ys) - min(ys)
+        for unit in {units[index] for index in loads} - {units[driver]}:
+            pairs[(units[driver], unit)][0] += 1
+            pairs[(units[driver], unit)][1] += length
+    print("unit picture: nets between units, from the driver's unit to a load's, half-perimeter length of the net")
+    print(f"{'from':28s} {'to':28s} {'nets':>6s} {'mm':>8s}")
+    for (source, target), (count, length) in sorted(pairs.items(), key=lambda item: -item[1][1]):
+        print(f"{GROUPS[source][0]:28s} {GROUPS[target][0]:28s} {count:6d} {length / 1000:8.2f}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Picture of a layout with its standard cells coloured by unit.")
     parser.add_argument("def_file")
     parser.add_argument("image")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--crossings", action="store_true", help="also print the nets between units")
     arguments = parser.parse_args()
 
     print(f"unit picture: reading {arguments.def_file}", flush=True)
@@ -239,6 +269,9 @@ def main():
     named = sum(counts[number] for number in range(len(UNITS)))
     if named < 0.9 * len(cells):
         nl.fail(f"only {named} of {len(cells)} cells traced to a unit")
+
+    if arguments.crossings:
+        print_crossings(design, masters, cells, units)
 
     caption = f"{os.path.basename(arguments.def_file)}: standard cells by unit, SRAMs labelled, fill and taps left out"
     height = draw(design, masters, cells, units, srams, arguments.image, arguments.width, caption)

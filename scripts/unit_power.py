@@ -106,6 +106,8 @@ def connectivity(design, masters, cells):
             direction = masters[cells[index].master].directions.get(pin)
             if direction == "OUTPUT":
                 driver = index
+                if pin == "GCLK":
+                    clock = True
             else:
                 loads.append((index, pin))
                 if pin in ("CLK", "clk"):
