@@ -58,9 +58,13 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # No sources are given, because the chip's bumps are not placed yet: each supply is fed over its M9 pins.
+# Power is taken over the sustained window of the workload run, from its first color to its last, which a chip
+# budgets as full load. The whole run adds reset, the first codebook load and the drain.
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = 796.086
+to_ns = 4518.682
 
 # ports that the interface fixes
 [[allow]]
