@@ -26,7 +26,7 @@ A record from the depth sorter names a codebook chunk and entry, the ring positi
    * - Residual decoders
      - ``shd_decoder`` (four copies)
      - clk
-     - Shifting bit window, staging window for the next record, two 48-entry residual stores used in turn
+     - Shifting bit window, staging window for the next record, two 48-entry residual stores used in turn, each entry with its own clock gate
    * - Codebook store
      - ``shd_codebook``
      - clk
@@ -69,6 +69,19 @@ Decoder loop
 The decoder's bit pointer advances within one cycle for every code, so the loop from the window register back to itself is the block's hardest path. The window shifts left by the code length every cycle, so a code always starts at bit 0. The loop holds only the leading-zero count of the first 13 bits, the code length select and a shift of up to 25 bits. The end of a record is decided in the same cycle without decoding the run: for each prefix length that a run can have (at most 5 zeros, because a run is at most 48), the candidate run value is compared with the residuals left, in parallel with the count, and the count selects the result. The code's value and position are written to the residual store one cycle later, where the 48-residual count is checked again as a format check.
 
 Budget. At 941 ps with 28 ps of setup uncertainty and 5% late derating of the data path, about 860 ps remain for clock-to-output, logic and setup. A window of 64 bits shifted by 0 to 25 positions is five levels of 2:1 muxes, and the 13-bit leading-zero count with its one-hot length select is about eight gate levels, so the loop is about 15 gate levels deep. The window and loop flip-flops may be LVT.
+
+Residual stores
+---------------
+
+Each decoder holds two stores of 48 entries of 12 bits, one record each. Entry p holds residual p, in the order of the codes, which is also the product order of the lanes. An entry changes only when a level is written into it or when its store is cleared, so each entry has its own clock gate below the decoder's gate, and its flip-flops have no hold multiplexer. The gate of entry j of store s opens for one cycle when the write stage holds a level for position j of store s, when store s is freed, and in every cycle of the registered reset. Each store has its own 12-bit write bus, which carries the level while that store is written and zero otherwise, so that the same gates both write a level and clear a store. A level is written at positions 0 to 47 only, because a run that passes the 48th residual is a format error.
+
+The lanes release a store in the cycle in which they read its last group, and the store is cleared on the next edge, in its free cycle. Its decoder starts a record on it only once it is no longer held, and the write stage is one cycle behind the decode loop, so the next write into the store comes at least two cycles after the clear, and a store is never written while it is cleared. Every entry that a record does not write, behind a run or after the record's end, therefore reads as zero, and the read path needs no mask. The decoder's own gate opens for the free, for every write and end in the write stage, and for the reset, so a store is cleared and written even while its decoder is otherwise idle. The interface's minimum ``rst_n`` of 32 cycles covers the reset's part: the first reset edge clears the write stage, and every later reset edge writes zero into every entry.
+
+A record with a format error stops at the faulty code and leaves the entries that it wrote. It is marked complete with its error flag, taken, formed and released like any other record, and its color is sent as 0 with the error bit, so those values are never used and its store is cleared at its free.
+
+The two 82-bit record words (ID, load, entry and direction) are written only at dispatch, so each has a clock gate of its own too. A record is dispatched into a store once the back end has taken the store's previous record, and it waits in its decoder until that record has released the store. The back end copies the ID, error flag, load, entry and direction when it takes a record, so the next dispatch may overwrite the word while the record is still in the lanes.
+
+The lanes read one group of L residuals per cycle. Each decoder selects entries Lc to Lc + L - 1 of the store at the form pointer, with c the lane cycle (``form_cycle``), and the front end selects the decoder, so 12L bits run to the lanes (144 at L = 12) in place of 576. Lane k takes residual k of the group.
 
 Back end
 --------
@@ -123,7 +136,7 @@ The outline is a 1.6:1 rectangle, wider than tall, sized at 54% utilization (sta
 
 Records and both streams enter on the west edge, colors leave on the east edge, and the AHB port, clocks, resets and scan pins are on the south edge. The clock enters at the middle of the south edge, and the unit clock gates sit near the root, so an idle unit stops its whole subtree.
 
-Wide buses. Three groups of wires cross the logic band: 576 residual bits from the decoders to the lanes, 256 basis bits from the evaluator to the lanes, and 384 codebook read bits from the SRAM channels down to the lanes. Across a vertical cut of the logic band, about 57 um tall under a 141 um core, the horizontal layers M2, M4 and M6 offer about 1,580, 1,190 and 890 tracks (pitches of 36, 48 and 64 nm), less the power straps. The 832 bits from decoders and evaluator to the lanes therefore use under a quarter of them. The codebook bits run vertically from each channel on M3, M5 and M7, close to their own lanes. M6 also runs over the SRAM row. ``make pictures`` draws the global-route congestion map, which is read against this budget. In the closed layout no gcell is over capacity, but the codebook words, once captured under their SRAM pair, run east and west to the lanes along a strip just under the SRAM row on M4 and M6, and that strip's M6 gcells are full (run record Closure).
+Wide buses. Three groups of wires cross the logic band: 144 residual bits from the decoders to the lanes, 256 basis bits from the evaluator to the lanes, and 384 codebook read bits from the SRAM channels down to the lanes. Across a vertical cut of the logic band, about 57 um tall under a 141 um core, the horizontal layers M2, M4 and M6 offer about 1,580, 1,190 and 890 tracks (pitches of 36, 48 and 64 nm), less the power straps. The 400 bits from decoders and evaluator to the lanes therefore use about a tenth of them. The codebook bits run vertically from each channel on M3, M5 and M7, close to their own lanes. M6 also runs over the SRAM row. ``make pictures`` draws the global-route congestion map, which is read against this budget. In the closed layout no gcell is over capacity, but the codebook words, once captured under their SRAM pair, run east and west to the lanes along a strip just under the SRAM row on M4 and M6, and that strip's M6 gcells are full (run record Closure).
 
 Power grid
 ----------
@@ -133,7 +146,7 @@ The grid has rails on M1 and M2, straps on M5, M6 and M7 (M5 crosses the SRAMs' 
 Power and threshold voltage
 ---------------------------
 
-Idle standard-cell power, with both clocks running and no records or stream beats, must be at most 15% of the standard-cell power of the sustained workload. Both are measured on the routed database at the typical corner with extracted parasitics. Each unit, each decoder and each SRAM bank has its own clock gate. Port registers, ready flip-flops and wake-up logic stay on the ungated clock, and each unit's gate opens from its input register's valid one cycle before the unit needs the clock. No counter runs while the block is idle.
+Idle standard-cell power, with both clocks running and no records or stream beats, must be at most 15% of the standard-cell power of the sustained workload. Both are measured on the routed database at the typical corner with extracted parasitics. Each unit, each decoder and each SRAM bank has its own clock gate. Register banks that change far less often than their unit's gate is open have gates of their own below it: each residual store entry, each record word, each staged line slot and the lanes' codebook words. Port registers, ready flip-flops and wake-up logic stay on the ungated clock, and each unit's gate opens from its input register's valid one cycle before the unit needs the clock. No counter runs while the block is idle.
 
 Flip-flops off the critical loops, the clock tree, hold buffers and the hclk domain use RVT, the datapath LVT, and SLVT only where repair needs it. After timing closes, cells with slack are swapped to RVT until SLVT is at most 32% and RVT at least 35% of all standard cells except fill, tap and decap cells.
 

@@ -53,7 +53,8 @@ module honshu_shd #(
   logic         issue_error;
   logic         issue_take;
 
-  logic [575:0] form_residuals;
+  logic [12*LANES-1:0] form_residuals;
+  logic [1:0]   form_cycle;
   logic         form_release;
 
   logic         record_accepted;
@@ -73,7 +74,9 @@ module honshu_shd #(
   );
 
   // records, residual ring and decoders
-  shd_front_end u_front_end (
+  shd_front_end #(
+    .LANES (LANES)
+  ) u_front_end (
     .clk             (clk),
     .reset           (reset),
     .scan_en         (scan_en),
@@ -91,6 +94,7 @@ module honshu_shd #(
     .issue_direction (issue_direction),
     .issue_error     (issue_error),
     .issue_take      (issue_take),
+    .form_cycle      (form_cycle),
     .form_residuals  (form_residuals),
     .form_release    (form_release),
     .record_accepted (record_accepted),
@@ -116,6 +120,7 @@ module honshu_shd #(
     .issue_error        (issue_error),
     .issue_take         (issue_take),
     .form_residuals     (form_residuals),
+    .form_cycle         (form_cycle),
     .form_release       (form_release),
     .col_valid          (col_valid),
     .col_ready          (col_ready),

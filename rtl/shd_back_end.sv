@@ -20,7 +20,8 @@ module shd_back_end #(
   input  logic         issue_error,
   output logic         issue_take,
 
-  input  logic [575:0] form_residuals,
+  input  logic [12*LANES-1:0] form_residuals,
+  output logic [1:0]   form_cycle,
   output logic         form_release,
 
   output logic         col_valid,
@@ -50,7 +51,6 @@ module shd_back_end #(
   logic [2:0]   frontier_load;
   logic         capture;
   logic         form_valid;
-  logic [1:0]   form_cycle;
   logic [255:0] basis;
 
   logic [1:0]      write_valid;

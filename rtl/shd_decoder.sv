@@ -1,6 +1,8 @@
 // Residual code decoder
 
-module shd_decoder (
+module shd_decoder #(
+  parameter int LANES = 12
+) (
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   scan_en,
@@ -32,8 +34,11 @@ module shd_decoder (
   input  logic                   free,
   input  logic                   free_store,
   input  logic                   form_store,
-  output logic [575:0]           form_residuals
+  input  logic [1:0]             form_cycle,
+  output logic [12*LANES-1:0]    form_residuals
 );
+
+  localparam int CYCLES = 48 / LANES;
 
   logic                   gated_clk;
   logic                   wake;
@@ -60,6 +65,8 @@ module shd_decoder (
   logic                   fill_active_high;
   logic                   fill_staged_low;
   logic                   fill_staged_high;
+  logic                   staged_low_clk;
+  logic                   staged_high_clk;
 
   // decode loop
   logic [24:0]            window;
@@ -142,7 +149,9 @@ module shd_decoder (
   logic [1:0]             store_done;
   logic [1:0]             store_failed;
   logic [1:0]             store_held;
-  logic [1:0][47:0]       store_nonzero;
+  logic [1:0]             store_clear;
+  logic [1:0]             store_write;
+  logic [1:0][11:0]       store_data;
   logic [1:0][47:0][11:0] store_values;
 
   // Open the clock while a record is held or a store changes
@@ -385,12 +394,29 @@ module shd_decoder (
         active_high_data <= line_data;
       end
     end
-    if (fill_staged_low) begin
-      staged_low_data <= line_data;
-    end
-    if (fill_staged_high) begin
-      staged_high_data <= line_data;
-    end
+  end
+
+  // Gate the staged line slots, which only take broadcast lines
+  shd_clock_gate u_staged_low_gate (
+    .clk       (gated_clk),
+    .enable    (fill_staged_low),
+    .scan_en   (scan_en),
+    .gated_clk (staged_low_clk)
+  );
+
+  shd_clock_gate u_staged_high_gate (
+    .clk       (gated_clk),
+    .enable    (fill_staged_high),
+    .scan_en   (scan_en),
+    .gated_clk (staged_high_clk)
+  );
+
+  always_ff @(posedge staged_low_clk) begin
+    staged_low_data <= line_data;
+  end
+
+  always_ff @(posedge staged_high_clk) begin
+    staged_high_data <= line_data;
   end
 
   // Advance the decode loop
@@ -477,13 +503,49 @@ module shd_decoder (
   // Write the level one cycle after the loop
   assign level_value = write_negative ? 12'(-write_magnitude) : write_magnitude;
 
-  always_ff @(posedge gated_clk) begin
-    if (write_level) begin
-      store_values[write_store][write_position] <= level_value;
+  // Clear a store in its free cycle and through reset. A store is never
+  // written while it is held, and its next record writes into it two cycles
+  // after the free at the earliest, so its bus is zero while it is cleared.
+  for (genvar s = 0; s < 2; s++) begin : g_store
+    logic        meta_clk;
+    logic [81:0] meta;
+
+    assign store_clear[s] = reset | (free & (free_store == 1'(s)));
+    assign store_write[s] = write_level & (write_store == 1'(s));
+    assign store_data[s] = store_write[s] ? level_value : 12'd0;
+
+    // Clock an entry only when it is written or cleared
+    for (genvar j = 0; j < 48; j++) begin : g_entry
+      logic        entry_clk;
+      logic [11:0] residual;
+
+      shd_clock_gate u_gate (
+        .clk       (gated_clk),
+        .enable    (store_clear[s] | (store_write[s] & (write_position == 6'(j)))),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        residual <= store_data[s];
+      end
+
+      assign store_values[s][j] = residual;
     end
-    if (assign_valid) begin
-      store_meta[assign_store] <= assign_meta;
+
+    // Write the record word at dispatch
+    shd_clock_gate u_meta_gate (
+      .clk       (gated_clk),
+      .enable    (assign_valid & (assign_store == 1'(s))),
+      .scan_en   (scan_en),
+      .gated_clk (meta_clk)
+    );
+
+    always_ff @(posedge meta_clk) begin
+      meta <= assign_meta;
     end
+
+    assign store_meta[s] = meta;
   end
 
   // Track each store from dispatch to release
@@ -494,14 +556,10 @@ module shd_decoder (
       store_done <= '0;
       store_failed <= '0;
       store_held <= '0;
-      store_nonzero <= '0;
     end else begin
       if (assign_valid) begin
         store_start[assign_store] <= assign_start;
         store_assigned[assign_store] <= 1'b1;
-      end
-      if (write_level) begin
-        store_nonzero[write_store][write_position] <= 1'b1;
       end
       if (write_done) begin
         store_done[write_store] <= 1'b1;
@@ -514,7 +572,6 @@ module shd_decoder (
       end
       if (free) begin
         store_held[free_store] <= 1'b0;
-        store_nonzero[free_store] <= '0;
       end
     end
   end
@@ -524,10 +581,17 @@ module shd_decoder (
   assign store_complete = store_assigned & store_done;
   assign store_error = store_failed;
 
-  // Show the selected store with unwritten residuals as zero
+  // Show the lane group of the store at the form pointer
   always_comb begin
-    for (int j = 0; j < 48; j++) begin
-      form_residuals[12 * j +: 12] = store_values[form_store][j] & {12{store_nonzero[form_store][j]}};
+    for (int k = 0; k < LANES; k++) begin
+      form_residuals[12 * k +: 12] = store_values[form_store][k];
+    end
+    for (int c = 1; c < CYCLES; c++) begin
+      if (form_cycle == 2'(c)) begin
+        for (int k = 0; k < LANES; k++) begin
+          form_residuals[12 * k +: 12] = store_values[form_store][c * LANES + k];
+        end
+      end
     end
   end
 

@@ -1,6 +1,8 @@
 // Decoder front end
 
-module shd_front_end (
+module shd_front_end #(
+  parameter int LANES = 12
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
@@ -18,7 +20,8 @@ module shd_front_end (
   output logic [47:0]  issue_direction,
   output logic         issue_error,
   input  logic         issue_take,
-  output logic [575:0] form_residuals,
+  input  logic [1:0]   form_cycle,
+  output logic [12*LANES-1:0] form_residuals,
   input  logic         form_release,
   output logic         record_accepted,
   output logic         residual_packet
@@ -48,7 +51,7 @@ module shd_front_end (
   logic [3:0][1:0]       store_complete;
   logic [3:0][1:0]       store_error;
   logic [3:0][1:0][81:0] store_meta;
-  logic [3:0][575:0]     decoder_residuals;
+  logic [3:0][12*LANES-1:0] decoder_residuals;
 
   logic [2:0]            issue_pointer;
   logic [2:0]            form_pointer;
@@ -133,7 +136,9 @@ module shd_front_end (
 
   // Decode four records at a time
   for (genvar d = 0; d < 4; d++) begin : g_decoder
-    shd_decoder u_decoder (
+    shd_decoder #(
+      .LANES (LANES)
+    ) u_decoder (
       .clk                 (clk),
       .reset               (reset),
       .scan_en             (scan_en),
@@ -161,6 +166,7 @@ module shd_front_end (
       .free                (free_valid & (free_slot[1:0] == 2'(d))),
       .free_store          (free_slot[2]),
       .form_store          (form_pointer[2]),
+      .form_cycle          (form_cycle),
       .form_residuals      (decoder_residuals[d])
     );
   end

@@ -6,14 +6,13 @@ module shd_lane #(
   input  logic                     clk,
   input  logic [1:0]               form_cycle,
   input  logic [CYCLES-1:0][7:0]   words,
-  input  logic [CYCLES-1:0][11:0]  residuals,
+  input  logic [11:0]              residual,
   input  logic [1:0]               multiply_cycle,
   input  logic [CYCLES-1:0][15:0]  terms,
   output logic [27:0]              product
 );
 
   logic        [7:0]  word;
-  logic        [11:0] residual;
   logic        [12:0] raw;
   logic        [11:0] coefficient_next;
   logic        [11:0] coefficient;
@@ -23,14 +22,12 @@ module shd_lane #(
   logic signed [21:0] high;
   logic signed [21:0] low;
 
-  // pick this cycle's codebook byte and residual
+  // pick this cycle's codebook byte
   always_comb begin
-    word     = words[0];
-    residual = residuals[0];
+    word = words[0];
     for (int cycle = 1; cycle < CYCLES; cycle++) begin
       if (form_cycle == 2'(cycle)) begin
-        word     = words[cycle];
-        residual = residuals[cycle];
+        word = words[cycle];
       end
     end
   end

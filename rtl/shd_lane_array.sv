@@ -11,7 +11,7 @@ module shd_lane_array #(
   input  logic [383:0]    read_words,
   input  logic            form_valid,
   input  logic [1:0]      form_cycle,
-  input  logic [575:0]    form_residuals,
+  input  logic [12*LANES-1:0] form_residuals,
   input  logic [255:0]    basis,
 
   output logic [1:0]      write_valid,
@@ -23,6 +23,7 @@ module shd_lane_array #(
   localparam int GROUPS = LANES / 4;
 
   logic         lane_clk;
+  logic         words_clk;
   logic [383:0] words;
 
   logic       coefficient_valid;
@@ -60,10 +61,15 @@ module shd_lane_array #(
   );
 
   // capture the codebook words
-  always_ff @(posedge lane_clk) begin
-    if (capture) begin
-      words <= read_words;
-    end
+  shd_clock_gate u_words_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
+    words <= read_words;
   end
 
   // track stage valids
@@ -89,18 +95,17 @@ module shd_lane_array #(
   end
 
   // Lane k takes product p = cycle * LANES + k, which is codebook byte p,
-  // residual p and basis value p mod 16.
+  // residual p and basis value p mod 16. The decoders send residual k of
+  // the cycle's group.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [CYCLES-1:0][7:0]  lane_words;
-    logic [CYCLES-1:0][11:0] lane_residuals;
     logic [CYCLES-1:0][15:0] lane_terms;
 
     for (genvar cycle = 0; cycle < CYCLES; cycle++) begin : g_cycle
       localparam int INDEX = cycle * LANES + lane;
 
-      assign lane_words[cycle]     = words[8*INDEX +: 8];
-      assign lane_residuals[cycle] = form_residuals[12*INDEX +: 12];
-      assign lane_terms[cycle]     = basis[16*(INDEX % 16) +: 16];
+      assign lane_words[cycle] = words[8*INDEX +: 8];
+      assign lane_terms[cycle] = basis[16*(INDEX % 16) +: 16];
     end
 
     shd_lane #(
@@ -109,7 +114,7 @@ module shd_lane_array #(
       .clk            (lane_clk),
       .form_cycle     (form_cycle),
       .words          (lane_words),
-      .residuals      (lane_residuals),
+      .residual       (form_residuals[12*lane +: 12]),
       .multiply_cycle (coefficient_cycle),
       .terms          (lane_terms),
       .product        (product[lane])
