@@ -8,11 +8,14 @@ if {[$pin dx] == 0} { utl::error FLW 951 "the clock pin is not placed" }
 set root_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
 
 # Put the unit clock gates in a row just inside the core above the clock pin, so that each gate stops its whole subtree.
-# Detailed placement legalizes them.
+# Detailed placement legalizes them. Gates below a unit gate, such as the residual store entries', stay by their
+# registers.
 set core [$block getCoreArea]
+set root_net [$clock getNet]
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates [$inst getName] }
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm CLK] getNet] eq $root_net} { lappend gates [$inst getName] }
 }
 set step [expr {round(2.0 * $dbu)}]
 set x [expr {$root_x - [llength $gates] * $step / 2}]
