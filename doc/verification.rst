@@ -241,13 +241,23 @@ Each check of this section has a bad case in ``tests/cases/bench_NAME.edit``. Th
      - STATUS.CLK_RESET falls before the flag that ends clk-register accesses
      - ``reset_edge``
      - zero
+   * - ``bench_store_not_cleared``
+     - A residual store is cleared only in reset, not at its free
+     - ``workload``
+     - zero
+   * - ``bench_free_asleep``
+     - The decoder's clock gate does not open for a store's free
+     - ``wake``
+     - zero
+
+The last two cases break the residual stores (specification, section Residual stores). A store that is not cleared at its free passes its residuals to the next record on it in every entry that the record does not write, and ``workload`` fails at its ninth color. A decoder whose gate stays closed for the free neither clears the store nor releases it, and ``wake`` hangs. A copy with the second fault also hangs ``chunks`` and ``ring``, and a copy with the first fails every run, when each was run through the sign-off's bench check.
 
 The three four-state cases pass from an all-zero start. ``bench_scratch_unreset`` also fails ``core_reset`` from the sign-off's random start with seed 6, but not from every seed, because the start state can load 0 into SCRATCH before the first reset.
 
 Equivalent mutants
 ------------------
 
-The sign-off's mutants check leaves three mutants of the decoder that no input allowed by the interface can tell from the RTL. No test can catch them, so they are recorded here with the reason. Each was applied by hand to a copy of the RTL, in its own decoder instance only, and every run of the list passed on that copy. Probes in the copy counted the cycles in which the changed logic took a value different from the RTL's, to show that the runs reach the change.
+The sign-off's mutants check leaves three mutants of the decoder that no input allowed by the interface can tell from the RTL. No test can catch them, so they are recorded here with the reason. Each was applied by hand to a copy of the RTL, in all four decoders, and every run of the list passed on that copy in the sign-off's bench check. No probe counted how often the runs reach the change.
 
 .. list-table::
    :header-rows: 1
@@ -255,17 +265,15 @@ The sign-off's mutants check leaves three mutants of the decoder that no input a
    * - Mutant
      - Change
      - Why no output changes
-   * - ``rtl/shd_decoder.sv:311``, decoder 2
-     - Bit 25 of ``barrel_window`` is no longer masked by ``barrel_count``
-     - The bit differs only when ``barrel_count`` is 25 or less, so it lies past the end of the valid lines. The decoder then counts it as invalid in ``extra_after`` and ``extra_count``, and it enters the window only below ``window_count``. A reload takes ``ahead[49:25]`` and leaves the bit out. The choice between decode and stall, the code length, the level and the residual count depend on valid window bits alone. Invalid bits reach only ``residuals_left`` and ``write_magnitude`` after a format error, where the record has ended and no level is written. The runs reach the change in 4,421 cycles.
-   * - ``rtl/shd_decoder.sv:236``, decoder 3
+   * - ``rtl/shd_decoder.sv:320``, decoder 2
+     - Bit 24 of ``barrel_window`` is no longer masked by ``barrel_count``
+     - The bit differs only when ``barrel_count`` is 25 or less, so it lies past the end of the valid lines. The decoder then counts it as invalid in ``extra_after`` and ``extra_count``, and it enters the window only below ``window_count``. A reload takes ``ahead[49:25]`` and leaves the bit out. The choice between decode and stall, the code length, the level and the residual count depend on valid window bits alone. Invalid bits reach only ``residuals_left`` and ``write_magnitude`` after a format error, where the record has ended and no level is written.
+   * - ``rtl/shd_decoder.sv:245``, decoder 3
      - The threshold ``2n + 26`` reads 46 instead of 44 for n = 9
-     - With ``barrel_count`` at 45 or 46 after a 19-bit code, ``extra_count`` becomes 26 or 27 instead of 25 for one cycle. Every branch of the decode loop writes ``extra_count`` again on the next edge. In that cycle it is read only by ``extra_count >= 2n + 1``, whose right side is at most 25, and by the reload load, which never follows a decode cycle. The runs reach the change twice.
-   * - ``rtl/shd_decoder.sv:482``, decoder 2
-     - ``store_values`` is written in every cycle, not only with ``write_level``
-     - The write goes to ``write_position``, which is ``48 - residuals_left`` of the cycle before. Within a record that count never grows, so the write lands past every position already written and is masked by ``store_nonzero``. After a normal end the position is 48 and the write is dropped. Two cases reach a position that ``store_nonzero`` shows. After a format error a run can wrap ``residuals_left``, but that store's color goes out as zeros. A record staged into a store that the back end still holds writes position 0 of that store. The earliest such write lands at the end of the fifth cycle after the take, and the lanes read residual 0 in the fourth. The runs change a shown residual of a held store 49 times, always at position 0.
-
-A copy that applies the third mutant must drop writes to positions 48 to 63, as synthesis does. Verilator flattens the packed ``store_values`` array and writes position 48 of store 0 into position 0 of store 1, which fails the workload run for a reason the netlist does not share.
+     - With ``barrel_count`` at 45 or 46 after a 19-bit code, ``extra_count`` becomes 26 or 27 instead of 25 for one cycle. Every branch of the decode loop writes ``extra_count`` again on the next edge. In that cycle it is read only by ``extra_count >= 2n + 1``, whose right side is at most 25, and by the reload load, which never follows a decode cycle.
+   * - ``rtl/shd_decoder.sv:332``, decoder 2
+     - The valid mask of bit 44 of the staged record is inverted, so bit 5 of ``staged_window`` is 0 while it is valid and may be set past the record's valid bits
+     - The staged window's low 25 bits become ``ahead[49:25]`` at the switch and serve as ``extra`` for the first decode of the record only, since ``ahead`` takes the barrel's bits on the next edge. That bit enters the window only with a shift of 21 bits or more, and the first code of a record is a run, which is at most 11 bits long without a format error. A longer first code ends the record with an error, whose window is never used again.
 
 What is not checked
 -------------------

@@ -642,6 +642,14 @@ BENCH_FAULTS = [
      "STATUS.CLK_RESET falls with the clk reset itself, before the flag that ends clk-register accesses",
      "rtl/shd_regs.sv", "+test=reset_edge +seed=8", "zero",
      [r"s/2'd2:    local_value = {31'd0, clk_reset_seen};/2'd2:    local_value = {31'd0, clk_reset_seen \& reset};/"]),
+    ("bench_store_not_cleared", "case workload_l12 record 8: expected",
+     "A residual store is cleared only in reset and not when it is freed, so a record reads the previous record's residuals in the entries that it does not write",
+     "rtl/shd_decoder.sv", "+test=workload", "zero",
+     [r"s/assign store_clear\[s\] = reset | (free & (free_store == 1'(s)));/assign store_clear[s] = reset;/"]),
+    ("bench_free_asleep", "case wake made no progress",
+     "The decoder's clock gate does not open for a store's free, so a decoder that is idle when its store is freed neither clears nor releases it",
+     "rtl/shd_decoder.sv", "+test=wake +seed=10", "zero",
+     [r"s/| assign_valid | take | free;/| assign_valid | take;/"]),
 ]
 
 
