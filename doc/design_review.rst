@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and once more later on a reading of both. Each row below is a fault that a concrete case showed, the fix that the specification now carries, and the test or run that covers it. Runs are the testbench runs listed in the verification plan (Honshu-SHD verification, section Runs), named by their plusargs.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and once more later on a reading of both. The residual stores of release 1.1 (rows T1 to T8) were reviewed before their RTL by a reviewer who had only the requirements, the specification and the change, and who worked seven cases through it: a store freed and reassigned in consecutive cycles, a run that places zeros through entry 47, a format error in mid-record, a core reset while a store is being cleared, scan shift through the gated entries, idle with every gate closed, and the first record after reset. Each row below is a fault that a concrete case showed, the fix that the specification now carries, and the test or run that covers it. Runs are the testbench runs listed in the verification plan (Honshu-SHD verification, section Runs), named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,45 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - Every clk-domain clock gate is held open while the registered reset is active, from ungated logic, and the minimum reset length covers the gate opening.
      - ``test=core_reset`` (reset after idle)
+   * - T1
+     - At L = 16 a lane cycle needs 16 residuals, but a group of entries 12c to 12c + 11 leaves entries 36 to 47 unread, gives lanes 12 to 15 no residual, and adds green term 0's residual to green term 4.
+     - high
+     - Groups of L entries from Lc on a bus of 12L bits, with entry p holding residual p in the lanes' product order.
+     - ``test=workload`` and every other run at L = 12, the only lane count built. L = 16 and 24 were not run.
+   * - T2
+     - A store is freed while its decoder is idle. The entry gates sit below the decoder's gate, which then stays closed, so the clear gets no edge and the next record on that store reads old levels in the entries that it does not write.
+     - high
+     - The decoder's gate opens for the free, which the front end registers a cycle ahead, as it does for every write and end of the write stage and for the reset.
+     - ``bench_store_not_cleared`` (``workload`` fails), ``bench_free_asleep`` (``wake`` hangs)
+   * - T3
+     - A one-cycle registered reset starts while a level is in the write stage. The reset opens every entry gate of that store, which then takes the level.
+     - medium
+     - None in the RTL, because the interface's minimum ``rst_n`` is 32 cycles. The first reset edge clears the write stage, and every later reset edge writes zero into every entry. The specification states it.
+     - ``test=core_reset`` (resets at their minimum length in mid-traffic). Shorter resets are not checked.
+   * - T4
+     - The specification did not say how a record with a format error leaves its store. If it bypassed the lanes, its store would never be released, and if its decoder freed the store itself, a level could land in it while it is cleared.
+     - medium
+     - The record stops at the faulty code, is marked complete with its error flag, and is taken, formed and released like any other, so its store is cleared at its free.
+     - ``test=format``
+   * - T5
+     - A dispatch overwrites the record word of a store whose record is still waiting for its bank, or the ID after the release but before the color leaves.
+     - medium
+     - A record is dispatched into a store only after the back end has taken the previous one, and the back end copies the ID, error flag, load, entry and direction at the take.
+     - ``test=backpressure`` with ``stall=75``, in which the stores stay full, and ``test=workload``
+   * - T6
+     - The decoder's gate closes one cycle after the last decode, with the last level still in the write stage, so that level is lost or written late.
+     - medium
+     - The write stage's level and end open the decoder's gate. The specification states it.
+     - ``test=wake``, ``test=decode``
+   * - T7
+     - The specification did not tie the release to the last group read. A release at the start of forming would clear the store before the later groups are read.
+     - low
+     - The lanes release a store in the cycle in which they read its last group (``form_cycle`` = 48/L - 1), and it is cleared on the next edge.
+     - ``test=workload`` and every run that checks colors
+   * - T8
+     - A record that ends in a run has no last write, so its completion cannot come from the write of entry 47. A run past the 48th residual, or a write at position 48 or more, would open no valid gate.
+     - low
+     - A record ends when its count reaches 48, decided in the decode loop, and the write stage passes the end on. A run past the 48th residual is a format error, and levels are written at positions 0 to 47 only.
+     - ``test=format`` (runs past the 48th residual), ``test=decode``
+
+The reviewer found no fault in a store freed and reassigned in consecutive cycles, in scan shift through the gated entries (every gate is open through its ``SE`` pin while ``scan_en`` is high), or in the first record after reset. The scan check shifts through every chain of the routed netlist, the gated entries included, and the power ratio script measures idle with every gate closed (Honshu-SHD own checks).
