@@ -44,6 +44,8 @@ export PINS_EAST  = col_*
 export PINS_SOUTH = ahb_* clk rst_n hclk hresetn scan_en test_mode scan_in* scan_out*
 export PIN_CLOCK  = clk
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl
+# pins of release 1.0, generated from its abstract
+export PIN_PLAN = $(FLOW_DIR)pin_plan.tcl
 
 # routing layers
 # The router's own M1 wires break the kit's V0 rule (V0.M1.AUX.3) at some cell pins, so signals are routed from M2,

@@ -25,6 +25,21 @@ foreach bterm [$block getBTerms] {
     if {$edges != 1} { utl::error FLW 911 "port $name is planned on $edges edges" }
 }
 
+# Put every pin where the released abstract has it, so that the block stays a drop-in replacement.
+if {[env_var_or_empty PIN_PLAN] ne ""} {
+    source $::env(PIN_PLAN)
+    set placed 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+            utl::error FLW 912 "port [$bterm getName] has no place in the pin plan"
+        }
+        incr placed
+    }
+    utl::info FLW 913 "$placed signal ports placed from the pin plan"
+    return
+}
+
 # Keep side pins below the SRAM row and its halo, where nothing blocks M4.
 set band_top [expr {[$die yMax] / double($dbu)}]
 foreach inst [$block getInsts] {
