@@ -56,7 +56,8 @@ export MAX_ROUTING_LAYER     = M7
 
 # placement
 export PLACE_DENSITY = 0.55
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)place_regions.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)pre_global_place.tcl
+export DONT_BUFFER_PORTS    = 1
 export PLACE_FENCES ?=
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)clock_gates.tcl

@@ -1,9 +1,26 @@
+# Before global placement
+
+# Buffer every signal port here and keep the buffers. The placer's timing-driven repair folded some of the stock
+# flow's input buffers into the logic behind them, and sign-off wants a cell between each port and its logic.
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set existing [dict create]
+foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+buffer_ports
+set kept 0
+foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+utl::info FLW 970 "$kept port buffers kept from repair"
+
 # Placement fences
 
 # PLACE_FENCES holds groups of name, instance pattern and box in um. A fence takes the registers and named cells that
 # match the pattern, and every logic cell whose outputs feed that group alone, so that a unit's own logic goes inside
 # with its registers.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 foreach {name pattern x0 y0 x1 y1} [env_var_or_empty PLACE_FENCES] {
