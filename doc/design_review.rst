@@ -135,7 +135,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - T7
      - The specification did not tie the release to the last group read. A release at the start of forming would clear the store before the later groups are read.
      - low
-     - The lanes release a store in the cycle in which they read its last group (``form_cycle`` = 48/L - 1), and it is cleared on the next edge.
+     - The lanes release a store in the cycle in which they read its last group (``form_cycle`` = 48/L - 1), and it is cleared at the end of the next cycle.
      - ``test=workload`` and every run that checks colors
    * - T8
      - A record that ends in a run has no last write, so its completion cannot come from the write of entry 47. A run past the 48th residual, or a write at position 48 or more, would open no valid gate.

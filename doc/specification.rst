@@ -75,7 +75,7 @@ Residual stores
 
 Each decoder holds two stores of 48 entries of 12 bits, one record each. Entry p holds residual p, in the order of the codes, which is also the product order of the lanes. An entry changes only when a level is written into it or when its store is cleared, so each entry has its own clock gate below the decoder's gate, and its flip-flops have no hold multiplexer. The gate of entry j of store s opens for one cycle when the write stage holds a level for position j of store s, when store s is freed, and in every cycle of the registered reset. Each store has its own 12-bit write bus, which carries the level while that store is written and zero otherwise, so that the same gates both write a level and clear a store. A level is written at positions 0 to 47 only, because a run that passes the 48th residual is a format error.
 
-The lanes release a store in the cycle in which they read its last group, and the store is cleared on the next edge, in its free cycle. Its decoder starts a record on it only once it is no longer held, and the write stage is one cycle behind the decode loop, so the next write into the store comes at least two cycles after the clear, and a store is never written while it is cleared. Every entry that a record does not write, behind a run or after the record's end, therefore reads as zero, and the read path needs no mask. The decoder's own gate opens for the free, for every write and end in the write stage, and for the reset, so a store is cleared and written even while its decoder is otherwise idle. The interface's minimum ``rst_n`` of 32 cycles covers the reset's part: the first reset edge clears the write stage, and every later reset edge writes zero into every entry.
+The lanes release a store in the cycle in which they read its last group, and the store is cleared at the end of the next cycle, its free cycle. Its decoder starts a record on it only once it is no longer held, and the write stage is one cycle behind the decode loop, so the next write into the store comes at least two cycles after the clear, and a store is never written while it is cleared. Every entry that a record does not write, behind a run or after the record's end, therefore reads as zero, and the read path needs no mask. The decoder's own gate opens for the free, for every write and end in the write stage, and for the reset, so a store is cleared and written even while its decoder is otherwise idle. The interface's minimum ``rst_n`` of 32 cycles covers the reset's part: the first reset edge clears the write stage, and every later reset edge writes zero into every entry.
 
 A record with a format error stops at the faulty code and leaves the entries that it wrote. It is marked complete with its error flag, taken, formed and released like any other record, and its color is sent as 0 with the error bit, so those values are never used and its store is cleared at its free.
 
