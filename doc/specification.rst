@@ -136,7 +136,7 @@ The outline is a 1.6:1 rectangle, wider than tall, sized at 54% utilization (sta
 
 Records and both streams enter on the west edge, colors leave on the east edge, and the AHB port, clocks, resets and scan pins are on the south edge. The clock enters at the middle of the south edge, and the unit clock gates sit near the root, so an idle unit stops its whole subtree.
 
-Wide buses. Three groups of wires cross the logic band: 144 residual bits from the decoders to the lanes, 256 basis bits from the evaluator to the lanes, and 384 codebook read bits from the SRAM channels down to the lanes. Across a vertical cut of the logic band, about 57 um tall under a 141 um core, the horizontal layers M2, M4 and M6 offer about 1,580, 1,190 and 890 tracks (pitches of 36, 48 and 64 nm), less the power straps. The 400 bits from decoders and evaluator to the lanes therefore use about a tenth of them. The codebook bits run vertically from each channel on M3, M5 and M7, close to their own lanes. M6 also runs over the SRAM row. ``make pictures`` draws the global-route congestion map, which is read against this budget. In the closed layout no gcell is over capacity, but the codebook words, once captured under their SRAM pair, run east and west to the lanes along a strip just under the SRAM row on M4 and M6, and that strip's M6 gcells are full (run record Closure).
+Wide buses. Three groups of wires cross the logic band: 144 residual bits from the decoders to the lanes, 256 basis bits from the evaluator to the lanes, and 384 codebook read bits from the SRAM channels down to the lanes. Across a vertical cut of the logic band, about 57 um tall under a 141 um core, the horizontal layers M2, M4 and M6 offer about 1,580, 1,190 and 890 tracks (pitches of 36, 48 and 64 nm), less the power straps. The 400 bits from decoders and evaluator to the lanes therefore use about a tenth of them. The codebook bits run vertically from each channel on M3, M5 and M7, close to their own lanes. M6 also runs over the SRAM row. ``make pictures`` draws the global-route congestion map, which is read against this budget. In the closed layout no gcell is over capacity, but the codebook words, once captured under their SRAM pair, run east and west to the lanes along a strip just under the SRAM row on M4 and M6, and that strip's M6 gcells are full (run records Closure and Release 1.1).
 
 Power grid
 ----------

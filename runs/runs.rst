@@ -78,3 +78,21 @@ Each row is one run of the flow. WNS and TNS are setup at SS in the functional m
      - 0
      - 0 router, 0 DRC deck markers
      - 21,837 (cells and SRAMs)
+   * - Color queue fenced at the east edge (release_1_1.rst)
+     - c68335a, fence set on the command line
+     - clock tree
+     - +16.0 (flow, SS)
+     - 0
+     - +7.4 (flow, FF)
+     - 4 gcells over capacity in the congestion map
+     - -
+     - 20,262 (flow, with taps)
+   * - Release 1.1 (release_1_1.rst)
+     - c50f1cc, clean checkout
+     - GDS, views and whole sign-off, SIGNOFF PASS, own checks pass
+     - +38.1 (sign-off, SS)
+     - 0
+     - +12.0 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC deck markers
+     - 21,133 (cells and SRAMs)

@@ -2,17 +2,17 @@ name,figure,value
 honshu_shd,bench_lanes,12
 honshu_shd,bench_stream_cycles,3956
 honshu_shd,bench_stream_gaussians,989
-honshu_shd,cell_area_um2,12005.9
+honshu_shd,cell_area_um2,11301.4
 honshu_shd,core_area_um2,36627.3
 honshu_shd,die_area_um2,38288
 honshu_shd,excepted_endpoints,4760
 honshu_shd,exceptions,10
-honshu_shd,hold_slack_ns,0.012571
+honshu_shd,hold_slack_ns,0.01196
 honshu_shd,lane_cycles_per_gaussian,48
 honshu_shd,max_delays_ns,5.941
 honshu_shd,period_ns,0.941
-honshu_shd,power_mw,66.4602
-honshu_shd,setup_slack_ns,0.037153
-honshu_shd,synth_cells,70528
-honshu_shd,timed_endpoints,54435
-honshu_shd,wire_length_um,550250
+honshu_shd,power_mw,63.9497
+honshu_shd,setup_slack_ns,0.038116
+honshu_shd,synth_cells,56957
+honshu_shd,timed_endpoints,53701
+honshu_shd,wire_length_um,507879
