@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The decoders and basis evaluator fill about 119 um of the band, so the lanes sit far from the red pair's channel and about 730 wires cross the basis-to-lane boundary.
      - medium
      - Codebook pairs packed at the east end over the lanes, the residual column at the west, and a track budget for the wide buses.
-     - Global-route congestion map (``make pictures``), run record Closure: no gcell over capacity, full M6 gcells only in a strip under the codebook row
+     - Global-route congestion map (``make pictures``), run records Closure and Release 1.1: no gcell over capacity, full M6 gcells only in a strip under the codebook row
    * - R13
      - With the clock root at the middle of the south edge, root, gate and subtree insertion of 240 to 400 ps plus clock-to-output miss a 470 ps output budget.
      - medium

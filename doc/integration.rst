@@ -1,7 +1,7 @@
 Honshu-SHD integration notes
 ============================
 
-Honshu-SHD is delivered as a hard macro, ``honshu_shd``, placed twice on the chip, once per eye. This page gives what you need to place, supply, clock, time and test it. The behaviour at its ports is specified in the interface document (Honshu-SHD interface), and the plan of the block in the specification (Honshu-SHD specification). Figures on this page come from the closure run (run record Closure), whose commit the README's status table names.
+Honshu-SHD is delivered as a hard macro, ``honshu_shd``, placed twice on the chip, once per eye. This page gives what you need to place, supply, clock, time and test it. The behaviour at its ports is specified in the interface document (Honshu-SHD interface), and the plan of the block in the specification (Honshu-SHD specification). Figures on this page come from the sign-off run of release 1.1 (run record Release 1.1), whose commit the README's status table names. Release 1.1 has release 1.0's outline, pins, SRAM places and supply pins, so its abstract is unchanged and it replaces release 1.0 without a change to the chip's floorplan.
 
 Views
 -----
@@ -85,14 +85,14 @@ Connect every strap to the chip's grid over its whole length. The block has one 
 
    * - Figure
      - Value
-   * - Power on the sustained workload, TT
-     - 66.5 mW, of which 36.3 mW in the SRAMs (an estimate from typical-only views), about 95 mA at 0.7 V
+   * - Power at full load (sustained workload window, first to last color), TT
+     - 63.9 mW, of which 27.2 mW in the standard cells and 36.7 mW in the SRAMs (an estimate from typical-only views), about 91 mA at 0.7 V (sign-off's power check)
    * - Idle power of the standard cells, clock running and no records, TT
-     - 1.881 mW, 4.9% of their 38.012 mW on the workload (own power ratio script)
-   * - Static drop inside the block, VDD and VSS
-     - VDD 0.83% (5.8 mV), VSS 1.09% (7.7 mV)
+     - 1.893 mW, 6.8% of their 27.778 mW over the same window (own power ratio script)
+   * - Static drop inside the block at full load, VDD and VSS
+     - VDD 0.83% (5.8 mV), VSS 0.66% (4.6 mV)
    * - Left for the chip's grid, each rail
-     - VDD 2.17%, VSS 1.91%
+     - VDD 2.17%, VSS 2.34%
 
 The abstract obstructs M1 to M8 over the whole outline, and M9 everywhere except the supply straps. Route no chip signal over the block. Keep other cells out of the outline.
 
@@ -109,16 +109,16 @@ Clocks
      - Skew, SS
    * - ``clk``
      - 1.0625 GHz (941 ps)
-     - 330 to 348 ps, mean 340 ps
-     - 181 to 199 ps, mean 193 ps
-     - 18.2 ps
+     - 394 to 413 ps, mean 405 ps
+     - 200 to 229 ps, mean 217 ps
+     - 19.2 ps
    * - ``hclk``
      - 400 MHz, asynchronous to ``clk``
-     - 126 to 128 ps, mean 127 ps
-     - 63 to 66 ps, mean 65 ps
-     - 2.2 ps
+     - 129 to 130 ps, mean 129 ps
+     - 65 to 67 ps, mean 66 ps
+     - 1.6 ps
 
-At TT the mean arrival at the port registers is 241 ps on ``clk`` and 85 ps on ``hclk`` (sign-off's clock report). The block's port budgets count from the mean arrival of its clock at the port registers (332 ps on ``clk`` at SS), which the timing models already contain as clock-to-output and setup times at the pin. Balance the chip's clock to each copy's ``clk`` pin. Hold at the ports depends on the chip's wires to them, which the models cannot see, so time the top flat with the routed netlist and SPEF as well as with the models.
+At TT the mean arrival at the port registers is 280 ps on ``clk`` and 85 ps on ``hclk`` (sign-off's clock report). The block's port budgets count from the mean arrival of its clock at the port registers (395 ps on ``clk`` at SS), which the timing models already contain as clock-to-output and setup times at the pin. Balance the chip's clock to each copy's ``clk`` pin. The clock arrives about 65 ps later inside the block than in release 1.0, because each residual store entry has a clock gate below its decoder's gate, and a chip balanced to release 1.0's views must be balanced again with release 1.1's. Hold at the ports depends on the chip's wires to them, which the models cannot see, so time the top flat with the routed netlist and SPEF as well as with the models.
 
 Resets
 ------
@@ -187,13 +187,13 @@ The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``. Chain
      - Clock
      - Length
      - From input to output
-   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+   * - 0, 5, 10
      - ``clk``
-     - 865 flip-flops
+     - 839 flip-flops
      - inverting
-   * - 2, 4, 7, 9, 12, 14
+   * - 1 to 4, 6 to 9, 11 to 14
      - ``clk``
-     - 866 flip-flops
+     - 840 flip-flops
      - non-inverting
    * - 15
      - ``hclk``

@@ -225,7 +225,7 @@ The project was cloned afresh at commit c50f1cc, with an empty build folder and 
    PASS: idle 1.893 mW, workload 27.778 mW, ratio 6.8% (at most 15%), routed database, extracted parasitics
    PASS: 13 testbench bad cases each fail with their message
 
-Each own check's bad case failed with its own message in the same run. A first clean run, at commit 29f1c97, had failed in two places. Sign-off's ``port_buffers`` item found five ``cb_tdata`` inputs without a buffer, which led to the port buffering before placement. The Vt mix bad case passed the check, because the new netlist has fewer AO32 gates to swap, and the case now swaps more cell types. An earlier clone was stopped when its ``rebuilt`` item showed that the pins had moved, which led to the pin plan.
+Each own check's bad case failed with its own message in the same run. ``signoff run signoff/honshu_shd.toml --release -j 4`` on that build then ended ``SIGNOFF PASS honshu_shd: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``record`` passing 19 of 19 items against the new ``runs/signoff.csv``. A first clean run, at commit 29f1c97, had failed in two places. Sign-off's ``port_buffers`` item found five ``cb_tdata`` inputs without a buffer, which led to the port buffering before placement. The Vt mix bad case passed the check, because the new netlist has fewer AO32 gates to swap, and the case now swaps more cell types. An earlier clone was stopped when its ``rebuilt`` item showed that the pins had moved, which led to the pin plan.
 
 .. list-table:: Before and after
    :header-rows: 1

@@ -6,37 +6,42 @@ Honshu-SHD is the spherical-harmonic color decoder of a splatting headset SoC: a
 
 ## Status
 
-The design is **signed off**: `make signoff` from a clean checkout of commit `be076c7` (empty build folder) built every stage to GDS and the hand-off views, and gave SIGNOFF PASS in the functional and scan shift modes, with every own check passing on the same routed database. The run record "Closure" in runs/ gives the details, and `runs/signoff.csv` holds its figures. Every figure below comes from that run unless the row says otherwise.
+Release 1.1 is **signed off**: `make signoff` from a clean checkout of commit `c50f1cc` (empty build folder, the locked files beside it) built every stage to GDS and the hand-off views, and gave SIGNOFF PASS in the functional and scan shift modes, with every own check passing on the same routed database. `signoff run signoff/honshu_shd.toml --release` on that build then gave SIGNOFF PASS with the release bars, 30 checks passed, the record check among them against the `runs/signoff.csv` of that run (frozen, antenna, levels and faults not applicable: nothing is frozen, the kit has no antenna rules, the block has no hardened sub-blocks and no [[fault]] is listed). The run record "Release 1.1" in runs/ gives the details, and `runs/signoff.csv` holds its figures. Every figure below comes from that run unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Sign-off verdict, func and shift | SIGNOFF PASS | SIGNOFF PASS (28 passed; lock, frozen, antenna, levels, faults and record not applicable) | whole sign-off run |
-| Setup, func, SS, 5% OCV, extracted | no violation at 941 ps | +37.2 ps, TNS 0 | sign-off `slack` |
-| Hold, both modes, FF | no violation | +12.6 ps | sign-off `slack` |
-| Setup, shift, SS | no violation at 5 ns | +2,402 ps | sign-off `slack` |
-| Port register skew from the mean | 47 ps on `clk` | 9.9 ps (worst corner, FF) | sign-off `clocks` |
-| Clock skew and insertion, `clk` | none stated | 18.2 ps, 330 to 348 ps at SS; 181 to 199 ps at FF | own clock report |
-| Static IR drop per rail | 3% | VDD 0.83%, VSS 1.09% (estimate: typical-only SRAM views) | sign-off `ir` |
-| Full-load power, workload at TT | none stated | 66.5 mW: 30.2 mW standard cells, 36.3 mW SRAMs (SRAMs an estimate from typical-only views) | sign-off `power` |
-| Idle to full-load standard-cell power | at most 15% | 4.9% (idle 1.881 mW against 38.012 mW, TT, routed, extracted) | own power ratio |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 7.4%, RVT 62.9% of 83,463 cells | own Vt count |
+| Sign-off verdict, func and shift | SIGNOFF PASS | SIGNOFF PASS (29 passed, lock among them; frozen, antenna, levels, faults and record not applicable) | whole sign-off run |
+| Setup, func, SS, 5% OCV, extracted | no violation at 941 ps | +38.1 ps, TNS 0 | sign-off `slack` |
+| Hold, both modes, FF | no violation | +12.0 ps | sign-off `slack` |
+| Setup, shift, SS | no violation at 5 ns | +2,369 ps | sign-off `slack` |
+| Port register skew from the mean | 47 ps on `clk` | 14.9 ps (worst corner, FF) | sign-off `clocks` |
+| Clock skew and insertion, `clk` | none stated | 19.2 ps, 394 to 413 ps at SS; 28.6 ps, 200 to 229 ps at FF | own clock report |
+| Static IR drop per rail, at full load | 3% | VDD 0.83%, VSS 0.66% (estimate: typical-only SRAM views) | sign-off `ir` |
+| Full-load power, sustained workload window at TT | none stated | 63.9 mW: 27.2 mW standard cells, 36.7 mW SRAMs (SRAMs an estimate from typical-only views) | sign-off `power` |
+| Idle to full-load standard-cell power | at most 15% | 6.8% (idle 1.893 mW against 27.778 mW, TT, routed, extracted) | own power ratio |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 8.6%, RVT 60.8% of 76,214 cells | own Vt count |
 | Throughput | at most 48 lane cycles per color | 48.00 (3,956 cycles for 989 colors at L = 12) | sign-off `goals` |
-| Outline | at most 38,290 um2 | 38,288 um2 (246.312 x 155.445 um) | sign-off `goals` |
-| Lane count | 12, 16 or 24, nearest 50,000 cells | L = 12 (70,528 synthesized cells) | run record "First synthesis and the lane count" |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | sign-off `coverage` |
+| Outline | at most 38,290 um2 | 38,288 um2 (246.312 x 155.445 um), pins and SRAM places as in release 1.0 | sign-off `goals` |
+| Lane count | 12, 16 or 24, nearest 50,000 cells | L = 12 (56,957 synthesized cells) | sign-off `size`; first choice in run record "First synthesis and the lane count" |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | sign-off `coverage` |
 | Scan | every chain shifts | 16 chains shift on the routed netlist | own scan check |
 | Reset in four states | no unknown output after reset | none, on the synthesized and routed netlists | own reset check |
-| Utilization | 54% at the floorplan | 54%, then 60.0% routed | sign-off `placement` |
+| Utilization | 54% at the floorplan | 54.7% placed, then 58.1% routed | own utilization report, sign-off `placement` |
 | Routing | no violation, M1 to M7 | 0 violations, no overflow, signals on M2 to M7 | sign-off `routing` |
 | DRC | no class beyond a stock block's | 0 judged markers | sign-off `drc` |
-| Hand-off views | equal to a fresh build | LEF and three Liberty views equal | sign-off `rebuilt` |
+| Hand-off views | equal to a fresh build | LEF and three Liberty views equal; the LEF is release 1.0's, byte for byte | sign-off `rebuilt` |
 
-## Release 1.0
+The sign-off's power is taken over the workload run's sustained window, from the first color to the last, which a chip budgets as full load. Release 1.0's table gave the average of the whole run instead, which includes reset, the first codebook load and the drain (run record "Release 1.1", section Full-load figures of release 1.0).
 
-Release 1.0 is the build of commit `be076c7` from a clean checkout: `make signoff` built every stage, the views included, and gave SIGNOFF PASS in func and shift with every own check passing (run record "Closure"). `signoff run signoff/honshu_shd.toml --release` on that build then passed as well: SIGNOFF PASS, 29 checks passed, with the release bars and the record check against the `runs/signoff.csv` of that run; lock, frozen, antenna, levels and faults were not applicable (the clone had no copy of the locked limits beside it, nothing is frozen, the kit has no antenna rules, the block has no hardened sub-blocks and no [[fault]] is listed). `signoff lock` in the working repository, which has the locked limits beside it, passes on the same limits file. The release figures are those of the status table.
+## Releases
 
-The commits after `be076c7` change documents, the equivalence proof's time budget in CI and the record file only. None of them changes the RTL, the testbench, the constraints, the layout scripts and settings, or the views.
+| Release | Commit | Verdict | Standard-cell power, own ratio script, sustained window, TT | Synthesized cells | Placed cells | Setup at SS, hold at FF | Run record |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| 1.0 | `aa148a0` (the build of `be076c7`, whose later commits change documents only) | SIGNOFF PASS, func and shift, own checks pass, `--release` passed | 38.0 mW | 70,528 | 83,463 | +37.2 ps, +12.6 ps | Closure |
+| 1.1 | `c50f1cc` | SIGNOFF PASS, func and shift, own checks pass, `--release` passed | 27.8 mW | 56,957 | 76,214 | +38.1 ps, +12.0 ps | Release 1.1 |
+
+Release 1.0 stays buildable from its commit; its `--release` run on that build passed with 29 checks, and lock was not applicable there because its clone had no locked limits beside it. Release 1.1 is the same macro with the same outline, pins, SRAM places and supply pins, so its abstract is release 1.0's and it drops into the chip unchanged. Its residual store entries, record words, staged line slots and the lanes' codebook words each have a clock gate of their own, and 144 residual bits run to the lanes in place of 576. The commits after `c50f1cc` change documents and run records only.
 
 ## Hand-off views
 
@@ -53,16 +58,17 @@ The commits after `be076c7` change documents, the equivalence proof's time budge
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes and design review table, the reference model and its cases, the full RTL, the testbench (twelve runs on RTL and both netlists, with the reset rules of the specification and eleven bad cases), synthesis, floorplan, grid, scan, placement, clock tree, routing, routed repair, fill, GDS, the hand-off views, the own checks, and CI. `signoff/pending` is empty.
+Closed: the specification, interface, integration notes and design review table, the reference model and its cases, the full RTL, the testbench (twelve runs on RTL and both netlists, with the reset rules of the specification and thirteen bad cases), synthesis, floorplan, grid, scan, placement, clock tree, routing, routed repair, fill, GDS, the hand-off views, the own checks, and CI. Release 1.1's power target (at most 32.3 mW, aim 30.4 mW) and cell targets are met. `signoff/pending` is empty.
 
 Not run or not judged:
 
 - The SRAMs are black boxes with typical timing and power only, so paths through them, the SRAM power and the drop are estimates.
 - Only the functional and scan shift modes are signed off. Capture through the logic in test mode is not simulated.
 - The DRC deck runs on 80 of the die's 400 windows, as the sign-off draws them.
-- The RTL check proves 38,845 of 40,274 compare points and covers the 1,429 around the residual ring SRAM's inputs with 20,000 random cycles.
-- Three mutants in the decoders survive (22, 25 and 98 of the mutants check). No allowed input tells them apart from the RTL, and the verification plan (section Equivalent mutants) gives the reason for each, backed by simulation of each mutant. That is an argument, not a proof, and the check still counts them as survivors.
-- CI does not run the whole sign-off: it runs the sign-off of the sources and the flow through placement with its checks. A clean-clone run with an empty HOME took 15 minutes on commit `2788784` (six steps passed), within the 20 minutes aimed at.
+- Only L = 12 is built and run. The residual groups follow L in the RTL, but L = 16 and 24 were not simulated in this release.
+- Three mutants in the decoders survive (22, 26 and 30 of the mutants check). No allowed input tells them apart from the RTL, and the verification plan (section Equivalent mutants) gives the reason for each. Each was applied by hand to a copy of the RTL, in all four decoders, and every run passed. That is an argument, not a proof, and the check still counts them as survivors.
+- The two sign-off figures of standard-cell power at full load differ: 27.2 mW in sign-off's power check and 27.7 mW in the ratio script, over the same window of the same workload. Each takes its activity from its own zero-delay simulation of the routed netlist, and the cause of the 2% was not traced further.
+- CI does not run the whole sign-off: it runs the sign-off of the sources and the flow through placement with its checks. A clean-clone run with an empty HOME took 15 minutes on commit `380ef5e` (six steps passed), within the 20 minutes aimed at.
 
 ## Using the repository
 
@@ -75,6 +81,7 @@ Not run or not judged:
 | `make signoff` | Every stage to GDS, the views, the whole sign-off, then the own checks (`make own-checks`). About 50 minutes. |
 | `make pictures` | The unit and congestion pictures in runs/. |
 | `make bench-cases` | The testbench's bad cases, each of which must fail. |
+| `make unit-power` | Standard-cell power of the routed build by unit and group, over the sustained workload window, after `make power-ratio`. |
 | `python3 model/shd_model.py` | Self-test of the reference model. |
 | `python3 model/make_cases.py` | Regenerates `tests/cases/`. |
 
