@@ -119,10 +119,10 @@ Bad inputs
      - ``col_valid`` cut from its driver in the synthesized netlist
      - ``col_valid`` is Z after reset
    * - ``power_gates_open.edit``
-     - The clock gates of the basis evaluator, the lane array and the four decoders enabled for good
+     - The unit clock gates of the basis evaluator, the lane array and the four decoders enabled for good, with the gates below them left alone
      - idle power above 15% of the workload
    * - ``vt_mix_slvt.edit``
-     - The RVT ``INVx1`` and ``AO32x1`` cells swapped to SLVT
+     - The RVT ``INVx1``, ``INVxp33``, ``BUFx2``, ``BUFx4`` and ``AO32x1`` cells swapped to SLVT
      - SLVT above 32%
    * - ``clock_flop_on_port.tcl``
      - One color-queue flip-flop moved from the tree to the ``clk`` port net
