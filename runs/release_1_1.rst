@@ -209,8 +209,8 @@ The project was cloned afresh at commit c50f1cc, with an empty build folder and 
 
 .. code-block:: text
 
-   PASS  lock         3 of 3 items passed, 1 s
-   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
    PASS  electrical   13 of 13 items passed, 737 s
    PASS  slack        36 of 36 items passed, 740 s
    PASS  power        4 of 4 items passed, 942 s
