@@ -534,7 +534,32 @@ The unit pictures of release 1.0 and the congestion map drawn from its clock-tre
 
 The strip under the codebook row is still the densest place, and for the same reason: the captured codebook words run east and west along it on M4 and M6 to the lanes. Its largest full runs of M6 shrank from 209 to 145 gcells, because 144 residual bits in place of 576 cross it. The number of M6 gcells at 90% or more over the whole block rose from 339 to 415, in more and smaller groups (270 gcells in 52 groups against 130 in 39 outside the three largest), where the lanes now reach the east edge. No gcell is over capacity, and detailed routing finished with no violation.
 
+The two standard-cell figures of release 1.1
+--------------------------------------------
+
+Over the same sustained window of the same workload on the release build, sign-off's power check gives 27.2 mW of standard cells and the ratio script 27.778 mW. The gap of 0.59 mW (2.1%) was traced after the release run, on that build, by one-off timer runs at TT that read the release's routed database and swap one of the ratio script's three inputs at a time for the one that sign-off's power run read (its activity file, its parasitics and its port constraints, all in the build's sign-off folder). These runs are not part of ``make``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Standard cells, mW
+   * - The ratio script's own: the router's extraction, the functional mode's constraints, the simulation's pin activity
+     - 27.759 (27.778 in the router's own timer)
+   * - Sign-off's activity in place of the ratio script's
+     - 27.760
+   * - Sign-off's parasitics in place of the ratio script's
+     - 27.415
+   * - Sign-off's port constraints in place of the functional mode's (in the router's timer, the other timer stops without a clock for the activity file)
+     - 27.549
+   * - All three of sign-off's
+     - 27.184
+
+The activity agrees, so the two zero-delay simulations are not the cause. The parasitics account for 0.34 mW: on the same routed layout and the same extraction rules, the router's extraction gives every net more capacitance than sign-off's, by 10.0% at the median of the 81,034 nets (82.75 pF in all, against 75.25 pF). The constraints account for 0.23 mW: both drive the inputs through the same buffer and load each output with 5 fF, but the ratio script also reads the functional mode's clocks, case analysis and port delays, while sign-off's power run defines no clock. Which of these moves the figure was not split further. The timers differ by 0.02 mW. The three add up to the gap.
+
+A chip team therefore budgets sign-off's figure, 27.2 mW of standard cells and 63.9 mW in all at full load, which the README and the integration notes give. The ratio script's 27.778 mW stays the figure on which the release target is stated, and its idle ratio is not affected, since both of its windows read the same parasitics and constraints.
+
 What was not checked
 --------------------
 
-L = 16 and 24 were not built or simulated. The 2% between sign-off's and the ratio script's standard-cell power over the same window was not traced. The survivors of the mutants check (22, 26 and 30) are argued in the verification plan, not proved. The SRAM figures are estimates from typical-only views.
+L = 16 and 24 were not built or simulated. The survivors of the mutants check (22, 26 and 30) are argued in the verification plan, not proved. The SRAM figures are estimates from typical-only views.

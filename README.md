@@ -67,7 +67,7 @@ Not run or not judged:
 - The DRC deck runs on 80 of the die's 400 windows, as the sign-off draws them.
 - Only L = 12 is built and run. The residual groups follow L in the RTL, but L = 16 and 24 were not simulated in this release.
 - Three mutants in the decoders survive (22, 26 and 30 of the mutants check). No allowed input tells them apart from the RTL, and the verification plan (section Equivalent mutants) gives the reason for each. Each was applied by hand to a copy of the RTL, in all four decoders, and every run passed. That is an argument, not a proof, and the check still counts them as survivors.
-- The two sign-off figures of standard-cell power at full load differ: 27.2 mW in sign-off's power check and 27.7 mW in the ratio script, over the same window of the same workload. Each takes its activity from its own zero-delay simulation of the routed netlist, and the cause of the 2% was not traced further.
+- The standard-cell power at full load reads 27.2 mW in sign-off's power check and 27.778 mW in the ratio script, over the same window of the same workload on the same build. The 2.1% comes from the ratio script's inputs: the router's extraction gives each net about 10% more capacitance than sign-off's (0.34 mW), and the functional mode's constraints add 0.23 mW (run record "Release 1.1", section The two standard-cell figures of release 1.1). Budget sign-off's figure; the release target and the idle ratio are stated on the ratio script's.
 - CI does not run the whole sign-off: it runs the sign-off of the sources and the flow through placement with its checks. A clean-clone run with an empty HOME took 15 minutes (887 s) on commit `2da671f` (six steps passed), within the 20 minutes aimed at.
 
 ## Using the repository
