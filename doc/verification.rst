@@ -257,7 +257,7 @@ The three four-state cases pass from an all-zero start. ``bench_scratch_unreset`
 Equivalent mutants
 ------------------
 
-The sign-off's mutants check leaves three mutants of the decoder that no input allowed by the interface can tell from the RTL. No test can catch them, so they are recorded here with the reason. Each was applied by hand to a copy of the RTL, in all four decoders, and every run of the list passed on that copy in the sign-off's bench check. No probe counted how often the runs reach the change.
+The sign-off's mutants check leaves three mutants of the decoder that no input allowed by the interface can tell from the RTL. No test can catch them, so they are recorded here with the reason. Each was applied by hand to a copy of the RTL, in all four decoders, and every run of the list passed on that copy in the sign-off's bench check. No probe counted how often the runs reach the change. The first two are the changes of two of release 1.0's survivors. The third is new in release 1.1, whose testbench is locked, so it stands as an open item in the sign-off's pending list until a proof settles it.
 
 .. list-table::
    :header-rows: 1

@@ -562,4 +562,4 @@ A chip team therefore budgets sign-off's figure, 27.2 mW of standard cells and 6
 What was not checked
 --------------------
 
-L = 16 and 24 were not built or simulated. The survivors of the mutants check (22, 26 and 30) are argued in the verification plan, not proved. The SRAM figures are estimates from typical-only views.
+L = 16 and 24 were not built or simulated. The survivors of the mutants check (22, 26 and 30) are argued in the verification plan, not proved. Mutant 30 is new in this release, and since the testbench is locked it is listed in ``signoff/pending`` as ``tb:mutant_30``, a row of the project's own that names no sign-off check. ``signoff run signoff/honshu_shd.toml --release -j 4`` on the release build with that row in the pending list ended ``SIGNOFF PASS honshu_shd: 30 passed; not applicable: frozen, antenna, levels, faults``. The SRAM figures are estimates from typical-only views.

@@ -58,7 +58,9 @@ Release 1.0 stays buildable from its commit; its `--release` run on that build p
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes and design review table, the reference model and its cases, the full RTL, the testbench (twelve runs on RTL and both netlists, with the reset rules of the specification and thirteen bad cases), synthesis, floorplan, grid, scan, placement, clock tree, routing, routed repair, fill, GDS, the hand-off views, the own checks, and CI. Release 1.1's power target (at most 32.3 mW, aim 30.4 mW) and cell targets are met. `signoff/pending` is empty.
+Closed: the specification, interface, integration notes and design review table, the reference model and its cases, the full RTL, the testbench (twelve runs on RTL and both netlists, with the reset rules of the specification and thirteen bad cases), synthesis, floorplan, grid, scan, placement, clock tree, routing, routed repair, fill, GDS, the hand-off views, the own checks, and CI. Release 1.1's power target (at most 32.3 mW, aim 30.4 mW) and cell targets are met.
+
+Open: `signoff/pending` lists one item, `tb:mutant_30`. Mutant 30 of the mutants check survives and is new in release 1.1's draw. The testbench is locked, so no test can be added for it, and the verification plan argues that no allowed input shows it; it needs a proof of equivalence, which was not run. The row names no sign-off check, since the mutants check passes with it (27 of 30). `signoff run signoff/honshu_shd.toml --release -j 4` on the release build of `c50f1cc`, with this row in `signoff/pending`, gave SIGNOFF PASS with 30 checks passed.
 
 Not run or not judged:
 
@@ -66,7 +68,7 @@ Not run or not judged:
 - Only the functional and scan shift modes are signed off. Capture through the logic in test mode is not simulated.
 - The DRC deck runs on 80 of the die's 400 windows, as the sign-off draws them.
 - Only L = 12 is built and run. The residual groups follow L in the RTL, but L = 16 and 24 were not simulated in this release.
-- Three mutants in the decoders survive (22, 26 and 30 of the mutants check). No allowed input tells them apart from the RTL, and the verification plan (section Equivalent mutants) gives the reason for each. Each was applied by hand to a copy of the RTL, in all four decoders, and every run passed. That is an argument, not a proof, and the check still counts them as survivors.
+- Three mutants in the decoders survive (22, 26 and 30 of the mutants check). The changes of 22 and 26 were among release 1.0's survivors too; 30 is new and listed as open above. No allowed input tells them apart from the RTL, and the verification plan (section Equivalent mutants) gives the reason for each. Each was applied by hand to a copy of the RTL, in all four decoders, and every run passed. That is an argument, not a proof, and the check still counts them as survivors.
 - The standard-cell power at full load reads 27.2 mW in sign-off's power check and 27.778 mW in the ratio script, over the same window of the same workload on the same build. The 2.1% comes from the ratio script's inputs: the router's extraction gives each net about 10% more capacitance than sign-off's (0.34 mW), and the functional mode's constraints add 0.23 mW (run record "Release 1.1", section The two standard-cell figures of release 1.1). Budget sign-off's figure; the release target and the idle ratio are stated on the ratio script's.
 - CI does not run the whole sign-off: it runs the sign-off of the sources and the flow through placement with its checks. A clean-clone run with an empty HOME took 15 minutes (887 s) on commit `2da671f` (six steps passed), within the 20 minutes aimed at.
 
