@@ -151,7 +151,7 @@ The AHB-Lite slave decodes ``ahb_addr[11:0]`` and takes word transfers only. Reg
      - Domain
      - Access
    * - 0x000
-     - ``ID`` (0x53484401)
+     - ``ID`` (0x53484402 from release 1.2, whose revision in bits 7:0 is 0x02; 0x53484401 in releases 1.0 and 1.1)
      - hclk
      - RO
    * - 0x004
@@ -159,7 +159,7 @@ The AHB-Lite slave decodes ``ahb_addr[11:0]`` and takes word transfers only. Reg
      - hclk
      - RO
    * - 0x008
-     - ``STATUS``: bit 0 ``CLK_RESET``
+     - ``STATUS``: bit 0 ``CLK_RESET``, bit 1 ``IDLE`` (from release 1.2)
      - hclk
      - RO
    * - 0x00C
@@ -175,30 +175,52 @@ The AHB-Lite slave decodes ``ahb_addr[11:0]`` and takes word transfers only. Reg
      - clk
      - WO
 
+Stopping the clock
+------------------
+
+From release 1.2 you can stop ``clk`` at the chip's clock gate between view tiles, when ``STATUS.IDLE`` reads 1. Firmware tells the releases apart by ``ID`` bits 7:0, which read 0x02 from release 1.2, and uses ``IDLE`` only there. Stop and restart the clock in this order:
+
+1. Let the depth sorter send the tile's last record and the DMA finish the tile's codebook loads and residual beats, and keep all three sources from offering a transfer until the clock runs again.
+2. Keep ``rst_n`` high from here until the clock runs again, since ``rst_n`` is sampled on ``clk`` edges and a reset cut short by the stop is no reset.
+3. Poll ``STATUS`` until two reads at least 4 ``clk`` cycles plus 4 ``hclk`` cycles apart both return ``IDLE`` = 1 (6 ``hclk`` cycles at the nominal clocks). A single read can still show 1 just after the last record was accepted, and the second read catches that record. ``IDLE`` = 1 also means that ``CLK_RESET`` reads 0.
+4. Stop ``clk`` with a glitch-free clock gate. While it is stopped, access no clk register (0x010 to 0x02C), because such an access holds ``ahb_readyout`` low until the clock runs again, and AHB-Lite has no time-out. ``hclk`` registers, ``STATUS`` among them, work as usual.
+5. Start ``clk`` again. The block resumes with the state that it held, so the next records, loads and residual beats can follow on the first ``clk`` edge.
+
+The sources of the record and stream ports and the sink of the color port must either take the same gated clock or hold valid low while the clock is stopped, since a source on a free-running clock would see ``rec_ready``, ``cb_tready`` or ``res_tready`` frozen high and take a transfer that the block never saw. Residual beats written ahead of the next tile's records stay in the ring while the clock is stopped, and ``IDLE`` does not wait for them. A codebook load that has started holds ``IDLE`` at 0 until its 768th beat.
+
 Scan
 ----
 
-The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``hclk`` flip-flops. The scan flip-flops have only an inverted output, so some chains invert from input to output.
+The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``hclk`` flip-flops. The scan flip-flops have only an inverted output, so some chains invert from input to output. Release 1.2 puts the seven ``clk`` flip-flops of the idle flag on chain 14 and its two synchronizer stages on chain 15, so those two chains are longer than in release 1.1 and chain 14 inverts (the scan check's trace of the routed netlist of each release).
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Length
-     - From input to output
+     - Length in release 1.2
+     - From input to output in release 1.2
+     - Release 1.1
    * - 0, 5, 10
      - ``clk``
      - 839 flip-flops
      - inverting
-   * - 1 to 4, 6 to 9, 11 to 14
+     - the same
+   * - 1 to 4, 6 to 9, 11 to 13
      - ``clk``
      - 840 flip-flops
      - non-inverting
+     - the same
+   * - 14
+     - ``clk``
+     - 847 flip-flops
+     - inverting
+     - 840, non-inverting
    * - 15
      - ``hclk``
-     - 79 flip-flops
+     - 81 flip-flops
      - inverting
+     - 79, inverting
 
 Hold ``test_mode`` high and ``scan_en`` high to shift, and shift one clock at a time at up to 200 MHz with the other clock stopped. ``test_mode`` bypasses the core reset synchronizer, so ``rst_n`` then resets the clk domain directly. In functional use tie both low. The two flip-flops of the reset synchronizer are on no chain.
 

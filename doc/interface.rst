@@ -231,7 +231,7 @@ Throughput. With every port at full rate, no stall on ``col_ready`` and at most 
 Registers
 ---------
 
-The AHB-Lite slave decodes ``ahb_addr[11:0]``. A transfer starts on an ``hclk`` edge with ``ahb_sel``, ``ahb_trans[1]`` and ``ahb_ready`` high. Only word transfers are supported: a transfer with ``ahb_size`` other than 2 or with ``ahb_addr[1:0]`` not 0 gets an ERROR response. A read of an address that no register uses returns 0 and a write to it is ignored, both with OKAY. Writes to read-only registers are ignored with OKAY. IDLE and BUSY transfers get a zero-wait OKAY.
+The AHB-Lite slave decodes ``ahb_addr[11:0]``. A transfer starts on an ``hclk`` edge with ``ahb_sel``, ``ahb_trans[1]`` and ``ahb_ready`` high. Only word transfers are supported: a transfer with ``ahb_size`` other than 2 or with ``ahb_addr[1:0]`` not 0 gets an ERROR response. A read of an address that no register uses returns 0 and a write to it is ignored, both with OKAY. Writes to read-only registers are ignored with OKAY. IDLE and BUSY transfers (``ahb_trans`` 0 and 1) get a zero-wait OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +246,8 @@ The AHB-Lite slave decodes ``ahb_addr[11:0]``. A transfer starts on an ``hclk`` 
      - ``ID``
      - hclk
      - RO
-     - 0x53484401
-     - Block identifier
+     - 0x53484402
+     - Block identifier. Bits 7:0 are the revision: 0x01 in releases 1.0 and 1.1, 0x02 from release 1.2.
    * - 0x004
      - ``CONFIG``
      - hclk
@@ -259,7 +259,7 @@ The AHB-Lite slave decodes ``ahb_addr[11:0]``. A transfer starts on an ``hclk`` 
      - hclk
      - RO
      - see contents
-     - bit 0 ``CLK_RESET``: the clk domain is in reset, as seen in hclk
+     - bit 0 ``CLK_RESET``: the clk domain is in reset, as seen in hclk. Bit 1 ``IDLE`` (from release 1.2): the clk domain holds no work, as seen in hclk (see Idle flag).
    * - 0x00C
      - ``SCRATCH``
      - hclk
@@ -319,6 +319,37 @@ The counters are 32 bits wide and wrap. ``STATUS.CLK_RESET`` is not cleared by `
 
 Access timing. A transfer to an hclk register completes with zero wait states. A transfer to a clk register crosses to the clk domain through a request and acknowledge handshake and inserts wait states (about six ``hclk`` cycles at the nominal clocks). A read returns the register's value at the clk edge at which the request is served. While ``STATUS.CLK_RESET`` is 1, a transfer to a clk register ends with ERROR, and so does one that is waiting when the flag rises. An ERROR response takes two cycles, as AHB-Lite requires: ``ahb_resp`` high with ``ahb_readyout`` low, then both high. ``ahb_rdata`` is 0 in every cycle except the last cycle of a read that ends with OKAY, where it carries the data.
 
+Idle flag
+---------
+
+``STATUS.IDLE`` tells you when ``clk`` can be stopped. It is 1 when the clk domain holds no accepted record whose color has not been taken on the color port, and neither bank is loading. Both release 1.0 and release 1.1 read bit 1 as 0, and their ``ID`` ends in 0x01.
+
+Residual lines that no record has reached yet do not count. The residual stream has no unit whose end the block could see (``res_tlast`` has no meaning for decoding), and the stream may run up to 256 lines ahead of the records, so counting its lines would hold ``IDLE`` at 0 whenever the next view tile's residuals are already written. The ring keeps its lines and pointers while ``clk`` is stopped. A bank that is loading does count, because a load is a unit of 768 beats, and a load stopped halfway would otherwise read the same as a finished one.
+
+The flag is formed in the clk domain and crosses to hclk through a two-stage synchronizer, whose first stage feeds the second. A ``STATUS`` read takes it at the read's address phase, with zero wait states, also while ``clk`` is stopped. Its timing is counted at the block's pins, from the ``clk`` edge of a transfer to the ``hclk`` edge of the read's address phase. The bounds allow for the crossing's delay, which the constraints hold to one ``clk`` period, and for the clock latency inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``IDLE`` reads 0 in every read from
+     - ``IDLE`` reads 1 in no read before
+   * - A record is accepted, or the first beat of a load
+     - 4 ``clk`` cycles plus 4 ``hclk`` cycles later
+     -
+   * - The color of the last record in flight is taken (no bank loading)
+     -
+     - 2 ``clk`` cycles plus 1 ``hclk`` cycle later
+   * - The 768th beat of a load (no record in flight, the other bank not loading)
+     -
+     - 2 ``clk`` cycles plus 1 ``hclk`` cycle later
+
+After the last color or the last beat, with nothing else arriving, ``IDLE`` reads 1 in every read from 4 ``clk`` cycles plus 4 ``hclk`` cycles later. Between the bounds a read can return either value, so a read can see ``RECORDS`` count a new record while ``IDLE`` still reads 1. A single read of 1 therefore does not show that the sources have stopped: the integration notes take two reads, the bound apart. The other order is fixed. Once a read has returned ``IDLE`` = 1, every later read of ``RECORDS`` and ``COLORS`` differs by no more than the records accepted since 4 ``clk`` cycles plus 4 ``hclk`` cycles before that read, as long as no ``CLEAR`` was served while records were in flight. ``CLEAR`` sets both counters to 0 but not the count behind ``IDLE``, which counts every accepted record until its color is taken. The count is 6 bits wide, and the block holds at most 19 records (at L = 24), so it never wraps.
+
+``IDLE`` reads 0 in every read in which ``CLK_RESET`` reads 1. After the clk domain leaves reset with nothing arriving, ``IDLE`` reads 1 from 3 ``clk`` cycles plus 4 ``hclk`` cycles later, and never before ``CLK_RESET`` reads 0. ``hresetn`` does not touch the flag, since neither the clk side nor its synchronizer is in the hclk reset, so a ``STATUS`` read in the first cycle after ``hresetn`` returns what the clk domain holds. The minimum ``rst_n`` of 8 ``hclk`` cycles also flushes the synchronizer after power-up.
+
+While ``clk`` is stopped, the flag keeps the value that it had when the clock stopped. Stopping and restarting ``clk`` changes no state of the block, so the next record after a restart is decoded as it would have been without the stop. The integration notes give the sequence for stopping the clock.
+
 Where requests meet
 -------------------
 
@@ -343,6 +374,12 @@ Where requests meet
      - Colors queue inside the block, and the record and stream ports fall behind as the queues fill. No color is lost or reordered.
    * - An AHB access to a clk register while the clk domain enters reset
      - The access ends with OKAY (with the value read before the reset) or with ERROR. It never hangs.
+   * - An AHB access to a clk register while ``clk`` is stopped
+     - The access waits, with ``ahb_readyout`` low, until ``clk`` runs again, and is then served. The sequence in the integration notes rules it out.
+   * - ``CLEAR`` while records are in flight
+     - ``RECORDS`` and ``COLORS`` restart from 0, and ``IDLE`` still waits for the colors of the records accepted before the clear.
+   * - ``rst_n`` low while ``clk`` is stopped
+     - Nothing happens until ``clk`` runs, because ``rst_n`` is sampled on ``clk`` edges. The minimum length counts ``clk`` cycles, so a pulse with the clock stopped is no reset. The sequence in the integration notes rules it out.
 
 Resets
 ------
@@ -372,4 +409,4 @@ While ``hresetn`` is low, the slave ignores every transfer and drives ``ahb_read
 Scan
 ----
 
-Scan is full: every flip-flop is on one of 16 chains, each in one clock domain, except the two stages of the ``rst_n`` synchronizer, which ``test_mode`` bypasses. With ``scan_en`` high every clock gate is open and the chains shift on the rising edge of their clock. The chains invert, because the library's scan flip-flop has only an inverted output. Chain lengths and order are listed in the hand-off's scan report.
+Scan is full: every flip-flop is on one of 16 chains, each in one clock domain, except the two stages of the ``rst_n`` synchronizer, which ``test_mode`` bypasses. From release 1.2 the count and flag behind ``IDLE`` are on clk chains and its two synchronizer stages on the hclk chain, the first stage ahead of the second and neither at the end of the chain. With ``scan_en`` high every clock gate is open and the chains shift on the rising edge of their clock. The chains invert, because the library's scan flip-flop has only an inverted output. Chain lengths and order are listed in the hand-off's scan report.

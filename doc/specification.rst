@@ -118,7 +118,7 @@ Clocks and modes
      - 75 ps
      - 8 ps
 
-The clocks are asynchronous. Every crossing between them goes through the register bridge: a request and an acknowledge level, each through a two-flop synchronizer, qualify held address and data words, and the clk domain's reset state reaches hclk through a third synchronizer. These paths are bounded by a maximum delay of one destination period without clock latency, and their hold checks are false.
+The clocks are asynchronous. Every crossing between them goes through the register bridge: a request and an acknowledge level, each through a two-flop synchronizer, qualify held address and data words, and the clk domain's reset state reaches hclk through a third synchronizer. From release 1.2 a fourth two-flop synchronizer in the register unit takes the idle flag from one clk flip-flop to hclk. Every path between the clocks is bounded by a maximum delay of one ``clk`` period without clock latency (941 ps in ``func``), and their hold checks are false. The constraints set the bound from clock to clock, so the idle flag's crossing needed no new constraint.
 
 ``rst_n`` is sampled on both edges by two flip-flops in the clk domain, and only that registered reset drives the synchronous resets and the gating of the ready outputs. An asynchronous assertion would let ``rec_ready`` or ``col_valid`` change inside the neighbours' setup window. ``hresetn`` is synchronous to ``hclk`` and resets the hclk domain directly, so an AHB-Lite master and this slave leave reset on the same edge. No flip-flop has an asynchronous reset, because no ASAP7 scan flip-flop has one. Every clock gate of the clk domain is held open while the domain is in reset, so an idle unit is cleared too.
 
@@ -154,3 +154,12 @@ Margins
 -------
 
 Placed timing at SS, with scan flip-flops, clock gates, 5% OCV and the uncertainties above, must lie within 5% of the period (47 ps) before RTL freeze. The SRAM Liberty is typical only, so its arcs carry a 10% derate, and figures that rest on them are estimates.
+
+Release 1.2: idle flag and revision
+-----------------------------------
+
+Release 1.2 adds ``STATUS.IDLE`` and the revision in ``ID`` bits 7:0 (Honshu-SHD interface, section Idle flag) as a functional ECO on the routed database of release 1.1. The RTL, testbench, constraints and layout scripts of release 1.1 stay as they are, so that make rebuilds its database. The change lives in ``eco/`` as patches that make applies to a copy of the sources, and in the ECO script ``flow/functional_eco.tcl``, which edits release 1.1's routed database. The changed block has its own sign-off configuration, ``signoff/honshu_shd_r2.toml``, with the same locked limits.
+
+The flag is formed in the register unit from signals that already cross it. A 6-bit count, on the counters' clock gate, goes up on ``record_accepted`` and down on ``color_sent``, which are both registered pulses. The gate already opens on either event and while the domain is in reset, so the count needs no gate of its own. A flip-flop on the ungated ``clk`` holds ``idle``, which is 1 out of reset with a count of 0 and neither bank in the loading state, and a two-flop synchronizer on ``hclk`` takes it to the read multiplexer. The synchronizer has no reset, like the one of ``CLK_RESET``, and the bit that ``STATUS`` returns is the synchronized flag gated by ``CLK_RESET``. The count, the flag and the synchronizer are nine flip-flops and about fifty gates.
+
+The ECO script adds these cells by hand and proves nothing itself: the sign-off's equivalence check compares the changed layout's netlist with the synthesized patched RTL, register by register. The old next-state logic of read data bits 0 and 1 is kept, and one gate after each sets or clears the bit on an ``ID`` or ``STATUS`` read, so no cell of release 1.1 becomes dead. The new cells take fill sites next to the logic that they connect to, every cell of release 1.1 keeps its place, and each new flip-flop hangs on the nearest leaf of the clock branch that synthesis gives it (the counters' gate, or the ungated root of ``clk`` or ``hclk``). Each group of new flip-flops goes onto a scan chain ahead of a flip-flop of the same branch, so the new shift paths are timed between leaves of one branch, as the link that they replace was. Only the nets whose pins changed are routed again.
