@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and once more later on a reading of both. The residual stores of release 1.1 (rows T1 to T8) were reviewed before their RTL by a reviewer who had only the requirements, the specification and the change, and who worked seven cases through it: a store freed and reassigned in consecutive cycles, a run that places zeros through entry 47, a format error in mid-record, a core reset while a store is being cleared, scan shift through the gated entries, idle with every gate closed, and the first record after reset. Each row below is a fault that a concrete case showed, the fix that the specification now carries, and the test or run that covers it. Runs are the testbench runs listed in the verification plan (Honshu-SHD verification, section Runs), named by their plusargs.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and once more later on a reading of both. The residual stores of release 1.1 (rows T1 to T8) were reviewed before their RTL by a reviewer who had only the requirements, the specification and the change, and who worked seven cases through it: a store freed and reassigned in consecutive cycles, a run that places zeros through entry 47, a format error in mid-record, a core reset while a store is being cleared, scan shift through the gated entries, idle with every gate closed, and the first record after reset. The idle flag and revision of release 1.2 (rows I1 to I8) were reviewed in the same way before the patch was made, with eleven cases: a record accepted in the cycle in which the flag is sampled, a color held by ``col_ready`` low, a load stopped halfway, residual beats with no record, each reset and both together, a ``STATUS`` read right after ``hresetn`` with records held, ``clk`` stopped and restarted, ``rst_n`` or a clk-register access while ``clk`` is stopped, scan shift through the new flip-flops, the synchronizer in capture, and the bounds, order and count width. Each row below is a fault that a concrete case showed, the fix that the specification now carries, and the test or run that covers it. Runs are the testbench runs listed in the verification plan (Honshu-SHD verification, section Runs), named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -142,5 +142,47 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - A record ends when its count reaches 48, decided in the decode loop, and the write stage passes the end on. A run past the 48th residual is a format error, and levels are written at positions 0 to 47 only.
      - ``test=format`` (runs past the 48th residual), ``test=decode``
+   * - I1
+     - The tile's last record is accepted at ``clk`` edge E0 after every earlier color has left. A ``STATUS`` read 2 ``hclk`` cycles after E0 (3 with a metastable first stage) still returns ``IDLE`` = 1, and firmware that stops ``clk`` on that read leaves the record decoding until the next tile.
+     - high
+     - The integration notes' sequence takes two reads at least 4 ``clk`` plus 4 ``hclk`` cycles apart, both with ``IDLE`` = 1, after the sources have stopped. The interface states why one read is not enough.
+     - ``test=idle`` (reads inside the window may return either value, every read past the bound is judged)
+   * - I2
+     - The integration notes' scan table gave release 1.1's chains. Release 1.2 has 81 flip-flops on chain 15, and the ``clk`` chain that takes the count and flag gains 7 and changes polarity, so a test program built from the table fails on both.
+     - medium
+     - The table gives release 1.2's lengths and polarities, from the scan check's trace of the routed netlist, beside release 1.1's.
+     - Own scan check on the routed netlist of release 1.2
+   * - I3
+     - ``CLEAR`` with three records in flight sets ``RECORDS`` and ``COLORS`` to 0 but not the count behind ``IDLE``, so ``IDLE`` reads 1 once the three colors have left, with ``RECORDS`` 0 and ``COLORS`` 3.
+     - low
+     - The interface limits the order rule to runs without a ``CLEAR`` while records are in flight, and lists the case under Where requests meet.
+     - ``test=idle``
+   * - I4
+     - A record accepted less than the bound before a read of ``IDLE`` = 1 is followed by reads with ``RECORDS`` one above ``COLORS``, against the wording "until the next record".
+     - low
+     - The interface counts the records accepted from one bound before the read.
+     - None: a wording fault
+   * - I5
+     - The specification said that every crossing goes through the register bridge with three synchronizers. The idle flag's synchronizer lies outside the bridge, and the bounds of the Idle flag table rest on its crossing being bounded.
+     - low
+     - The specification lists the fourth synchronizer. The constraints bound every path from clock to clock, so the new crossing is bounded without a new constraint.
+     - Sign-off ``crossings`` and ``slack`` on release 1.2
+   * - I6
+     - The interface gave no order of the two new stages on chain 15, and nothing written kept the ECO from ending the chain on the first stage.
+     - low
+     - The interface states that the first stage feeds the second and that neither ends a chain. The ECO puts both ahead of an existing ``hclk`` flip-flop.
+     - Own scan check, sign-off ``crossings`` on release 1.2
+   * - I7
+     - The reviewer took the crossing bound as one ``hclk`` period (2.5 ns). With that delay and ``clk`` reaching its flip-flops about 280 ps after ``hclk`` at SS, the last stale read falls about 0.3 ns past a bound of 2 ``clk`` plus 4 ``hclk`` cycles.
+     - low
+     - The constraints hold the crossing to one ``clk`` period (941 ps), which the specification now says. The interface counts the bounds at the pins and gives 4 ``clk`` plus 4 ``hclk`` cycles, which covers that delay and the latency.
+     - Sign-off ``slack`` on release 1.2
+   * - I8
+     - ``rst_n`` falls just before the poll, ``IDLE`` still reads 1, and ``clk`` stops about 8 cycles into the reset, short of its 32-cycle minimum.
+     - low
+     - The sequence holds ``rst_n`` high from the start of the poll until ``clk`` runs again.
+     - None: a firmware rule
 
 The reviewer found no fault in a store freed and reassigned in consecutive cycles, in scan shift through the gated entries (every gate is open through its ``SE`` pin while ``scan_en`` is high), or in the first record after reset. The scan check shifts through every chain of the routed netlist, the gated entries included, and the power ratio script measures idle with every gate closed (Honshu-SHD own checks).
+
+For the idle flag the reviewer found no fault in a color held by ``col_ready`` low, a load stopped halfway, residual beats with no record, the resets, a ``STATUS`` read right after ``hresetn``, a stop and restart of ``clk``, a clk-register access while ``clk`` is stopped (it waits, and the sequence rules it out), or scan shift and capture through the new flip-flops, which behave like the three synchronizers before them. The count cannot wrap: the block holds at most 19 records.
