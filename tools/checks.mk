@@ -86,8 +86,10 @@ vt-mix: $(call unstaged,$(LAYOUT_NET))
 	  $(CHECKS_DIR)/vt_case/check.log)
 
 # clock arrival at SS and FF, and the placed utilization
-CLOCK_REPORT = python3 scripts/clock_report.py --timer "$(CHECKS_TIMER)" --placed $(BUILD)/place.odb
-clock-report: $(call unstaged,$(CLOCK_DB) $(BUILD)/place.odb)
+# The changed block of release 1.2 is placed as release 1.1 was, so it names release 1.1's placed database.
+CLOCK_PLACED ?= $(BUILD)/place.odb
+CLOCK_REPORT = python3 scripts/clock_report.py --timer "$(CHECKS_TIMER)" --placed $(CLOCK_PLACED)
+clock-report: $(call unstaged,$(CLOCK_DB) $(CLOCK_PLACED))
 	$(CLOCK_REPORT) --work $(CHECKS_DIR)/clock --design $(CLOCK_DB) $(CLOCK_ROUTED)
 	@mkdir -p $(CHECKS_DIR)/clock_case
 	$(call expect_failure,tests/cases/clock_flop_on_port.tcl,\
@@ -107,3 +109,16 @@ bench-cases:
 	python3 scripts/bench_cases.py --work $(CHECKS_DIR)/bench_cases --models $(CELL_MODELS) \
 	  --simulate "$(POPPY) sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) {start} -f {files} --top {top} {plusargs}" \
 	  --zero-start "--x-initial 0" tests/cases/bench_*.edit
+
+# Own checks of the changed block of release 1.2 on its routed database, then the bad cases of its bench, which run
+# from the patched copy of the sources.
+.PHONY: r2-own-checks r2-bench-cases
+r2-own-checks:
+	$(R2_MAKE) CLOCK_PLACED=$(BUILD)/place.odb scan-check reset-check vt-mix clock-report power-ratio
+	$(MAKE) --no-print-directory r2-bench-cases
+
+r2-bench-cases: $(R2_DESIGN)
+	cd $(R2_SOURCES) && python3 $(abspath scripts/bench_cases.py) --work $(abspath $(R2)/checks/bench_cases) \
+	  --models $(CELL_MODELS) \
+	  --simulate "$(POPPY) sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) {start} -f {files} --top {top} {plusargs}" \
+	  --zero-start "--x-initial 0" $(abspath $(wildcard tests/cases/r2_bench_*.edit))
