@@ -36,8 +36,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-# The functional ECO of release 1.2 is no input of release 1.1's stages.
-LAYOUT_INPUTS = flow/config.mk $(filter-out flow/functional_eco.tcl,$(wildcard flow/*.tcl)) $(wildcard constraints/*.sdc) \
+# The functional ECO of release 1.2 and its path report are no inputs of release 1.1's stages.
+LAYOUT_INPUTS = flow/config.mk $(filter-out flow/functional_eco.tcl flow/eco_paths.tcl,$(wildcard flow/*.tcl)) $(wildcard constraints/*.sdc) \
                 tools/tools.mk
 
 # synthesis
@@ -195,7 +195,7 @@ $(R2)/sources.stamp: FORCE
 $(R2_DESIGN): $(R2)/sources.stamp
 	rm -rf $(R2_SOURCES) && mkdir -p $(R2_SOURCES)
 	cp -r rtl tb $(DESIGN_JSON) $(R2_SOURCES)/
-	ln -s ../../../tests $(R2_SOURCES)/tests
+	ln -s $(abspath tests) $(R2_SOURCES)/tests
 	for patch in $(R2_PATCHES); do patch -d $(R2_SOURCES) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
 	  design["files"] = [prefix + name for name in design["files"]]; \

@@ -34,6 +34,8 @@ The files lie in ``build/honshu_shd/``. A target takes the routed views once bot
 
 You can check other views by overriding the make variables, for example ``make reset-check RESET_NETLISTS="build/honshu_shd/synth/synth.v build/honshu_shd/place.v"`` while the routed netlist is missing, or ``make clock-report CLOCK_DB=path/to/cts.odb``.
 
+``make r2-own-checks`` runs the same five checks on the changed block of release 1.2, in ``build/honshu_shd_r2/``, and ``make signoff`` runs it after that block's sign-off. The changed block keeps release 1.1's placement, so its clock report gives the utilization of release 1.1's ``place.odb``. It then runs ``make r2-bench-cases``, the bad cases of the patched testbench (``tests/cases/r2_bench_NAME.edit``), which run like the testbench's other bad cases (Honshu-SHD verification, section Resets) but from the patched copy of the sources.
+
 Every target then runs its check once more on a bad copy of its input, kept in ``tests/cases/``. That run must fail with the message named on the case's ``# expect:`` line, otherwise the target fails.
 
 Netlist simulations
