@@ -28,6 +28,18 @@ define run_functional_eco
 	$(R2_MAKE) r2-timing
 endef
 
+# Time the changed block like a stage, then the paths through the new cells at SS (setup) and FF (hold).
 .PHONY: r2-timing
 r2-timing:
 	$(call time_stage_all,final,extracted)
+	$(call eco_paths,slow)
+	$(call eco_paths,fast)
+
+define eco_paths
+	cd $(BUILD) && STAGE=final TIMING_NAME=func.$(1) TIMING_SDC=$(abspath constraints/func.sdc) \
+	  TIMING_LIBS="$(STAGE_LIBS_$(1))" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  LAYER_PARASITICS_FILE=$(abspath flow/setrc.tcl) \
+	  $(LAYPNR) -exit -no_init $(abspath flow/eco_paths.tcl) > eco_paths.func.$(1).rpt 2>&1 \
+	  || { tail eco_paths.func.$(1).rpt; exit 1; }
+	@grep "eco paths" $(BUILD)/eco_paths.func.$(1).rpt
+endef
