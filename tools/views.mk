@@ -51,9 +51,11 @@ views: $(VIEW_FILES)
 CHECK_VIEWS = python3 scripts/check_views.py --design $(DESIGN_JSON) --config flow/config.mk \
   --platform $(FLOW_HOME)/platforms/asap7/config.mk --grid flow/pdn.tcl --signoff signoff/$(DESIGN).toml
 
-# Copy the checked LEF and Liberty into views/, to be committed. The whole sign-off then holds them to the build.
+# Copy the checked LEF and Liberty into the committed folder, views/ unless the Makefile names another. The whole
+# sign-off then holds them to the build.
+VIEWS_COMMITTED ?= views
 views-update: views
-	cp $(VIEW_LEF) $(VIEW_LIBERTY) views/
+	cp $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEWS_COMMITTED)/
 
 # abstract: outline, pins, supply straps and obstructions
 $(VIEW_LEF): $(VIEW_INPUTS)
