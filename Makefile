@@ -170,6 +170,8 @@ $(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.gds
 # The sign-off command has a line of its own, without $(MAKE), so that make -n only prints it.
 SIGNOFF_ARGS ?= -j 4
 -include tools/checks.mk
+# views/ holds release 1.2's timing views, and views/release_1_1/ release 1.1's.
+VIEWS_COMMITTED = $(if $(filter build/$(DESIGN),$(BUILD)),views/release_1_1,views)
 include tools/views.mk
 include tools/functional_eco.mk
 .PHONY: signoff-1.1

@@ -111,6 +111,7 @@ reason = "read data held in clk, taken in hclk only once the synchronized acknow
 committed = "views/honshu_shd.lef"
 built = "$build/views/honshu_shd.lef"
 
+# Release 1.1's timing views stay in views/release_1_1/, since views/ holds release 1.2's.
 [[rebuilt]]
-committed = "views/honshu_shd_*.lib"
+committed = "views/release_1_1/honshu_shd_*.lib"
 built = "$build/views/honshu_shd_*.lib"
