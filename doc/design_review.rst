@@ -156,7 +156,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - ``CLEAR`` with three records in flight sets ``RECORDS`` and ``COLORS`` to 0 but not the count behind ``IDLE``, so ``IDLE`` reads 1 once the three colors have left, with ``RECORDS`` 0 and ``COLORS`` 3.
      - low
      - The interface limits the order rule to runs without a ``CLEAR`` while records are in flight, and lists the case under Where requests meet.
-     - ``test=idle``
+     - None: no run writes ``CLEAR`` with records in flight
    * - I4
      - A record accepted less than the bound before a read of ``IDLE`` = 1 is followed by reads with ``RECORDS`` one above ``COLORS``, against the wording "until the next record".
      - low

@@ -1,7 +1,7 @@
 Honshu-SHD integration notes
 ============================
 
-Honshu-SHD is delivered as a hard macro, ``honshu_shd``, placed twice on the chip, once per eye. This page gives what you need to place, supply, clock, time and test it. The behaviour at its ports is specified in the interface document (Honshu-SHD interface), and the plan of the block in the specification (Honshu-SHD specification). Figures on this page come from the sign-off run of release 1.1 (run record Release 1.1), whose commit the README's status table names. Release 1.1 has release 1.0's outline, pins, SRAM places and supply pins, so its abstract is unchanged and it replaces release 1.0 without a change to the chip's floorplan.
+Honshu-SHD is delivered as a hard macro, ``honshu_shd``, placed twice on the chip, once per eye. This page gives what you need to place, supply, clock, time and test it. The behaviour at its ports is specified in the interface document (Honshu-SHD interface), and the plan of the block in the specification (Honshu-SHD specification). Figures on this page come from the sign-off run of release 1.1 (run record Release 1.1) unless they name release 1.2, whose run the README's status table names. Release 1.1 has release 1.0's outline, pins, SRAM places and supply pins, and release 1.2 keeps them, so the abstract is unchanged and each release replaces the one before it without a change to the chip's floorplan. The run record Release 1.2 compares release 1.2's timing, power, drop and clock figures with these.
 
 Views
 -----
@@ -13,22 +13,22 @@ Views
      - Where
      - Contents
    * - Layout
-     - ``build/honshu_shd/views/honshu_shd.gds`` (``make views``)
+     - ``build/honshu_shd_r2/views/honshu_shd.gds`` (``make signoff``; release 1.1's in ``build/honshu_shd/views/``)
      - The routed block with fill, streamed from the final database
    * - Abstract
      - ``views/honshu_shd.lef``
      - Outline, signal pins, the M9 supply pins and obstructions
    * - Timing
-     - ``views/honshu_shd_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``views/honshu_shd_SS.lib``, ``_TT.lib``, ``_FF.lib`` (release 1.2; release 1.1's in ``views/release_1_1/``)
      - One timing model for each corner, each written in a session with only that corner loaded, from the functional mode's constraints without driving cells
    * - Netlist
-     - ``build/honshu_shd/views/honshu_shd.v``
+     - ``build/honshu_shd_r2/views/honshu_shd.v``
      - The routed netlist, for flat timing and gate-level simulation
    * - Parasitics
-     - ``build/honshu_shd/views/honshu_shd.SS.spef``, ``.TT.spef``, ``.FF.spef``
+     - ``build/honshu_shd_r2/views/honshu_shd.SS.spef``, ``.TT.spef``, ``.FF.spef``
      - Extracted from the routed block. The kit has one set of extraction rules, so the three files differ only in rounding.
    * - Constraints
-     - ``build/honshu_shd/views/honshu_shd.func.sdc``, ``.shift.sdc``
+     - ``build/honshu_shd_r2/views/honshu_shd.func.sdc``, ``.shift.sdc``
      - The block's constraints of each mode, with the port budgets resolved to the built clock tree
 
 The timing models carry the functional mode only. The SRAM views in the kit are typical only, so every arc through an SRAM is an estimate.

@@ -275,6 +275,62 @@ The sign-off's mutants check leaves three mutants of the decoder that no input a
      - The valid mask of bit 44 of the staged record is inverted, so bit 5 of ``staged_window`` is 0 while it is valid and may be set past the record's valid bits
      - The staged window's low 25 bits become ``ahead[49:25]`` at the switch and serve as ``extra`` for the first decode of the record only, since ``ahead`` takes the barrel's bits on the next edge. That bit enters the window only with a shift of 21 bits or more, and the first code of a record is a run, which is at most 11 bits long without a format error. A longer first code ends the record with an error, whose window is never used again.
 
+Release 1.2
+-----------
+
+The testbench in ``tb/`` is locked and judges release 1.1 only. Release 1.2 is tested by a patched copy, which make builds in ``build/honshu_shd_r2/src/`` from ``eco/honshu_shd_tb.patch`` and ``eco/design.json.patch``, beside the patched RTL. The copy changes two expected values of the released checks and nothing else: ``ID`` reads 0x53484402, and the pipelined ``STATUS`` read of the ``registers`` run, the only released read that compares bit 1, expects ``IDLE`` = 1, since nothing is in flight there. The ``bridge_reset`` run reads ``STATUS`` bit 0 only and is unchanged.
+
+The sign-off takes at most twelve runs of a bench, and release 1.1 uses all twelve. The new test therefore takes the place of the ``wake`` entry in the copy's list, as ``+test=idle +seed=10``, and starts with the wake sequence unchanged. ``+test=wake +seed=10`` still passes on the copy, and the other eleven entries are the released ones.
+
+After the wake sequence, ``idle`` judges every ``STATUS`` read at its address phase against a model of the work in flight: records accepted on the record port less colors taken on the color port, and a bank loading from a load's first accepted beat to its 768th. ``IDLE`` must read 0 once work has been in flight for 4 ``clk`` plus 4 ``hclk`` cycles, must read 1 once nothing has been in flight for that long, may read either value in between, must not read 1 within 2 ``clk`` plus 1 ``hclk`` cycles of the end of the work, and must read 0 whenever ``CLK_RESET`` reads 1. Each phase also counts the reads that it held to 0 and to 1, and fails when too few were, so that no phase passes without judging anything. The phases are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Phase
+     - What it does
+   * - Polled pauses
+     - The ``wake`` case again, with ``STATUS`` read on every ``hclk`` edge through its pauses.
+   * - Clock stops
+     - ``clk`` held low for 300 ``hclk`` cycles in two of the pauses, each after a read has returned ``IDLE`` = 1, with every source quiet and ``STATUS`` read throughout the stop. After the first restart the record, residual beat and codebook beat that the case held back are offered on the first edges. All 66 colors of the case are checked bit for bit.
+   * - ``col_ready`` stall
+     - ``col_ready`` low with every record of a case accepted and decoded and no color taken. ``IDLE`` stays 0 until the colors leave.
+   * - Load stopped halfway
+     - The DMA stops a load after beat 384. ``IDLE`` stays 0 until the 768th beat. Then 10 residual beats arrive with no record, and ``IDLE`` stays 1.
+   * - Resets
+     - ``rst_n`` alone with nothing in flight and with records held, ``hresetn`` alone in both states with a ``STATUS`` read on the first ``hclk`` edge after it, and both resets at three relative alignments with records held, each at its minimum length. Records are held by a case whose load never comes.
+
+Each new check has a bad case, ``tests/cases/r2_bench_NAME.edit``, written against the patched RTL. ``make r2-bench-cases`` applies each to a copy of the patched sources and runs it like the bad cases above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Fault
+     - Fails with
+   * - ``idle_ignores_records``
+     - ``IDLE`` leaves out the count of records without a color
+     - ``STATUS.IDLE reads 1 with work in flight``, in the polled pauses
+   * - ``idle_ignores_loading``
+     - ``IDLE`` leaves out the loading bank
+     - the same message, in the load stopped halfway
+   * - ``idle_sync_fabric_reset``
+     - The synchronizer is in the ``hresetn`` reset
+     - ``STATUS.IDLE reads 0 with nothing in flight``, after ``hresetn`` alone
+   * - ``idle_in_reset``
+     - ``IDLE`` is not gated by ``CLK_RESET``
+     - ``STATUS.IDLE reads 1 while STATUS.CLK_RESET reads 1``
+   * - ``idle_unsynchronized``
+     - The flag reaches ``STATUS`` without its flip-flop and synchronizer
+     - ``STATUS.IDLE reads 1 only ... after the work in flight ended``
+   * - ``revision_01``
+     - The revision stays at 0x01
+     - ``ID: register 0x000 reads 0x53484401``, in the ``registers`` run
+
+The bounds are the interface's, which allow for the crossing's delay and the clock latency at the pins. At RTL and on the netlists without delays the flag moves about 2 ``clk`` cycles plus 2 to 4 ``hclk`` cycles after the change, so the bench does not show how close the layout comes to the bound. The firmware sequence of the integration notes is not simulated, and neither is a ``CLEAR`` while records are in flight.
+
 What is not checked
 -------------------
 
