@@ -96,3 +96,21 @@ Each row is one run of the flow. WNS and TNS are setup at SS in the functional m
      - 0
      - 0 router, 0 DRC deck markers
      - 21,133 (cells and SRAMs)
+   * - Functional ECO, idle flag on the count's chain link (release_1_2.rst)
+     - 650aea7 before its last change, on the build of a7035d7
+     - ECO on the routed database, stage timing
+     - +34.5 (flow, SS)
+     - 0
+     - +3.7 (flow, FF), on the new shift link into the flag
+     - -
+     - 0 router
+     - -
+   * - Release 1.2 (release_1_2.rst)
+     - d8d27af, clean checkout
+     - ECO on release 1.1's routed database, views and whole sign-off of the changed block, SIGNOFF PASS, own checks pass
+     - +34.5 (sign-off, SS)
+     - 0
+     - +12.0 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC deck markers
+     - 21,142 (cells and SRAMs)

@@ -16,3 +16,20 @@ honshu_shd,setup_slack_ns,0.038116
 honshu_shd,synth_cells,56957
 honshu_shd,timed_endpoints,53701
 honshu_shd,wire_length_um,507879
+honshu_shd_r2,bench_lanes,12
+honshu_shd_r2,bench_stream_cycles,3956
+honshu_shd_r2,bench_stream_gaussians,989
+honshu_shd_r2,cell_area_um2,11310.2
+honshu_shd_r2,core_area_um2,36627.3
+honshu_shd_r2,die_area_um2,38288
+honshu_shd_r2,excepted_endpoints,4778
+honshu_shd_r2,exceptions,10
+honshu_shd_r2,hold_slack_ns,0.01196
+honshu_shd_r2,lane_cycles_per_gaussian,48
+honshu_shd_r2,max_delays_ns,5.941
+honshu_shd_r2,period_ns,0.941
+honshu_shd_r2,power_mw,63.9651
+honshu_shd_r2,setup_slack_ns,0.034479
+honshu_shd_r2,synth_cells,56597
+honshu_shd_r2,timed_endpoints,53737
+honshu_shd_r2,wire_length_um,508198
