@@ -15,6 +15,7 @@
     "rtl/shd_regs.sv",
     "rtl/shd_reset_sync.sv",
     "rtl/shd_residual_buffer.sv",
+    "rtl/shd_revision.sv",
     "rtl/shd_sequencer.sv",
     "rtl/shd_sram_256x128.sv",
     "rtl/shd_sram_256x64.sv",
@@ -67,7 +68,7 @@
       "+test=bridge_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_edge +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=registers +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=wake +seed=10",
+      "+test=idle +seed=10",
       "+test=decode +seed=12"
     ]
   },

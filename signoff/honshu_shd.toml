@@ -85,6 +85,11 @@ from = ["u_regs.u_bridge.request", "u_regs.u_bridge.acknowledge"]
 reason = "the bridge's request and acknowledge are levels, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.idle"]
+reason = "the idle flag is a level from one clk flip-flop, through a two-flop synchronizer into hclk"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_reset_sync.stage2"]
 reason = "the clk domain's reset state reaches hclk only through the bridge's third synchronizer"
@@ -111,7 +116,6 @@ reason = "read data held in clk, taken in hclk only once the synchronized acknow
 committed = "views/honshu_shd.lef"
 built = "$build/views/honshu_shd.lef"
 
-# Release 1.1's timing views stay in views/release_1_1/, since views/ holds release 1.2's.
 [[rebuilt]]
-committed = "views/release_1_1/honshu_shd_*.lib"
+committed = "views/honshu_shd_*.lib"
 built = "$build/views/honshu_shd_*.lib"
