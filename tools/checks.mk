@@ -20,8 +20,8 @@ CLOCK_ROUTED  = $(if $(filter %final.odb,$(CLOCK_DB)),--routed)
 RESET_NETLISTS ?= $(SYNTH_DIR)/synth.v $(BUILD)/final.v
 unstaged       = $(filter-out $(BUILD)/final.%,$(1))
 
-.PHONY: own-checks scan-check reset-check power-ratio vt-mix clock-report
-own-checks: scan-check reset-check vt-mix clock-report power-ratio bench-cases
+.PHONY: own-checks scan-check reset-check power-ratio vt-mix clock-report spare-report
+own-checks: scan-check reset-check vt-mix clock-report power-ratio spare-report bench-cases
 
 # Run a check on a bad copy of its input, which must fail with the message that the case names.
 # $(1) case, $(2) command that writes the bad copy, $(3) check command, $(4) log
@@ -86,7 +86,6 @@ vt-mix: $(call unstaged,$(LAYOUT_NET))
 	  $(CHECKS_DIR)/vt_case/check.log)
 
 # clock arrival at SS and FF, and the placed utilization
-# The changed block of release 1.2 is placed as release 1.1 was, so it names release 1.1's placed database.
 CLOCK_PLACED ?= $(BUILD)/place.odb
 CLOCK_REPORT = python3 scripts/clock_report.py --timer "$(CHECKS_TIMER)" --placed $(CLOCK_PLACED)
 clock-report: $(call unstaged,$(CLOCK_DB) $(CLOCK_PLACED))
@@ -98,27 +97,29 @@ clock-report: $(call unstaged,$(CLOCK_DB) $(CLOCK_PLACED))
 	  $(CLOCK_REPORT) --work $(CHECKS_DIR)/clock_case --design $(CHECKS_DIR)/clock_case/design.odb $(CLOCK_ROUTED),\
 	  $(CHECKS_DIR)/clock_case/check.log)
 
+# spare modules: cells, places, clock roots, chains and the revision's spare ties
+spare_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+SPARE_REPORT = SPARE_FLOW_DIR=$(abspath flow) \
+  $(foreach name,SPARE_VT SPARE_HCLK_FLOPS SPARE_REACH SPARE_TIE_REACH SPARE_MAX_AREA_PCT SPARE_CONTROL SPARE_CONTROL_EXCLUDE,$(name)="$(call spare_setting,$(name))") \
+  $(LAYPNR) -exit -no_init -threads $(CHECKS_THREADS) $(abspath flow/spare_report.tcl)
+spare-report: $(call unstaged,$(LAYOUT_DB))
+	@mkdir -p $(CHECKS_DIR)/spare_case
+	SPARE_DESIGN=$(abspath $(LAYOUT_DB)) $(SPARE_REPORT) > $(CHECKS_DIR)/spare_report.log 2>&1; status=$$?; \
+	  grep "spare report" $(CHECKS_DIR)/spare_report.log; exit $$status
+	$(call expect_failure,tests/cases/spare_flop_gated.tcl,\
+	  CASE_INPUT=$(abspath $(LAYOUT_DB)) CASE_OUTPUT=$(abspath $(CHECKS_DIR)/spare_case/design.odb) \
+	  $(LAYPNR) -exit -no_init -threads $(CHECKS_THREADS) tests/cases/spare_flop_gated.tcl > $(CHECKS_DIR)/spare_case/edit.log 2>&1,\
+	  SPARE_DESIGN=$(abspath $(CHECKS_DIR)/spare_case/design.odb) $(SPARE_REPORT),\
+	  $(CHECKS_DIR)/spare_case/check.log)
+
 # congestion map of the clock-tree stage, from a global route of the router's own
 CONGESTION_MAP = python3 scripts/congestion_map.py --router "$(LAYPNR) -exit -no_init -threads $(THREADS) {script}"
 
 # testbench bad cases: each edits a copy of the RTL and must fail its run with the message it names
 CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
-                asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+                asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 .PHONY: bench-cases
 bench-cases:
 	python3 scripts/bench_cases.py --work $(CHECKS_DIR)/bench_cases --models $(CELL_MODELS) \
 	  --simulate "$(POPPY) sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) {start} -f {files} --top {top} {plusargs}" \
 	  --zero-start "--x-initial 0" tests/cases/bench_*.edit
-
-# Own checks of the changed block of release 1.2 on its routed database, then the bad cases of its bench, which run
-# from the patched copy of the sources.
-.PHONY: r2-own-checks r2-bench-cases
-r2-own-checks:
-	$(R2_MAKE) CLOCK_PLACED=$(BUILD)/place.odb scan-check reset-check vt-mix clock-report power-ratio
-	$(MAKE) --no-print-directory r2-bench-cases
-
-r2-bench-cases: $(R2_DESIGN)
-	cd $(R2_SOURCES) && python3 $(abspath scripts/bench_cases.py) --work $(abspath $(R2)/checks/bench_cases) \
-	  --models $(CELL_MODELS) \
-	  --simulate "$(POPPY) sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) {start} -f {files} --top {top} {plusargs}" \
-	  --zero-start "--x-initial 0" $(abspath $(wildcard tests/cases/r2_bench_*.edit))

@@ -39,6 +39,15 @@ if {[llength $bypass] != 3} { error "synthesis: [llength $bypass] reset bypass c
 set_dont_touch $bypass
 puts "synthesis: [llength $bypass] reset bypass cells kept"
 
+# Keep the revision's tie cells and the nets that they drive, so that a later revision changes metal alone.
+set ties [get_cells -hierarchical *u_revision* -filter "ref_name =~ TIE*"]
+if {[llength $ties] != 8} { error "synthesis: [llength $ties] revision tie cells found, 8 expected" }
+set_dont_touch $ties
+set tie_nets [get_nets -of_objects [get_pins -of_objects $ties]]
+if {[llength $tie_nets] != 8} { error "synthesis: [llength $tie_nets] revision nets found, 8 expected" }
+set_dont_touch $tie_nets
+puts "synthesis: [llength $ties] revision tie cells and their nets kept"
+
 # The stages guide equivalence, and the word-level design as read, with the netlist's flip-flop names, is its reference.
 synthesize -stages $out/stages -words $out/words.v
 
