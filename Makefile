@@ -5,18 +5,11 @@ BUILD       := build/$(DESIGN)
 SYNTH_DIR   := $(BUILD)/synth
 DESIGN_JSON ?= design.json
 THREADS     ?= 8
-# the changed block of release 1.2
-R2         := build/$(DESIGN)_r2
-R2_SOURCES := $(R2)/src
-R2_DESIGN  := $(R2)/design.json
-R2_PATCHES := $(wildcard eco/*.patch)
-# Make on the changed block's folder takes its built files as they are, so that no stage of release 1.1 runs there.
-R2_MAKE     = $(MAKE) --no-print-directory BUILD=$(R2) DESIGN_JSON=$(R2_DESIGN) \
-              $(foreach file,synth.v final.odb final.gds final.def final.v,-o $(R2)/$(file))
 # Lanes of the back end, passed to synthesis only when set (empty keeps the RTL's 12).
 LANES       ?=
 
 include tools/tools.mk
+include tools/equivalence.mk
 
 .PHONY: all synth floorplan place equivalence early check-floorplan clean FORCE
 all: place check-floorplan equivalence
@@ -36,9 +29,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-# The functional ECO of release 1.2 and its path report are no inputs of release 1.1's stages.
-LAYOUT_INPUTS = flow/config.mk $(filter-out flow/functional_eco.tcl flow/eco_paths.tcl,$(wildcard flow/*.tcl)) $(wildcard constraints/*.sdc) \
-                tools/tools.mk
+# The metal-only revision change and the spare report run on a built layout and are no inputs of its stages.
+LAYOUT_INPUTS = flow/config.mk $(filter-out flow/revision_change.tcl flow/spare_report.tcl,$(wildcard flow/*.tcl)) \
+                $(wildcard constraints/*.sdc) tools/tools.mk
 
 # synthesis
 synth: $(BUILD)/synth.v
@@ -65,11 +58,11 @@ $(BUILD)/place.def: $(BUILD)/place.stamp
 # the synthesized netlist against the RTL, then the placed netlist against the synthesized one
 equivalence: $(BUILD)/equivalence/synth.passed $(BUILD)/equivalence/place.passed
 $(BUILD)/equivalence/synth.stamp: $(BUILD)/synth.v FORCE
-	$(call stamp,$(BUILD)/synth.v $(SYNTH_DIR)/words.v tools/tools.mk,THREADS=$(THREADS))
+	$(call stamp,$(BUILD)/synth.v $(SYNTH_DIR)/words.v tools/equivalence.mk,THREADS=$(THREADS))
 $(BUILD)/equivalence/synth.passed: $(BUILD)/equivalence/synth.stamp
 	$(run_synth_equivalence)
 $(BUILD)/equivalence/place.stamp: $(BUILD)/place.def FORCE
-	$(call stamp,$(BUILD)/synth.v $(BUILD)/place.v tools/tools.mk,THREADS=$(THREADS))
+	$(call stamp,$(BUILD)/synth.v $(BUILD)/place.v tools/equivalence.mk scripts/drop_spare_flops.py,THREADS=$(THREADS))
 $(BUILD)/equivalence/place.passed: $(BUILD)/equivalence/place.stamp $(BUILD)/equivalence/synth.passed
 	$(run_place_equivalence)
 
@@ -106,8 +99,8 @@ $(BUILD)/place_checks.passed: $(BUILD)/place.def $(wildcard constraints/*.sdc) f
 
 # The test command: sign-off of the sources, then the flow through placement and its checks. The proof of the
 # synthesized netlist takes most of the time, so it runs beside the other steps.
-CI_STEPS = ci-sources r2-ci-sources place place-checks check-floorplan early equivalence
-.PHONY: ci ci-sources r2-ci-sources place-checks
+CI_STEPS = ci-sources place place-checks check-floorplan early equivalence
+.PHONY: ci ci-sources place-checks
 ci:
 	@passed=0; failed=0; \
 	echo "ci: synth"; \
@@ -130,10 +123,6 @@ ci:
 
 ci-sources:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
-
-# the changed block of release 1.2: its patched sources and bench
-r2-ci-sources: $(R2_DESIGN)
-	signoff run signoff/$(DESIGN)_r2.toml --only lock,design,bench -j 6 --out build/signoff/ci_r2
 
 # clock tree, with the port budgets read again from the built tree before timing repair
 .PHONY: cts route eco final signoff
@@ -165,65 +154,19 @@ $(BUILD)/final.gds: $(BUILD)/final.stamp
 	$(run_final)
 $(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.gds
 
-# Release 1.1: the hand-off views and their check, the whole sign-off of the final layout, then the project's own
-# checks. The sign-off and the own checks both run, and either failure fails the target.
+# The hand-off views and their check, the whole sign-off of the final layout, then the project's own checks. The
+# sign-off and the own checks both run, and either failure fails the target.
 # The sign-off command has a line of its own, without $(MAKE), so that make -n only prints it.
 SIGNOFF_ARGS ?= -j 4
 -include tools/checks.mk
-# views/ holds release 1.2's timing views, and views/release_1_1/ release 1.1's.
-VIEWS_COMMITTED = $(if $(filter build/$(DESIGN),$(BUILD)),views/release_1_1,views)
+VIEWS_COMMITTED = views
 include tools/views.mk
-include tools/functional_eco.mk
-.PHONY: signoff-1.1
-signoff-1.1: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v views
+signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(BUILD)/own_checks.status
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "signoff: the sign-off run failed"; exit 1; }
 	@test "$$(cat $(BUILD)/own_checks.status)" = 0 || \
 	  { echo "signoff: the own checks failed, or tools/checks.mk gives no own-checks target"; exit 1; }
-
-# Release 1.2, the changed block: release 1.1's RTL and testbench with the patches in eco/, synthesized for the
-# proof, and the functional ECO on release 1.1's routed database. Release 1.1's sources and stages stay as they are.
-
-# Sub-makes on the changed block's folder (BUILD=$(R2)) take release 1.1's rules only.
-ifeq ($(BUILD),build/$(DESIGN))
-
-# Copy the sources and apply the patches. The copy's design file counts from its own folder, for the bench cases,
-# and the one beside it from the project's root, for synthesis and sign-off.
-.PHONY: r2-sources r2-synth functional-eco
-r2-sources: $(R2_DESIGN)
-$(R2)/sources.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard tb/*.sv) $(DESIGN_JSON) $(R2_PATCHES),)
-$(R2_DESIGN): $(R2)/sources.stamp
-	rm -rf $(R2_SOURCES) && mkdir -p $(R2_SOURCES)
-	cp -r rtl tb $(DESIGN_JSON) $(R2_SOURCES)/
-	ln -s $(abspath tests) $(R2_SOURCES)/tests
-	for patch in $(R2_PATCHES); do patch -d $(R2_SOURCES) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
-	  design["files"] = [prefix + name for name in design["files"]]; \
-	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(R2_SOURCES)/$(notdir $(DESIGN_JSON)) $(R2_SOURCES) $@
-
-# the patched RTL, synthesized as release 1.1's was: the reference of the ECO's proof
-r2-synth: $(R2_DESIGN)
-	$(MAKE) --no-print-directory BUILD=$(R2) DESIGN_JSON=$(R2_DESIGN) synth
-
-# the change on the routed database, then its views, GDS and timing
-functional-eco: $(R2)/final.gds
-$(R2)/functional_eco.stamp: $(BUILD)/final.odb r2-synth FORCE
-	$(call stamp,$(BUILD)/final.odb $(R2)/synth.v flow/functional_eco.tcl $(LAYOUT_INPUTS),THREADS=$(THREADS))
-$(R2)/final.gds: $(R2)/functional_eco.stamp
-	$(run_functional_eco)
-$(R2)/final.def $(R2)/final.odb $(R2)/final.v: $(R2)/final.gds
-
-# Release 1.2: release 1.1's database, the ECO, the changed block's views, its whole sign-off and the own checks.
-signoff: $(R2)/final.gds $(R2)/final.def r2-synth
-	$(R2_MAKE) views
-	signoff run signoff/$(DESIGN)_r2.toml $(SIGNOFF_ARGS); echo $$? > $(R2)/signoff.status
-	$(MAKE) --no-print-directory r2-own-checks; echo $$? > $(R2)/own_checks.status
-	@test "$$(cat $(R2)/signoff.status)" = 0 || { echo "signoff: the sign-off run of release 1.2 failed"; exit 1; }
-	@test "$$(cat $(R2)/own_checks.status)" = 0 || { echo "signoff: the own checks of release 1.2 failed"; exit 1; }
-endif
 
 # the routed netlist against the RTL, through the synthesized one
 equivalence-final: $(BUILD)/equivalence/final.passed

@@ -35,6 +35,7 @@ export MACRO_STACK_GAP_ROWS = 1
 export SRAM_BANK_LEVEL     = g_bank
 export TAPCELL_TCL        = $(FLOW_DIR)tapcell.tcl
 export PDN_TCL            = $(FLOW_DIR)pdn.tcl
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)keep_revision.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
 export SCAN_EXCLUDE       = u_reset_sync.*
 
@@ -59,10 +60,26 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)pre_global_place.tcl
 export DONT_BUFFER_PORTS    = 1
 export PLACE_FENCES ?=
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)clock_gates.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)post_global_place.tcl
 export SCAN_CHAINS      = 16
 export SCAN_HCLK_CHAINS = 1
+export SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_R
+
+# spare modules, in um: a grid over the standard-cell area, and every control flip-flop within reach of a module of
+# its clock domain
+export SPARE_VT            = L
+export SPARE_GATES         = NAND2x1 2 NOR2x1 2 INVx2 2 BUFx2 1 AO22x1 1 OAI21x1 1 XOR2x1 2 OR4x1 1
+export SPARE_PITCH         = 32
+export SPARE_PLAN_REACH    = 15
+export SPARE_MACRO_GAP     = 2
+export SPARE_HCLK_MODULES  = 4
+export SPARE_HCLK_FLOPS    = 2
+# what the report holds the built layout to
+export SPARE_REACH         = 20
+export SPARE_TIE_REACH     = 3
+export SPARE_MAX_AREA_PCT  = 2
+export SPARE_CONTROL       = u_regs.* u_front_end.u_record_queue.* u_front_end.u_residual_buffer.* u_front_end.g_decoder*.u_decoder.* u_back_end.u_codebook.* u_back_end.u_sequencer.* u_back_end.u_color_queue.*
+export SPARE_CONTROL_EXCLUDE = u_front_end.g_decoder*.u_decoder.g_store* u_front_end.g_decoder*.u_decoder.*_data*
 
 # clock tree, with timing repaired against the built tree at both corners
 export SKIP_CTS_REPAIR_TIMING = 1

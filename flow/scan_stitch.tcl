@@ -32,7 +32,8 @@ foreach inst [$block getInsts] {
     dict lappend domains $port $inst
 }
 
-# Mark flip-flops that sample another domain within two gates: no chain may end on a synchronizer's first stage.
+# Mark flip-flops that sample another domain within two gates, not counting buffers, which repair adds on long
+# nets: no chain may end on a synchronizer's first stage.
 proc domain_of {inst} {
     set master [[$inst getMaster] getName]
     if {![string match SDFH* $master] && ![string match DFF* $master]} { return "" }
@@ -42,7 +43,8 @@ proc samples_other_domain {inst domain} {
     set frontier [list [[$inst findITerm D] getNet]]
     for {set level 0} {$level < 3} {incr level} {
         set next {}
-        foreach net $frontier {
+        for {set index 0} {$index < [llength $frontier]} {incr index} {
+            set net [lindex $frontier $index]
             if {$net eq "NULL"} continue
             foreach pin [$net getITerms] {
                 if {![$pin isOutputSignal]} continue
@@ -50,8 +52,10 @@ proc samples_other_domain {inst domain} {
                 set other [domain_of $driver]
                 if {$other ne "" && $other ne $domain} { return 1 }
                 if {$other ne "" || [[$driver getMaster] isBlock]} continue
+                set buffer [regexp {^(BUF|HB)} [[$driver getMaster] getName]]
                 foreach input [$driver getITerms] {
-                    if {[$input isInputSignal]} { lappend next [$input getNet] }
+                    if {![$input isInputSignal]} continue
+                    if {$buffer} { lappend frontier [$input getNet] } else { lappend next [$input getNet] }
                 }
             }
         }
@@ -83,9 +87,11 @@ foreach {domain count} [list clk $clk_chains hclk $hclk_chains] {
         set first [expr {$chain * $total / $count}]
         set last [expr {($chain + 1) * $total / $count - 1}]
         set members [lrange $ordered $first $last]
-        # end the chain on a flip-flop that samples its own domain
+        # End the chain on a flip-flop that samples its own domain and is no spare, which a later fix may turn into
+        # a synchronizer stage.
         for {set at [expr {[llength $members] - 1}]} {$at >= 0} {incr at -1} {
-            if {![samples_other_domain [lindex $members $at] $domain]} break
+            set member [lindex $members $at]
+            if {![samples_other_domain $member $domain] && ![string match spare_* [$member getName]]} break
         }
         if {$at < 0} { utl::error FLW 943 "a $domain chain holds only synchronizer stages" }
         set tail [lindex $members $at]
@@ -133,7 +139,16 @@ foreach item $chains {
             odb::dbNet_destroy $tied
         }
     }
-    $scan_out connect $net
+    # Buffer the scan output like the other ports, since the port buffers were made before the chains.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    lassign [[lindex $members end] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     utl::info FLW 945 "scan chain $index: $domain, [llength $members] flip-flops, ends at [[lindex $members end] getName]"
     incr index
 }

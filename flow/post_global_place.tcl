@@ -1,0 +1,5 @@
+# After global placement
+
+source $::env(FLOW_DIR)clock_gates.tcl
+source $::env(FLOW_DIR)spares.tcl
+source $::env(FLOW_DIR)scan_stitch.tcl
