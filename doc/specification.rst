@@ -118,11 +118,11 @@ Clocks and modes
      - 75 ps
      - 8 ps
 
-The clocks are asynchronous. Every crossing between them goes through the register bridge: a request and an acknowledge level, each through a two-flop synchronizer, qualify held address and data words, and the clk domain's reset state reaches hclk through a third synchronizer. From release 1.2 a fourth two-flop synchronizer in the register unit takes the idle flag from one clk flip-flop to hclk. Every path between the clocks is bounded by a maximum delay of one ``clk`` period without clock latency (941 ps in ``func``), and their hold checks are false. The constraints set the bound from clock to clock, so the idle flag's crossing needed no new constraint.
+The clocks are asynchronous. Every crossing between them goes through the register bridge: a request and an acknowledge level, each through a two-flop synchronizer, qualify held address and data words, and the clk domain's reset state reaches hclk through a third synchronizer. A fourth two-flop synchronizer in the register unit takes the idle flag from one clk flip-flop to hclk. Every path between the clocks is bounded by a maximum delay of one ``clk`` period without clock latency (941 ps in ``func``), and their hold checks are false. The constraints set the bound from clock to clock, so the idle flag's crossing needed no new constraint.
 
 ``rst_n`` is sampled on both edges by two flip-flops in the clk domain, and only that registered reset drives the synchronous resets and the gating of the ready outputs. An asynchronous assertion would let ``rec_ready`` or ``col_valid`` change inside the neighbours' setup window. ``hresetn`` is synchronous to ``hclk`` and resets the hclk domain directly, so an AHB-Lite master and this slave leave reset on the same edge. No flip-flop has an asynchronous reset, because no ASAP7 scan flip-flop has one. Every clock gate of the clk domain is held open while the domain is in reset, so an idle unit is cleared too.
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are high, every clock gate is open through its ``SE`` pin, ``test_mode`` bypasses the two ``rst_n`` synchronizer stages, and both clocks run at 5 ns. Scan is full: every other flip-flop is a scan flip-flop, on 16 chains stitched by location after global placement, with one clock domain per chain.
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are high, every clock gate is open through its ``SE`` pin, ``test_mode`` bypasses the two ``rst_n`` synchronizer stages, and both clocks run at 5 ns. Scan is full: every other flip-flop is a scan flip-flop, on 16 chains stitched by location after global placement, with one clock domain per chain. The spare flip-flops are on the chains of their domain.
 
 Port timing
 -----------
@@ -155,11 +155,104 @@ Margins
 
 Placed timing at SS, with scan flip-flops, clock gates, 5% OCV and the uncertainties above, must lie within 5% of the period (47 ps) before RTL freeze. The SRAM Liberty is typical only, so its arcs carry a 10% derate, and figures that rest on them are estimates.
 
-Release 1.2: idle flag and revision
------------------------------------
+Spare cells
+-----------
 
-Release 1.2 adds ``STATUS.IDLE`` and the revision in ``ID`` bits 7:0 (Honshu-SHD interface, section Idle flag) as a functional ECO on the routed database of release 1.1. The RTL, testbench, constraints and layout scripts of release 1.1 stay as they are, so that make rebuilds its database. The change lives in ``eco/`` as patches that make applies to a copy of the sources, and in the ECO script ``flow/functional_eco.tcl``, which edits release 1.1's routed database. The changed block has its own sign-off configuration, ``signoff/honshu_shd_r2.toml``, with the same locked limits.
+Once the base layers are on masks, a fix can change only metal and vias, so the base carries spare cells for it. The spares stand in small modules, and each module holds the cells below. Every gate input and the flip-flop's D are tied low through the module's ``TIELOx1``, and every gate output is open.
 
-The flag is formed in the register unit from signals that already cross it. A 6-bit count, on the counters' clock gate, goes up on ``record_accepted`` and down on ``color_sent``, which are both registered pulses. The gate already opens on either event and while the domain is in reset, so the count needs no gate of its own. A flip-flop on the ungated ``clk`` holds ``idle``, which is 1 out of reset with a count of 0 and neither bank in the loading state, and a two-flop synchronizer on ``hclk`` takes it to the read multiplexer. The synchronizer has no reset, like the one of ``CLK_RESET``, and the bit that ``STATUS`` returns is the synchronized flag gated by ``CLK_RESET``. The count, the flag and the synchronizer are nine flip-flops and about fifty gates.
+.. list-table::
+   :header-rows: 1
 
-The ECO script adds these cells by hand and proves nothing itself: the sign-off's equivalence check compares the changed layout's netlist with the synthesized patched RTL, register by register. The old next-state logic of read data bits 0 and 1 is kept, and one gate after each sets or clears the bit on an ``ID`` or ``STATUS`` read, so no cell of release 1.1 becomes dead. The new cells take fill sites next to the logic that they connect to, every cell of release 1.1 keeps its place, and each new flip-flop hangs on the nearest leaf of the clock branch that synthesis gives it (the counters' gate, or the ungated root of ``clk`` or ``hclk``). Each group of new flip-flops goes onto a scan chain ahead of a flip-flop of the same branch, so the new shift paths are timed between leaves of one branch, as the link that they replace was. Only the nets whose pins changed are routed again.
+   * - Cell
+     - Per module
+     - Serves
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - an extra term in a condition, an AND or OR of two enables
+   * - ``INVx2``
+     - 2
+     - an inverted condition, the select of a multiplexer
+   * - ``BUFx2``
+     - 1
+     - a repeater on a rerouted net
+   * - ``AO22x1``
+     - 1
+     - a 2:1 multiplexer with one inverter (the libraries in use have no multiplexer cell)
+   * - ``OAI21x1``
+     - 1
+     - a set and clear term of a sticky bit
+   * - ``XOR2x1``
+     - 2
+     - a compare of a few bits, with a ``NOR2x1`` or ``NAND2x1`` to join them
+   * - ``SDFHx1``
+     - 1
+     - a register or a delay stage in the module's clock domain
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the ties of the module, and a constant for a fix
+
+Every spare is LVT, like the flip-flops and the datapath, so a spare gate is as fast as the logic that it joins. A tied-off gate does not switch, and the leakage of all spares is given with the power figures in the run record of release 1.3.
+
+Modules stand on a grid of 32 um over the standard-cell area, clear of the SRAMs by 2 um, and more are added near the control logic until every flip-flop of the register unit, the record queue, the decoders' control (every decoder register except the residual stores and the line data) and the color queue lies within 15 um, measured along x plus y, of a module with a flip-flop of its own clock domain. At least four modules carry an ``hclk`` flip-flop, so that a new status bit finds its synchronizer. Legalization and the clock tree move cells a little, so the built layout is held to 20 um. The spare flip-flop is a scan flip-flop on the ungated root of ``clk`` or ``hclk``, with ``SE`` on the scan enable, and is stitched into a chain of its domain. A fix that takes it therefore finds it clocked and scanned.
+
+.. list-table:: Fixes that the spares serve
+   :header-rows: 1
+
+   * - Fix
+     - Domain
+     - Spares
+   * - A new sticky ``STATUS`` bit, set by a clk event and read over AHB
+     - clk and hclk
+     - a clk flip-flop with an ``OAI21x1`` for set and clear, two hclk flip-flops as synchronizer, an ``AO22x1`` in the read multiplexer
+   * - An extra term in a decoder's control, such as a further stall condition
+     - clk
+     - one ``NAND2x1`` or ``NOR2x1``, or an ``AO22x1`` for a choice
+   * - A compare of a few bits on a handshake, such as a record field against a constant
+     - clk
+     - an ``XOR2x1`` for each bit from one or two modules, and a ``NOR2x1`` or ``NAND2x1`` to join them
+   * - A one-cycle delay on a ready or valid
+     - clk
+     - the module's flip-flop, with a ``NAND2x1`` or ``AO22x1`` where only some cycles are delayed
+   * - An inverted condition on the color port, such as the error flag of a color
+     - clk
+     - an ``INVx2``, or an ``XOR2x1`` with a tie cell where the polarity must stay selectable
+   * - An extra address decode term in the register unit
+     - hclk
+     - one ``NAND2x1`` or ``NOR2x1``
+
+A spare gate at the full reach adds two wires of up to 20 um and one gate to a path. From the platform's wire parasitics and the kit's SS tables, that is about 30 ps for the gate and about 25 ps for the wire load on an x1 driver, so a clk path needs about 60 ps of slack to take one spare gate at full reach, and less at the usual distance of a few microns. The run record of release 1.3 gives the slack that each unit's paths have. The hclk paths have far more than that. A fix that needs a flip-flop on a gated clock branch takes the ungated spare flip-flop with its ``AO22x1`` wired as a hold multiplexer on the enable, which behaves as a gated flip-flop and only costs its clock power.
+
+The spares are made in the hook after the main global placement (``flow/spares.tcl``), ahead of the scan stitch, which runs there too so that the chains follow the final global placement. The gates, ties and their nets are kept from removal and resizing. The flip-flops are left free, because the tree builder must reach them. Detailed placement then legalizes each module close to its site. Every spare is named with the prefix ``spare_``: a module's cells are ``spare_NN_CELL_K``, its flip-flop ``spare_NN_flop_clk`` or ``spare_NN_flop_hclk``, its ties ``spare_NN_tie_low`` and ``spare_NN_tie_high``, and the revision's spare ties ``spare_revision_B``. ``make spare-report`` lists them on the built layout and checks the reach, the ties, the open outputs, the clock roots and the chains.
+
+Each spare counts as a placed cell in the utilization and the threshold voltage mix, each spare flip-flop as a flip-flop of its chain in the scan check, and the spare flip-flops' clock pins in the clock report. The reset check sees them as ordinary flip-flops, which load 0 from their tied D on the first clock edge in reset. Equivalence takes the spare flip-flops, found by their prefix, out of the placed and routed netlists before the proof, since they have no partner in the synthesized netlist. Their output only reaches the next scan input, which ``scan_en`` = 0 ignores. Every other register must still find its partner.
+
+Revision
+--------
+
+``ID`` bits 7:0 come from eight tie cells in ``shd_revision``, one for each bit, with the value that the parameter ``REVISION`` gives. Synthesis keeps the cells and their nets (dont-touch), and the floorplan stage sets them dont-touch in the database before it removes dead logic and repairs tie fanout, which would otherwise remove or rename them. The spare hook puts a tie cell of the other value, ``spare_revision_B``, beside each one, with its output open. A later revision moves a bit's net from its tie cell to the spare tie and routes that net again, which changes metal and vias only. The RTL holds the tie cells themselves, so equivalence still proves ``ID`` against the RTL, and a revision's RTL change is a new ``REVISION`` value.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Implementation
+   * - 1.0
+     - first hand-off
+     - from the RTL
+   * - 1.1
+     - power and area recovery in the decoders' residual stores
+     - from the RTL
+   * - 1.2
+     - ``STATUS.IDLE`` and revision 0x02
+     - functional ECO on release 1.1's routed database
+   * - 1.3
+     - spare cells and the tie-cell revision, with release 1.2's function in the RTL
+     - from the RTL, as the tapeout base
+
+Release 1.3 is the tapeout base. Its RTL holds release 1.2's function: the idle count, flag and synchronizer in the register unit, and the revision 0x02. Its floorplan, pins, SRAM places, power grid and clock plan are release 1.1's.
+
+The idle flag is formed in the register unit from signals that already cross it. A 6-bit count, on the counters' clock gate, goes up on ``record_accepted`` and down on ``color_sent``, which are both registered pulses. The gate already opens on either event and while the domain is in reset, so the count needs no gate of its own. A flip-flop on the ungated ``clk`` holds ``idle``, which is 1 out of reset with a count of 0 and neither bank in the loading state, and a two-flop synchronizer on ``hclk`` takes it to the read multiplexer. The synchronizer has no reset, like the one of ``CLK_RESET``, and the bit that ``STATUS`` returns is the synchronized flag gated by ``CLK_RESET``.
