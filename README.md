@@ -6,9 +6,15 @@ Honshu-SHD is the spherical-harmonic color decoder of a splatting headset SoC: a
 
 ## Status
 
-Release 1.2 is **signed off**: `make signoff` from a clean checkout of commit `d8d27af` (empty build folder, the locked files beside it) built release 1.1's stages to GDS, applied the functional ECO, built the changed block's hand-off views, and gave SIGNOFF PASS in the functional and scan shift modes for `signoff/honshu_shd_r2.toml`, with frozen, equivalence and rtl judged, and every own check passing on the same routed database. `signoff run signoff/honshu_shd_r2.toml --release` on that build then gave SIGNOFF PASS with the release bars, 31 checks passed, the record check among them against the `runs/signoff.csv` of that run (antenna, levels and faults not applicable: the kit has no antenna rules, the block has no hardened sub-blocks and no [[fault]] is listed). The commits after `d8d27af` change documents, run records and the recorded `runs/signoff.csv` only. The run record "Release 1.2" in runs/ gives the details, and `runs/signoff.csv` holds its figures under the name `honshu_shd_r2`, beside release 1.1's under `honshu_shd`. Every figure below comes from that run unless the row says otherwise.
+Release 1.3, the tapeout base, is **in progress and not signed off**. Its RTL carries release 1.2's function (the idle flag and revision 0x02), with `ID` bits 7:0 on kept tie cells, and its layout is built again from the RTL with 62 spare modules (specification, sections Spare cells, Revision and Releases). What stands at commit `c78e7f4`:
 
-Release 1.2 is release 1.1 with `STATUS.IDLE` and the revision in `ID` bits 7:0, made as a functional ECO on release 1.1's routed database (specification, section Release 1.2). Release 1.1's RTL, testbench, constraints and layout scripts are unchanged: `git diff c50f1cc -- rtl tb tests constraints flow` shows only new files.
+- The RTL, the released testbench (equal to the locked one) and the bench bad cases, the spare hook, the revision's tie handling, the spare report and the proofs that accept the spare flip-flops by their prefix.
+- `make final` on this checkout's build at `c78e7f4` (1,004 spare cells, 1.3% of the placed cells, 1.1% of the standard-cell area at placement) reached GDS with no global-route overflow and 0 router violations, and the flow's own timing after routed repair read +32.6 ps setup at SS and +12.5 ps hold at FF (flow estimates, not sign-off figures). The spare report passed on its placed database: every control flip-flop within 14.5 um of a spare module of its clock domain (limit 20 um), every spare flip-flop on the ungated root and on a chain, the revision's spare ties within 0.9 um.
+- One whole sign-off run on an earlier spare set of the same flow (55 modules, one `XOR2x1` and no `OR4x1` each, before the review rows S1 to S11 were taken up) passed 29 checks, among them slack, corners, clocks, crossings, equiv, rtl, lvs, drc, ir, power, gatesim, bench, coverage and mutants, and failed three: `rebuilt` (the committed Liberty views are release 1.2's), `electrical` (five `scan_out` ports had no buffer, because the chains are now stitched after the port buffers; the stitch now adds kept buffers) and `record` (the recorded `runs/signoff.csv` is release 1.2's). That run is superseded, and its figures are not release figures.
+
+Open for release 1.3: a whole `make signoff` from a clean checkout with the locked files beside it, the views and `runs/signoff.csv` rebuilt and recorded, `--release`, the metal-only trial to revision 0x03 (`make revision-trial`, not landed), the proof of mutant 30, the run record "Release 1.3" with its layout picture, and the design review rows S1 to S11, which are listed in the design review without their fixes in place yet.
+
+Release 1.2 stays the **signed-off** release. Its figures below come from `make signoff` on a clean checkout of commit `d8d27af`, which gave SIGNOFF PASS in the functional and scan shift modes for `signoff/honshu_shd_r2.toml`, with frozen, equivalence and rtl judged and every own check passing, and then SIGNOFF PASS with `--release` (31 checks passed). The run record "Release 1.2" gives the details.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -49,11 +55,11 @@ The sign-off's power is taken over the workload run's sustained window, from the
 
 Release 1.0 stays buildable from its commit; its `--release` run on that build passed with 29 checks, and lock was not applicable there because its clone had no locked limits beside it. Release 1.1 is the same macro with the same outline, pins, SRAM places and supply pins, so its abstract is release 1.0's and it drops into the chip unchanged. Release 1.2 keeps that abstract too. Its timing views differ from release 1.1's in the AHB inputs' pin capacitance and arcs, which the new logic loads.
 
-Release 1.1 stays buildable from this checkout: `make signoff-1.1` builds its stages and signs it off with `signoff/honshu_shd.toml`. Its timing views stay in `views/release_1_1/`, against which that configuration's `rebuilt` check holds release 1.1's build (run on the build of this checkout: passed), and its figures stay in `runs/signoff.csv` under the name `honshu_shd`. `views/` holds release 1.2's views.
+Each release stays buildable from its commit: clone the commit and run `make signoff` there. Build releases 1.0 to 1.2 without the current locked files beside the clone, since their lock checks need their own testbench (release 1.1's), and the lock check is then not applicable, as it was for release 1.0. Release 1.2's ECO builds release 1.1's stages first, in the same clone.
 
 ## Hand-off views
 
-`make signoff` builds them from the changed block's final routed database and checks them. The LEF and the Liberty views are committed in `views/` (release 1.1's Liberty views in `views/release_1_1/`), and the whole sign-off holds them equal to a fresh build. The rest stays in `build/honshu_shd_r2/views/`. The integration notes (doc/integration.rst) describe them for the chip team.
+`make signoff` builds them from the final routed database and checks them. The LEF and the Liberty views are committed in `views/`, and the whole sign-off holds them equal to a fresh build. The committed ones are still release 1.2's. The rest stays in `build/honshu_shd/views/`. The integration notes (doc/integration.rst) describe them for the chip team.
 
 | View | File |
 | --- | --- |
@@ -66,9 +72,9 @@ Release 1.1 stays buildable from this checkout: `make signoff-1.1` builds its st
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes and design review table, the reference model and its cases, the full RTL, the testbench (twelve runs on RTL and both netlists, with the reset rules of the specification and thirteen bad cases), synthesis, floorplan, grid, scan, placement, clock tree, routing, routed repair, fill, GDS, the hand-off views, the own checks, and CI. Release 1.2's change: the patches in `eco/`, the review (design review rows I1 to I8), the patched testbench with its idle run and six bad cases, the ECO script, the changed block's sign-off configuration and views.
+Closed: the specification, interface, integration notes and design review table, the reference model and its cases, the full RTL, the testbench (twelve runs on RTL and both netlists, with the reset rules of the specification and nineteen bad cases), synthesis, floorplan, grid, scan, placement, clock tree, routing, routed repair, fill, GDS, the hand-off views, the own checks, and CI, all as of release 1.2, and for release 1.3 what the Status section lists.
 
-Open: `signoff/pending` lists one item, `tb:mutant_30`, from release 1.1. Mutant 30 of the mutants check survives in release 1.1's draw. The testbench in `tb/` is locked, and the verification plan argues that no allowed input shows the change; it needs a proof of equivalence, which was not run. The row names no sign-off check, since the mutants check passes with it. The patched RTL draws the same mutants, and the same three survive (22, 26 and 30), so release 1.2 adds no survivor and no row.
+Open: `signoff/pending` lists one item, `tb:mutant_30`. Mutant 30 of the mutants check survives in the draw. The testbench in `tb/` is locked, and the verification plan argues that no allowed input shows the change; it needs a proof of equivalence, which has not finished. The release 1.3 items in the Status section are open too.
 
 Not run or not judged:
 
@@ -77,28 +83,25 @@ Not run or not judged:
 - The DRC deck runs on 80 of the die's 400 windows, as the sign-off draws them.
 - Only L = 12 is built and run. The residual groups follow L in the RTL, but L = 16 and 24 were not simulated.
 - Mutants of the decoders that survive are argued in the verification plan (section Equivalent mutants), not proved.
-- The release 1.2 bench has no run slot of its own for the idle test: the sign-off takes twelve runs and release 1.1 uses all twelve, so the idle run takes the wake run's place and starts with the wake sequence (verification plan, section Release 1.2). The bench runs without delays, so it does not show how close the layout comes to the idle flag's bounds, and no run writes `CLEAR` while records are in flight or follows the firmware's stop sequence.
-- The cells-added aim of under 100 is met by logic cells (64) but not when the 113 fill cells around them are counted (177, within the limit of 200).
+- The bench has no run slot of its own for the idle test: the sign-off takes twelve runs, so the idle run takes the wake run's place and starts with the wake sequence (verification plan, section Release 1.2). The bench runs without delays, so it does not show how close the layout comes to the idle flag's bounds, and no run writes `CLEAR` while records are in flight or follows the firmware's stop sequence.
 - The standard-cell power at full load reads 27.2 mW in sign-off's power check and 27.8 mW in the ratio script, over the same window, for the reasons given in run record "Release 1.1" (section The two standard-cell figures of release 1.1). Budget sign-off's figure; the release target and the idle ratio are stated on the ratio script's.
-- CI does not run the whole sign-off: it runs the sign-off of the sources of both releases and the flow through placement with its checks. A clean-clone run with an empty HOME took 15 minutes (909 s) on commit `d8d27af` (seven steps passed), within the 20 minutes aimed at.
+- CI does not run the whole sign-off: it runs the sign-off of the sources and the flow through placement, with the spares, and its checks. On release 1.2 a clean-clone run with an empty HOME took 15 minutes (909 s) on commit `d8d27af`.
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), the changed block's sign-off of its patched sources (lock, design, bench), synthesis, floorplan and placement, the placement and floorplan checks, the early sign-off on the placed DEF, and equivalence of the placed netlist with the RTL. About 15 minutes. |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | One stage each of release 1.1. A stage is redone only when the content of its inputs changes. |
-| `make r2-sources`, `make r2-synth`, `make functional-eco` | Release 1.2: the patched copy of the sources, its synthesis (the reference of the proof), and the functional ECO on release 1.1's routed database, with its GDS and timing reports. |
-| `make signoff` | Release 1.2: every stage of release 1.1 to GDS, the ECO, the changed block's views, its whole sign-off (`signoff/honshu_shd_r2.toml`), then its own checks (`make r2-own-checks`). About 90 minutes. |
-| `make signoff-1.1` | Release 1.1: every stage, its views, its whole sign-off (`signoff/honshu_shd.toml`) and its own checks (`make own-checks`). |
+| `make ci` | The test command, which `.ci/run` calls: sign-off of the sources (lock, design, bench, coverage, mutants), synthesis, floorplan and placement with the spares, the placement and floorplan checks, the early sign-off on the placed DEF, and equivalence of the placed netlist with the RTL. |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | One stage each. A stage is redone only when the content of its inputs changes. |
+| `make signoff` | Every stage to GDS, the views, the whole sign-off (`signoff/honshu_shd.toml`) and the own checks (`make own-checks`). |
+| `make spare-report` | The spare modules of the built layout, with the reach, tie, clock-root and chain checks and a bad case. |
 | `make equivalence`, `make early`, `make check-floorplan`, `make place-checks` | Checks of the placed design. |
-| `make views` | Release 1.1's hand-off views and their check. |
+| `make views` | The hand-off views and their check. |
 | `make pictures` | The unit and congestion pictures in runs/. |
-| `make bench-cases`, `make r2-bench-cases` | The bad cases of the testbench and of its release 1.2 copy, each of which must fail. |
+| `make bench-cases` | The bad cases of the testbench, each of which must fail. |
 | `make unit-power` | Standard-cell power of the routed build by unit and group, over the sustained workload window, after `make power-ratio`. |
 | `python3 model/shd_model.py` | Self-test of the reference model. |
 | `python3 model/make_cases.py` | Regenerates `tests/cases/`. |
-| `python3 scripts/eco_picture.py START.def FINAL.def PICTURE.png --zoom ZOOM.png` | The layout picture of the ECO's added cells. |
 
 The build folder is `build/` (a link to a folder under `/var/cache` works well). The tools that run each step, with their versions, are listed in [tools/README.rst](tools/README.rst). The sign-off command `signoff` must be installed, and judges the design: only its SIGNOFF PASS counts as signed off.
 
