@@ -56,7 +56,7 @@ define run_place_equivalence
 	$(drop_scan_out) $(BUILD)/place.v > $(EQ_DIR)/place/with_spares.v
 	python3 scripts/drop_spare_flops.py $(EQ_DIR)/place/with_spares.v $(EQ_DIR)/place/inputs/candidate.v
 	$(call prove,$(EQ_DIR)/place,)
-	$(call place_bad_case,tests/cases/place_equivalence_extra_flop.sed)
+	$(call place_bad_case,tests/cases/place_equivalence_extra_flop.edit)
 	touch $@
 endef
 comma := ,
