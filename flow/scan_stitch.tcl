@@ -76,17 +76,42 @@ proc snake {insts band} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
+# Put the second flip-flop of a spare pair (spare_NN_flop_D_1) right after the first, so that the pair shifts as
+# a first and a second stage.
+proc pair_spares {ordered} {
+    set seconds {}
+    foreach inst $ordered {
+        if {[regexp {^(spare_\d+_flop_\w+)_1$} [$inst getName] -> module]} { dict set seconds $module $inst }
+    }
+    set paired {}
+    foreach inst $ordered {
+        set name [$inst getName]
+        if {[regexp {^spare_\d+_flop_\w+_1$} $name]} continue
+        lappend paired $inst
+        if {[regexp {^(spare_\d+_flop_\w+)_0$} $name -> module] && [dict exists $seconds $module]} {
+            lappend paired [dict get $seconds $module]
+            dict unset seconds $module
+        }
+    }
+    if {[dict size $seconds]} { utl::error FLW 946 "spare flip-flops without a first stage: [dict keys $seconds]" }
+    return $paired
+}
+
 set chains {}
 set hclk_chains $::env(SCAN_HCLK_CHAINS)
 set clk_chains [expr {$::env(SCAN_CHAINS) - $hclk_chains}]
 foreach {domain count} [list clk $clk_chains hclk $hclk_chains] {
     if {![dict exists $domains $domain]} { utl::error FLW 942 "no scan flip-flops in $domain" }
-    set ordered [snake [dict get $domains $domain] $band]
+    set ordered [pair_spares [snake [dict get $domains $domain] $band]]
     set total [llength $ordered]
+    set first 0
     for {set chain 0} {$chain < $count} {incr chain} {
-        set first [expr {$chain * $total / $count}]
         set last [expr {($chain + 1) * $total / $count - 1}]
+        # keep a spare pair on one chain
+        if {$last < $total - 1 && [regexp {^(spare_\d+_flop_\w+)_0$} [[lindex $ordered $last] getName] -> module]
+            && [[lindex $ordered [expr {$last + 1}]] getName] eq "${module}_1"} { incr last }
         set members [lrange $ordered $first $last]
+        set first [expr {$last + 1}]
         # End the chain on a flip-flop that samples its own domain and is no spare, which a later fix may turn into
         # a synchronizer stage.
         for {set at [expr {[llength $members] - 1}]} {$at >= 0} {incr at -1} {

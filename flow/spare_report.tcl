@@ -72,6 +72,9 @@ dict for {module insts} $modules {
             lassign [chain_links $inst] ahead after
             if {$ahead eq "" || $after eq ""} { fail "$name is on no scan chain" }
             if {[string match "port *" $after]} { fail "$name ends its chain" }
+            if {[regexp {^(spare_\d+_flop_\w+)_1$} $name -> pair] && $ahead ne "cell ${pair}_0"} {
+                fail "$name does not follow ${pair}_0 on its chain but $ahead"
+            }
             continue
         }
         if {![string match *_ASAP7_75t_$::env(SPARE_VT) [[$inst getMaster] getName]]} { fail "$name is not of Vt $::env(SPARE_VT)" }
