@@ -111,6 +111,12 @@ spare-report: $(call unstaged,$(LAYOUT_DB))
 	  $(LAYPNR) -exit -no_init -threads $(CHECKS_THREADS) tests/cases/spare_flop_gated.tcl > $(CHECKS_DIR)/spare_case/edit.log 2>&1,\
 	  SPARE_DESIGN=$(abspath $(CHECKS_DIR)/spare_case/design.odb) $(SPARE_REPORT),\
 	  $(CHECKS_DIR)/spare_case/check.log)
+	@mkdir -p $(CHECKS_DIR)/spare_pair_case
+	$(call expect_failure,tests/cases/spare_pair_reversed.tcl,\
+	  CASE_INPUT=$(abspath $(LAYOUT_DB)) CASE_OUTPUT=$(abspath $(CHECKS_DIR)/spare_pair_case/design.odb) \
+	  $(LAYPNR) -exit -no_init -threads $(CHECKS_THREADS) tests/cases/spare_pair_reversed.tcl > $(CHECKS_DIR)/spare_pair_case/edit.log 2>&1,\
+	  SPARE_DESIGN=$(abspath $(CHECKS_DIR)/spare_pair_case/design.odb) $(SPARE_REPORT),\
+	  $(CHECKS_DIR)/spare_pair_case/check.log)
 
 # congestion map of the clock-tree stage, from a global route of the router's own
 CONGESTION_MAP = python3 scripts/congestion_map.py --router "$(LAYPNR) -exit -no_init -threads $(THREADS) {script}"
