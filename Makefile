@@ -10,6 +10,7 @@ LANES       ?=
 
 include tools/tools.mk
 include tools/equivalence.mk
+include tools/proofs.mk
 
 .PHONY: all synth floorplan place equivalence early check-floorplan clean FORCE
 all: place check-floorplan equivalence
@@ -179,3 +180,6 @@ pictures:
 	python3 scripts/unit_picture.py $(BUILD)/final.def runs/layout_units.png
 	$(CONGESTION_MAP) --work $(BUILD)/congestion $(BUILD)/cts.def runs/layout_congestion.png
 	python3 scripts/bus_routes.py $(BUILD)/final.def
+
+# the metal-only revision trial on the final layout, outside the sign-off and CI
+include tools/revision.mk
