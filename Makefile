@@ -174,10 +174,12 @@ equivalence-final: $(BUILD)/equivalence/final.passed
 $(BUILD)/equivalence/final.passed: $(BUILD)/final.v $(BUILD)/equivalence/synth.passed
 	$(run_final_equivalence)
 
-# layout pictures for the run records: cells by unit on the final DEF, and the congestion map of the clock-tree DEF
+# layout pictures for the run records: cells by unit on the final DEF (a second copy with the spares marked), and
+# the congestion map of the clock-tree DEF
 .PHONY: pictures
 pictures:
 	python3 scripts/unit_picture.py $(BUILD)/final.def runs/layout_units.png
+	python3 scripts/unit_picture.py --spares --width 1400 $(BUILD)/final.def runs/layout_release_1_3.png
 	$(CONGESTION_MAP) --work $(BUILD)/congestion $(BUILD)/cts.def runs/layout_congestion.png
 	python3 scripts/bus_routes.py $(BUILD)/final.def
 

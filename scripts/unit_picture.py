@@ -30,6 +30,8 @@ GROUPS = UNITS + (CLOCK, UNTRACED)
 PATTERNS = [re.compile(pattern) for _, _, pattern in GROUPS]
 SRAM_FILL = 0xF0F0F0
 INK = 0x202020
+SPARE_INK = 0xFF00FF
+SPARE_MODULE = re.compile(r"spare_(\d+)_")
 
 # Clock and scan pins are not followed, and neither are nets with more sinks than this (resets, enables, scan
 # enable), which would carry one unit's colour across the block.
@@ -144,7 +146,20 @@ def text_size(text, length, largest):
     return min(largest, length / (0.8 * len(text)))
 
 
-def draw(design, masters, cells, units, srams, image, width, caption):
+def spare_rings(design, masters, spares):
+    """A box around each spare module, and around the revision's spare ties, widened to show at a glance."""
+    import klayout.db as db
+
+    boxes = {}
+    for component in spares:
+        module = SPARE_MODULE.match(component.name)
+        key = module.group(1) if module else component.name
+        box = db.DBox(*component.box(masters, design.dbu))
+        boxes[key] = boxes[key] + box if key in boxes else box
+    return [box.enlarged(1.5, 1.5) for box in boxes.values()]
+
+
+def draw(design, masters, cells, units, srams, image, width, caption, spares=()):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -156,6 +171,7 @@ def draw(design, masters, cells, units, srams, image, width, caption):
     frame_layer = layout.layer(101, 0)
     text_layer = layout.layer(102, 0)
     text_shapes = top.shapes(text_layer)
+    spare_layer = layout.layer(103, 0)
 
     # cells, SRAMs and the die
     for component, group in zip(cells, units):
@@ -166,6 +182,12 @@ def draw(design, masters, cells, units, srams, image, width, caption):
         name = sram_label(component.name)
         size = text_size(name, 0.85 * (y1 - y0), 3.2)
         label(text_shapes, name, (x0 + x1 + size) / 2, y0 + 0.08 * (y1 - y0), size, vertical=True)
+    rings = spare_rings(design, masters, spares) if spares else []
+    for component in spares:
+        top.shapes(spare_layer).insert(db.DBox(*component.box(masters, design.dbu)))
+    for ring in rings:
+        top.shapes(spare_layer).insert(db.DPath([ring.p1, db.DPoint(ring.left, ring.top), ring.p2,
+                                                 db.DPoint(ring.right, ring.bottom), ring.p1], 0.5))
     die = db.DBox(*(value / design.dbu for value in design.die))
     top.shapes(frame_layer).insert(db.DPath([db.DPoint(die.left, die.bottom), db.DPoint(die.left, die.top),
                                              db.DPoint(die.right, die.top), db.DPoint(die.right, die.bottom),
@@ -181,7 +203,14 @@ def draw(design, masters, cells, units, srams, image, width, caption):
         y = die.bottom - 7.0 - (number // columns) * step_y
         top.shapes(layers[number]).insert(db.DBox(x, y, x + 3.5, y + 3.5))
         label(text_shapes, f"{name} ({counts[number]})", x + 5.0, y + 0.4, 2.8)
-    rows = (len(GROUPS) + columns - 1) // columns
+    entries = len(GROUPS)
+    if spares:
+        x = die.left + (entries % columns) * step_x
+        y = die.bottom - 7.0 - (entries // columns) * step_y
+        top.shapes(spare_layer).insert(db.DBox(x, y, x + 3.5, y + 3.5))
+        label(text_shapes, f"spare cells ({len(spares)}, {len(rings)} groups ringed)", x + 5.0, y + 0.4, 2.8)
+        entries += 1
+    rows = (entries + columns - 1) // columns
     label(text_shapes, caption, die.left, die.bottom - 7.0 - rows * step_y, 2.8)
     bottom = die.bottom - 9.0 - rows * step_y
 
@@ -190,7 +219,8 @@ def draw(design, masters, cells, units, srams, image, width, caption):
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     styles = [(layer, color, color) for layer, (_, color, _) in zip(layers, GROUPS)]
-    styles += [(sram_layer, SRAM_FILL, INK), (frame_layer, INK, INK), (text_layer, INK, INK)]
+    styles += [(sram_layer, SRAM_FILL, INK), (frame_layer, INK, INK), (text_layer, INK, INK),
+               (spare_layer, SPARE_INK, SPARE_INK)]
     for layer, fill, frame in styles:
         info = layout.get_info(layer)
         node = lay.LayerPropertiesNode()
@@ -244,6 +274,7 @@ def main():
     parser.add_argument("image")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--crossings", action="store_true", help="also print the nets between units")
+    parser.add_argument("--spares", action="store_true", help="mark the spare cells (prefix spare_) and ring their groups")
     arguments = parser.parse_args()
 
     print(f"unit picture: reading {arguments.def_file}", flush=True)
@@ -262,6 +293,14 @@ def main():
     if len(srams) != 8:
         nl.fail(f"expected 8 SRAMs, found {len(srams)}")
 
+    spares = []
+    if arguments.spares:
+        spares = [component for component in cells if component.name.startswith("spare_")]
+        cells = [component for component in cells if not component.name.startswith("spare_")]
+        print(f"unit picture: {len(spares)} spare cells marked", flush=True)
+        if not spares:
+            nl.fail("no spare cells (prefix spare_) in the layout")
+
     units = trace_units(design, masters, cells)
     counts = collections.Counter(units)
     for number, (name, _, _) in enumerate(GROUPS):
@@ -274,7 +313,9 @@ def main():
         print_crossings(design, masters, cells, units)
 
     caption = f"{os.path.basename(arguments.def_file)}: standard cells by unit, SRAMs labelled, fill and taps left out"
-    height = draw(design, masters, cells, units, srams, arguments.image, arguments.width, caption)
+    if spares:
+        caption += ", spares in magenta"
+    height = draw(design, masters, cells, units, srams, arguments.image, arguments.width, caption, spares)
     size = os.path.getsize(arguments.image)
     print(f"unit picture: wrote {arguments.image}, {arguments.width} x {height} px, {size // 1024} kB")
 
