@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import math
 import os
 import re
 import subprocess
@@ -40,11 +41,23 @@ def run_timer(template, environment, log_path, timeout):
     return result.returncode
 
 
+def number(text, where):
+    try:
+        value = float(text)
+    except ValueError:
+        value = math.nan
+    if not math.isfinite(value):
+        nl.fail(f"{where}: cannot read '{text}' as a power figure")
+    return value
+
+
 def read_design_groups(log_path):
-    for line in open(log_path):
+    for count, line in enumerate(open(log_path), start=1):
         if line.startswith("POWER "):
             words = line.split()
-            return dict(zip(words[1::2], (float(value) for value in words[2::2])))
+            if len(words) % 2 != 1:
+                nl.fail(f"{log_path}:{count}: cannot read '{line.strip()}'")
+            return {key: number(value, f"{log_path}:{count}") for key, value in zip(words[1::2], words[2::2])}
     return None
 
 
@@ -54,9 +67,12 @@ def read_instances(path):
         header = table.readline().rstrip("\n").split("\t")
         if header != ["instance", "master", "internal_w", "switching_w", "leakage_w"]:
             nl.fail(f"{path}: unexpected header {header}")
-        for line in table:
-            name, master, internal, switching, leakage = line.rstrip("\n").split("\t")
-            power[name] = (master, float(internal), float(switching), float(leakage))
+        for count, line in enumerate(table, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5:
+                nl.fail(f"{path}:{count}: cannot read '{line.rstrip()}'")
+            name, master, *figures = fields
+            power[name] = (master, *(number(value, f"{path}:{count}") for value in figures))
     return power
 
 
