@@ -76,6 +76,20 @@ unit-power: $(call unstaged,$(LAYOUT_DB))
 	  --spef $(CHECKS_DIR)/power/extracted.spef --vcd $(CHECKS_DIR)/power/workload_pins.vcd \
 	  --timer "$(CHECKS_TIMER)" --work $(CHECKS_DIR)/unit_power --title "sustained workload window"
 
+# clock power, leakage and share of the spare cells in the workload and idle windows, from the power check's
+# activity and parasitics
+SPARE_POWER = python3 scripts/spare_power.py --spef $(CHECKS_DIR)/power/extracted.spef \
+  --workload-vcd $(CHECKS_DIR)/power/workload_pins.vcd --idle-vcd $(CHECKS_DIR)/power/idle_pins.vcd \
+  --timer "$(CHECKS_TIMER)"
+.PHONY: spare-power
+spare-power: $(call unstaged,$(LAYOUT_DB) $(UNIT_POWER_DEF))
+	$(SPARE_POWER) --work $(CHECKS_DIR)/spare_power --design $(LAYOUT_DB)
+	@mkdir -p $(CHECKS_DIR)/spare_power/case
+	$(call expect_failure,tests/cases/spare_power_renamed.edit,\
+	  sed -f tests/cases/spare_power_renamed.edit $(UNIT_POWER_DEF) > $(CHECKS_DIR)/spare_power/case/design.def,\
+	  $(SPARE_POWER) --work $(CHECKS_DIR)/spare_power/case --design $(CHECKS_DIR)/spare_power/case/design.def,\
+	  $(CHECKS_DIR)/spare_power/case/check.log)
+
 # threshold voltage mix
 vt-mix: $(call unstaged,$(LAYOUT_NET))
 	python3 scripts/vt_mix.py $(LAYOUT_NET)
