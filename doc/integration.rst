@@ -1,7 +1,9 @@
 Honshu-SHD integration notes
 ============================
 
-Honshu-SHD is delivered as a hard macro, ``honshu_shd``, placed twice on the chip, once per eye. This page gives what you need to place, supply, clock, time and test it. The behaviour at its ports is specified in the interface document (Honshu-SHD interface), and the plan of the block in the specification (Honshu-SHD specification). Figures on this page come from the sign-off run of release 1.1 (run record Release 1.1) unless they name release 1.2, whose run the README's status table names. Release 1.1 has release 1.0's outline, pins, SRAM places and supply pins, and release 1.2 keeps them, so the abstract is unchanged and each release replaces the one before it without a change to the chip's floorplan. The run record Release 1.2 compares release 1.2's timing, power, drop and clock figures with these.
+Honshu-SHD is delivered as a hard macro, ``honshu_shd``, placed twice on the chip, once per eye. This page gives what you need to place, supply, clock, time and test it. The behaviour at its ports is specified in the interface document (Honshu-SHD interface), and the plan of the block in the specification (Honshu-SHD specification).
+
+Release 1.3 is the tapeout base. It is built again from the RTL with release 1.2's function, and it adds spare cells for fixes in metal after tapeout (section Spare cells). Release 1.1 has release 1.0's outline, pins, SRAM places and supply pins, and releases 1.2 and 1.3 keep them, so each release replaces the one before it without a change to the chip's floorplan. Release 1.3's layout is new, however, and the timing, power, drop, clock and scan figures on this page are not its own. They come from the sign-off run of release 1.1 (run record Release 1.1) unless they name release 1.2 (run record Release 1.2). The run record Release 1.3 gives release 1.3's figures, and you should take those when you close the chip.
 
 Views
 -----
@@ -13,25 +15,25 @@ Views
      - Where
      - Contents
    * - Layout
-     - ``build/honshu_shd_r2/views/honshu_shd.gds`` (``make signoff``; release 1.1's in ``build/honshu_shd/views/``)
+     - ``build/honshu_shd/views/honshu_shd.gds`` (``make signoff``)
      - The routed block with fill, streamed from the final database
    * - Abstract
      - ``views/honshu_shd.lef``
      - Outline, signal pins, the M9 supply pins and obstructions
    * - Timing
-     - ``views/honshu_shd_SS.lib``, ``_TT.lib``, ``_FF.lib`` (release 1.2; release 1.1's in ``views/release_1_1/``)
+     - ``views/honshu_shd_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - One timing model for each corner, each written in a session with only that corner loaded, from the functional mode's constraints without driving cells
    * - Netlist
-     - ``build/honshu_shd_r2/views/honshu_shd.v``
-     - The routed netlist, for flat timing and gate-level simulation
+     - ``build/honshu_shd/views/honshu_shd.v``
+     - The routed netlist with the spare cells, for flat timing and gate-level simulation
    * - Parasitics
-     - ``build/honshu_shd_r2/views/honshu_shd.SS.spef``, ``.TT.spef``, ``.FF.spef``
+     - ``build/honshu_shd/views/honshu_shd.SS.spef``, ``.TT.spef``, ``.FF.spef``
      - Extracted from the routed block. The kit has one set of extraction rules, so the three files differ only in rounding.
    * - Constraints
-     - ``build/honshu_shd_r2/views/honshu_shd.func.sdc``, ``.shift.sdc``
+     - ``build/honshu_shd/views/honshu_shd.func.sdc``, ``.shift.sdc``
      - The block's constraints of each mode, with the port budgets resolved to the built clock tree
 
-The timing models carry the functional mode only. The SRAM views in the kit are typical only, so every arc through an SRAM is an estimate.
+The timing models carry the functional mode only. The SRAM views in the kit are typical only, so every arc through an SRAM is an estimate. The abstract and timing models committed in ``views/`` are release 1.3's, and the sign-off holds them equal to a fresh build. The abstract is byte for byte release 1.2's.
 
 Outline and pins
 ----------------
@@ -120,6 +122,8 @@ Clocks
 
 At TT the mean arrival at the port registers is 280 ps on ``clk`` and 85 ps on ``hclk`` (sign-off's clock report). The block's port budgets count from the mean arrival of its clock at the port registers (395 ps on ``clk`` at SS), which the timing models already contain as clock-to-output and setup times at the pin. Balance the chip's clock to each copy's ``clk`` pin. The clock arrives about 65 ps later inside the block than in release 1.0, because each residual store entry has a clock gate below its decoder's gate, and a chip balanced to release 1.0's views must be balanced again with release 1.1's. Hold at the ports depends on the chip's wires to them, which the models cannot see, so time the top flat with the routed netlist and SPEF as well as with the models.
 
+Release 1.3's clock trees are built again, and they also reach the spare flip-flops, which stand on the ungated roots of ``clk`` and ``hclk``. Balance the chip's clock to the insertion delays of the run record Release 1.3 rather than to the table above.
+
 Resets
 ------
 
@@ -151,7 +155,7 @@ The AHB-Lite slave decodes ``ahb_addr[11:0]`` and takes word transfers only. Reg
      - Domain
      - Access
    * - 0x000
-     - ``ID`` (0x53484402 from release 1.2, whose revision in bits 7:0 is 0x02; 0x53484401 in releases 1.0 and 1.1)
+     - ``ID``: 0x53484402 in releases 1.2 and 1.3 and 0x53484401 in releases 1.0 and 1.1, with the revision in bits 7:0
      - hclk
      - RO
    * - 0x004
@@ -178,7 +182,7 @@ The AHB-Lite slave decodes ``ahb_addr[11:0]`` and takes word transfers only. Reg
 Stopping the clock
 ------------------
 
-From release 1.2 you can stop ``clk`` at the chip's clock gate between view tiles, when ``STATUS.IDLE`` reads 1. Firmware tells the releases apart by ``ID`` bits 7:0, which read 0x02 from release 1.2, and uses ``IDLE`` only there. Stop and restart the clock in this order:
+From release 1.2 you can stop ``clk`` at the chip's clock gate between view tiles, when ``STATUS.IDLE`` reads 1. Firmware tells the releases apart by ``ID`` bits 7:0 and uses ``IDLE`` only from revision 0x02 (Honshu-SHD interface, section Revision). Stop and restart the clock in this order:
 
 1. Let the depth sorter send the tile's last record and the DMA finish the tile's codebook loads and residual beats, and keep all three sources from offering a transfer until the clock runs again.
 2. Keep ``rst_n`` high from here until the clock runs again, since ``rst_n`` is sampled on ``clk`` edges and a reset cut short by the stop is no reset.
@@ -191,7 +195,9 @@ The sources of the record and stream ports and the sink of the color port must e
 Scan
 ----
 
-The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``hclk`` flip-flops. The scan flip-flops have only an inverted output, so some chains invert from input to output. Release 1.2 puts the seven ``clk`` flip-flops of the idle flag on chain 14 and its two synchronizer stages on chain 15, so those two chains are longer than in release 1.1 and chain 14 inverts (the scan check's trace of the routed netlist of each release).
+The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``hclk`` flip-flops. The scan flip-flops have only an inverted output, so some chains invert from input to output.
+
+The table gives release 1.2's chains, from the scan check's trace of its routed netlist. Release 1.2 put the seven ``clk`` flip-flops of the idle flag on chain 14 and its two synchronizer stages on chain 15, so those two chains are longer than in release 1.1 and chain 14 inverts. Release 1.3 is stitched again by location after global placement, and its spare flip-flops join the chains: the one of each ``clk`` module goes on a ``clk`` chain, and the pair of each ``hclk`` module on chain 15, the second right after the first. No chain ends on a spare flip-flop, and each chain reaches its ``scan_out`` pin through a buffer of its own. Release 1.3's lengths and polarities therefore differ from the table, and the run record Release 1.3 gives them. Build the test program from that record.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +228,50 @@ The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``. Chain
      - inverting
      - 79, inverting
 
-Hold ``test_mode`` high and ``scan_en`` high to shift, and shift one clock at a time at up to 200 MHz with the other clock stopped. ``test_mode`` bypasses the core reset synchronizer, so ``rst_n`` then resets the clk domain directly. In functional use tie both low. The two flip-flops of the reset synchronizer are on no chain.
+Hold ``test_mode`` high and ``scan_en`` high to shift, and shift one clock at a time at up to 200 MHz with the other clock stopped. ``test_mode`` bypasses the core reset synchronizer, so ``rst_n`` then resets the clk domain directly. In functional use tie both low. The two flip-flops of the reset synchronizer are on no chain. An unused spare flip-flop captures 0 from its tied ``D``.
+
+Spare cells
+-----------
+
+The block holds spare cells for fixes in metal and vias after tapeout. Every spare's instance name begins with ``spare_``, so you find them by that prefix in the routed netlist and the layout database. They stand in modules spread over the standard-cell area and near the control logic of each clock domain, and the specification gives the rule for their places and the delay that a spare gate adds (Honshu-SHD specification, section Spare cells). Release 1.3 has 62 modules, 58 for ``clk`` and 4 for ``hclk``, and the ``hclk`` modules take the lowest numbers.
+
+Module ``NN`` (two digits, from 00) holds the cells below. Every gate input and each flip-flop's ``D`` is tied low through one of the module's two ``TIELOx1``, whose nets are ``spare_NN_low_0`` and ``spare_NN_low_1``, and every gate output is open. The gates and ties are LVT (``_ASAP7_75t_L``) and kept from removal and resizing. The flip-flops are left free for the clock tree builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Cell
+   * - ``spare_NN_nand2_0``, ``_1``
+     - ``NAND2x1``
+   * - ``spare_NN_nor2_0``, ``_1``
+     - ``NOR2x1``
+   * - ``spare_NN_inv_0``, ``_1``
+     - ``INVx2``
+   * - ``spare_NN_buf_0``
+     - ``BUFx2``
+   * - ``spare_NN_ao22_0``
+     - ``AO22x1``
+   * - ``spare_NN_oai21_0``
+     - ``OAI21x1``
+   * - ``spare_NN_xor2_0``, ``_1``
+     - ``XOR2x1``
+   * - ``spare_NN_or4_0``
+     - ``OR4x1``
+   * - ``spare_NN_tie_low_0``, ``_1``
+     - ``TIELOx1``, driving the module's inputs
+   * - ``spare_NN_tie_high``
+     - ``TIEHIx1``, with its output open
+   * - ``spare_NN_flop_clk_0`` (a ``clk`` module)
+     - ``SDFHx1`` on the ungated ``clk`` root, ``SE`` on the scan enable, on a ``clk`` chain
+   * - ``spare_NN_flop_hclk_0``, ``_1`` (an ``hclk`` module)
+     - ``SDFHx1`` pair on the ungated ``hclk`` root, ``SE`` on the scan enable, on chain 15 in that order
+
+Beside each of the eight revision tie cells stands ``spare_revision_B``, a tie of the other value for ``ID`` bit B, with its output open. It has the threshold voltage of the tie beside it, which the RTL makes RVT.
+
+``make spare-report`` checks the spares of the built layout and prints the count of each spare cell type, the modules of each clock, the farthest control flip-flop of each unit and each revision bit with its spare tie (Honshu-SHD own checks, section Spare report).
+
+A fix after tapeout may change metal and vias only. No cell may be moved, added or removed, and the base layers stay as they are. The fix may change only the spare cells that it takes and the nets that it changes, and every other net keeps its wiring. To take a spare gate, cut the inputs that the fix uses from the module's tie net and connect them to the fix's nets, and leave the other inputs on the tie so that none floats. The scan chains keep their order unless the fix says otherwise, so a spare flip-flop that a fix takes stays on its chain and the chain lengths do not change. A fix that changes what firmware can see also sets a new revision, by moving each changed ``ID`` bit's net from its tie cell to the ``spare_revision_B`` beside it (Honshu-SHD interface, section Revision). A trial of such a change on a copy of release 1.3's layout is described in the verification plan (Honshu-SHD verification, section Release 1.3).
 
 Host rules
 ----------

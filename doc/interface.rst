@@ -247,7 +247,7 @@ The AHB-Lite slave decodes ``ahb_addr[11:0]``. A transfer starts on an ``hclk`` 
      - hclk
      - RO
      - 0x53484402
-     - Block identifier. Bits 7:0 are the revision: 0x01 in releases 1.0 and 1.1, 0x02 from release 1.2.
+     - Block identifier. Bits 7:0 are the revision (see Revision).
    * - 0x004
      - ``CONFIG``
      - hclk
@@ -350,6 +350,34 @@ After the last color or the last beat, with nothing else arriving, ``IDLE`` read
 
 While ``clk`` is stopped, the flag keeps the value that it had when the clock stopped. Stopping and restarting ``clk`` changes no state of the block, so the next record after a restart is decoded as it would have been without the stop. The integration notes give the sequence for stopping the clock.
 
+Revision
+--------
+
+``ID`` bits 7:0 are the revision. It counts the changes of function that firmware can see, so a release that changes nothing at the ports or registers keeps the revision of the release before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - What firmware can see
+   * - 1.0
+     - 0x53484401
+     - The first release
+   * - 1.1
+     - 0x53484401
+     - Nothing new (power and area only)
+   * - 1.2
+     - 0x53484402
+     - ``STATUS.IDLE``
+   * - 1.3
+     - 0x53484402
+     - Nothing new (release 1.2's function, built again with spare cells)
+
+Release 1.3 has nothing new at the ports or registers, and ``ID`` reads 0x53484402 as in release 1.2. Firmware that uses ``IDLE`` therefore checks for a revision of 0x02 or more.
+
+Each revision bit is driven by a tie cell of its own, with a spare tie of the other value beside it. A later fix made in metal and vias only can therefore set a new revision, and it does so when it changes what firmware can see.
+
 Where requests meet
 -------------------
 
@@ -409,4 +437,4 @@ While ``hresetn`` is low, the slave ignores every transfer and drives ``ahb_read
 Scan
 ----
 
-Scan is full: every flip-flop is on one of 16 chains, each in one clock domain, except the two stages of the ``rst_n`` synchronizer, which ``test_mode`` bypasses. From release 1.2 the count and flag behind ``IDLE`` are on clk chains and its two synchronizer stages on the hclk chain, the first stage ahead of the second and neither at the end of the chain. With ``scan_en`` high every clock gate is open and the chains shift on the rising edge of their clock. The chains invert, because the library's scan flip-flop has only an inverted output. Chain lengths and order are listed in the hand-off's scan report.
+Scan is full: every flip-flop is on one of 16 chains, each in one clock domain, except the two stages of the ``rst_n`` synchronizer, which ``test_mode`` bypasses. From release 1.2 the count and flag behind ``IDLE`` are on clk chains and its two synchronizer stages on the hclk chain, the first stage ahead of the second and neither at the end of the chain. From release 1.3 the spare flip-flops are on the chains of their clock domain too, so the chain lengths differ from release 1.2's. With ``scan_en`` high every clock gate is open and the chains shift on the rising edge of their clock. The chains invert, because the library's scan flip-flop has only an inverted output. Chain lengths and order are listed in the hand-off's scan report.

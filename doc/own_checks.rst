@@ -1,12 +1,12 @@
 Honshu-SHD own checks
 =====================
 
-Sign-off judges most of the Honshu-SHD macro. Five properties of the layout lie outside it, and short scripts in ``scripts/`` cover them: the scan chains shift end to end, every output is known after the minimum resets, idle standard-cell power stays within 15% of the sustained workload, the threshold-voltage mix holds, and the clock trees reach every flip-flop at SS and FF. Each script prints its progress, ends with a ``PASS:`` or ``FAIL:`` line and exits non-zero on failure. A script that cannot run (a missing file, a line it cannot read, a crash of the simulator or the timer, a time-out) fails as well.
+Sign-off judges most of the Honshu-SHD macro. Six properties of the layout lie outside it, and the project's own checks cover them: the scan chains shift end to end, every output is known after the minimum resets, idle standard-cell power stays within 15% of the sustained workload, the threshold-voltage mix holds, the clock trees reach every flip-flop at SS and FF, and the spare cells stand ready for a fix in metal. The first five are short scripts in ``scripts/``. Each prints its progress, ends with a ``PASS:`` or ``FAIL:`` line and exits non-zero on failure. The spare report, ``flow/spare_report.tcl``, runs on the layout database, prints each failure on a ``spare report: FAIL`` line and ends with ``spare report: all passed`` or with its count of failures and a non-zero exit. A check that cannot run (a missing file, a line it cannot read, a crash of the simulator or the timer, a time-out) fails as well.
 
 Running the checks
 ------------------
 
-Each check is a make target. ``make own-checks`` runs all five, and ``make signoff`` runs them after the sign-off.
+Each check is a make target. ``make own-checks`` runs all six and then the testbench's bad cases (``make bench-cases``), and ``make signoff`` runs them after the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -29,14 +29,17 @@ Each check is a make target. ``make own-checks`` runs all five, and ``make signo
    * - ``make clock-report``
      - ``final.odb``, else ``cts.odb``, and ``place.odb``
      - 10 s
+   * - ``make spare-report``
+     - ``final.odb``, else ``place.odb``
+     - given in the run record Release 1.3
 
 The files lie in ``build/honshu_shd/``. A target takes the routed views once both ``final.v`` and ``final.odb`` exist, and the placed views until then, and it prints which it read. No target starts a stage of the flow: build the views with the flow's own targets first. The scripts write their logs and intermediate files to ``build/honshu_shd/checks/``. The tool commands and their options are set in the make include (see ``tools/README.rst``).
 
 You can check other views by overriding the make variables, for example ``make reset-check RESET_NETLISTS="build/honshu_shd/synth/synth.v build/honshu_shd/place.v"`` while the routed netlist is missing, or ``make clock-report CLOCK_DB=path/to/cts.odb``.
 
-``make r2-own-checks`` runs the same five checks on the changed block of release 1.2, in ``build/honshu_shd_r2/``, and ``make signoff`` runs it after that block's sign-off. The changed block keeps release 1.1's placement, so its clock report gives the utilization of release 1.1's ``place.odb``. It then runs ``make r2-bench-cases``, the bad cases of the patched testbench (``tests/cases/r2_bench_NAME.edit``), which run like the testbench's other bad cases (Honshu-SHD verification, section Resets) but from the patched copy of the sources.
+``make bench-cases`` runs every bad case of the testbench (``tests/cases/bench_NAME.edit``), as the verification plan describes (Honshu-SHD verification, section Resets).
 
-Every target then runs its check once more on a bad copy of its input, kept in ``tests/cases/``. That run must fail with the message named on the case's ``# expect:`` line, otherwise the target fails.
+Every target then runs its check once more on a bad copy of its input, kept in ``tests/cases/``, and the spare report on two. Each such run must fail with the message named on the case's ``# expect:`` line, otherwise the target fails.
 
 Netlist simulations
 -------------------
@@ -60,6 +63,8 @@ The testbench ``tb/scan_shift_tb.sv`` then holds ``scan_en`` and ``test_mode`` h
 
 The check passes when, for every chain, the measured length equals the traced length, every bit after it equals the bit shifted in that many cycles before (inverted where the chain inverts), and the outputs of the stopped clock's chains never change. It reports each chain's traced and measured length.
 
+The spare flip-flops are scan flip-flops like the others, so each is a flip-flop of its chain. It counts in the traced and measured length, and a spare flip-flop on no chain, or on a chain of the other clock, fails the trace. Where a spare stands on its chain is left to the spare report.
+
 Reset from all-X
 ----------------
 
@@ -68,6 +73,8 @@ Reset from all-X
 Both resets are held for their minimum lengths only. ``rst_n`` is low for 32 rising ``clk`` edges (30.1 ns, more than 8 ``hclk`` cycles) and rises a quarter cycle after a falling edge. ``hresetn`` is low for 4 rising ``hclk`` edges and rises just after the fourth, as from a flip-flop on ``hclk``.
 
 From the third ``clk`` edge after ``rst_n`` rises, the testbench samples the outputs in the middle of each cycle for 200 ``clk`` cycles and the matching number of ``hclk`` cycles. The check fails on any X or Z bit of ``rec_ready``, ``cb_tready``, ``res_tready``, ``col_valid`` or ``col_data`` (on ``clk``), or of ``ahb_readyout``, ``ahb_resp`` or ``ahb_rdata`` (on ``hclk``), and on a netlist that is missing. It names the first unknown sample of each output.
+
+The synthesized netlist has no spare cells. In the routed netlist the spare flip-flops are ordinary flip-flops, which start unknown like every other register. Their ``D`` is tied low and their output reaches only the next scan input, so they reach no output that the check samples.
 
 Idle power ratio
 ----------------
@@ -91,10 +98,14 @@ The simulator dumps the nets of the netlist. ``scripts/vcd_pins.py`` gives each 
 
 Standard-cell power is the total less the SRAM macros. The check passes when the idle standard-cell power is at most 15% of the workload's, and at least 99% of the pins have activity from the simulation in both windows. The specification asks for the routed database with extracted parasitics. On the placed database the figures use estimated parasitics and ideal clocks, and the script says so in its verdict.
 
+The spares are placed cells of the netlist and the database, so their power counts in both windows. The spare flip-flops stand on the ungated clock roots, and their clock pins toggle in the idle window as in the workload, while the tied gates do not switch. The ratio gives no separate figure for the spares.
+
 Threshold-voltage mix
 ---------------------
 
 ``scripts/vt_mix.py`` counts the standard cells of a netlist or DEF by the threshold voltage in their names (``_L``, ``_R``, ``_SL``). Tap, fill and decap cells and the SRAMs are left out. It passes when SLVT is at most 32% and RVT at least 35% of the cells counted, and fails on any other cell name.
+
+Every spare is counted as a placed cell, by the threshold voltage of its cell. The module gates and ties are LVT, and the revision's spare ties take the threshold voltage of the tie beside them.
 
 Clock trees
 -----------
@@ -103,7 +114,26 @@ Clock trees
 
 For each clock it takes the late arrival of the rising edge at every flip-flop clock pin and reports the minimum, mean and maximum, the skew (maximum less minimum), the number of clock buffers and the range of buffer levels above the flip-flops. Clock gates are followed but not counted as levels. It also reports the utilization of ``place.odb``: standard cells, taps and SRAMs over the core area, fill left out.
 
+The clock pins of the spare flip-flops count among the flip-flops of their clock, in the arrivals, the skew and the levels, and in the rule below that the two clocks reach every flip-flop. They hang on the ungated roots. In the utilization every spare counts as a placed standard cell.
+
 The specification sets no skew or insertion limit beyond sign-off's port window, so the figures are reported without a bar. The check fails when a clock has no flip-flops or no buffers, when a flip-flop has no arrival or hangs on the clock port with no buffer above it, or when ``clk`` and ``hclk`` together do not reach every flip-flop of the design.
+
+Spare report
+------------
+
+``flow/spare_report.tcl`` reads the placed or routed database and groups every cell whose name begins with ``spare_`` by its module (``spare_NN_``), with the revision's spare ties (``spare_revision_B``) apart. Its limits are the ``SPARE_`` settings of ``flow/config.mk``, which the make target passes in. It prints the number of spare cells and their share of the standard cells and of their area, the count of each spare cell type, the number of modules with a flip-flop of each clock, the farthest control flip-flop of each unit and clock, and each revision bit with its tie, its spare and the distance between them.
+
+The report fails on any of the following:
+
+* a spare that belongs to no module, or no module at all,
+* spares over 2% of the standard-cell area (fill, taps and decap left out),
+* a spare gate or tie that is not LVT or not kept, an input that is not on one of its module's low tie nets (``spare_NN_low_0`` and ``_1``), or an output with a load, except on the low ties,
+* a spare flip-flop whose clock does not come from the port of its own clock through buffers and inverters alone, that is on no chain or drives its chain's ``scan_out``, or that is the second of an ``hclk`` pair (``spare_NN_flop_hclk_1``) and does not directly follow the first,
+* a module with other than one flip-flop (``clk``) or two (``hclk``),
+* a control flip-flop more than 20 um, along x plus y, from the centre of the nearest module with a flip-flop of its clock,
+* a revision bit with no spare tie, with a spare tie of the same value or more than 3 um away, or with either cell not kept, and other than eight spare revision ties.
+
+The control flip-flops are those of the register unit, the record queue, the residual buffer, the decoders (except their residual stores and line data), the codebook store, the sequencer and the color queue. The report reads names, places and connections. It does not route or time anything.
 
 Bad inputs
 ----------
@@ -129,8 +159,14 @@ Bad inputs
    * - ``clock_flop_on_port.tcl``
      - One color-queue flip-flop moved from the tree to the ``clk`` port net
      - a flip-flop straight on the port, named in the message. On a routed database the case routes the two nets it changed again, so that the timing run completes.
+   * - ``spare_flop_gated.tcl``
+     - The clock pin of one ``clk`` spare flip-flop moved from the ungated root to the output of a clock gate
+     - ``is not on the ungated root of clk``
+   * - ``spare_pair_reversed.tcl``
+     - The names of the two flip-flops of the first ``hclk`` spare pair swapped, so that the second stage shifts first
+     - ``does not follow``, naming the pair
 
-The ``.edit`` cases are sed scripts applied to a copy of the netlist. The ``.tcl`` case edits a copy of the database.
+The ``.edit`` cases are sed scripts applied to a copy of the netlist. The ``.tcl`` cases edit a copy of the database. The two spare cases change a connection or two names only, and the report reads no wiring, so their copies are not routed again.
 
 What is not checked
 -------------------
@@ -140,3 +176,6 @@ What is not checked
 * Resets longer than the minimum, or released in other orders and at other offsets.
 * Glitch power. Activity comes from a simulation without delays.
 * The SRAMs' own power, which the ratio leaves out as the specification does.
+* The threshold voltage of the spare flip-flops and of the revision's spare ties, the fanout of the spare tie cells and whether every spare input has a routed tie connection. The spare report checks none of these.
+* A spare flip-flop first on its chain, right after ``scan_in``, which the spare report accepts.
+* A fix that takes spare cells. No check runs on a layout with a spare in use.

@@ -45,7 +45,7 @@ Test cases
 
 A stream offers an item only after the case has received ``gate`` colors, and then waits ``pause`` more cycles. This is how a case holds one stream back while another runs ahead. A checkpoint reads BANKS, or counts the residual beats accepted, at a given number of colors plus a delay.
 
-The generator also writes the testbench's bad cases, ``bench_NAME.edit``, which are described under Resets below.
+The generator also writes thirteen of the testbench's bad cases, ``bench_NAME.edit``, which are described under Resets below. The idle flag's five cases and the revision's case are not generated (sections Release 1.2 and Release 1.3).
 
 Testbench
 ---------
@@ -131,10 +131,10 @@ A run is chosen by ``+test=NAME``. The sign-off adds ``+period_ns`` for ``clk`` 
      - Reset values with ``hresetn`` released before ``rst_n``. ID, CONFIG and STATUS, SCRATCH with walking ones and other patterns, writes to read-only and unmapped registers ignored, every wrong size and unaligned address, IDLE, BUSY and unselected transfers, a transfer held by another slave's HREADY, pipelined transfers. Counters and BANKS after a case with format errors, wrong ``cb_tlast`` beats, residual packets and six colors that fall exactly halfway between two values. CLEAR with a wrong size, with bit 0 low and with bit 0 high.
      - Registers, Color arithmetic
      - Counter wrap at 2\ :sup:`32`. Unspecified bits of CONFIG, STATUS and BANKS.
-   * - ``+test=wake +seed=10``
-     - After 3,000 idle cycles with both clocks running, a record, the first beat of a load and a residual beat offered in the same cycle. After 2,000 more, a record alone whose codes are already written, and then a residual beat alone for a record that waits for it.
-     - R9
-     - Idle power, which is measured elsewhere.
+   * - ``+test=idle +seed=10``
+     - First the wake sequence. After 3,000 idle cycles with both clocks running, a record, the first beat of a load and a residual beat offered in the same cycle. After 2,000 more, a record alone whose codes are already written, and then a residual beat alone for a record that waits for it. Then the phases of the idle flag (section Release 1.2). ``+test=wake +seed=10`` runs the wake sequence alone, and the sign-off's list does not hold it.
+     - R9, Idle flag
+     - Idle power, which is measured elsewhere. How close the layout comes to the flag's bounds.
    * - ``+test=decode +seed=12``
      - First ``spaced``, 360 records of at most 12 codes and 128 bits with every port at full rate, each at one of several bit offsets in its line with a spare line before it, so that no two records share a line. The run fails when the colors come slower than one every 48/L cycles, as in the workload. Then ``codes`` with random gaps and ``trickle``, in which every residual beat waits 2 to 40 cycles, so that the decoders stop at the end of the written stream with partial windows. Each of these two holds every code length (1 to 25 bits) starting at every bit position of a line, in records of up to 96 codes, many of them longer than two lines, over two laps of the ring and across its end.
      - R6, Residual codes, Throughput
@@ -278,9 +278,9 @@ The sign-off's mutants check leaves three mutants of the decoder that no input a
 Release 1.2
 -----------
 
-The testbench in ``tb/`` is locked and judges release 1.1 only. Release 1.2 is tested by a patched copy, which make builds in ``build/honshu_shd_r2/src/`` from ``eco/honshu_shd_tb.patch`` and ``eco/design.json.patch``, beside the patched RTL. The copy changes two expected values of the released checks and nothing else: ``ID`` reads 0x53484402, and the pipelined ``STATUS`` read of the ``registers`` run, the only released read that compares bit 1, expects ``IDLE`` = 1, since nothing is in flight there. The ``bridge_reset`` run reads ``STATUS`` bit 0 only and is unchanged.
+Release 1.2 added ``STATUS.IDLE`` and revision 0x02. Its sign-off judged a patched copy of release 1.1's testbench, and from release 1.3 that copy is the testbench in ``tb/``, line for line. Beside the idle run, it changes two expected values of release 1.1's checks and nothing else. ``ID`` reads 0x53484402, and the pipelined ``STATUS`` read of the ``registers`` run, the only read of release 1.1's runs that compares bit 1, expects ``IDLE`` = 1, since nothing is in flight there. The ``bridge_reset`` run reads ``STATUS`` bit 0 only and is unchanged.
 
-The sign-off takes at most twelve runs of a bench, and release 1.1 uses all twelve. The new test therefore takes the place of the ``wake`` entry in the copy's list, as ``+test=idle +seed=10``, and starts with the wake sequence unchanged. ``+test=wake +seed=10`` still passes on the copy, and the other eleven entries are the released ones.
+The sign-off takes at most twelve runs of a bench, and release 1.1 uses all twelve. The idle run therefore takes the place of the ``wake`` entry in the list, as ``+test=idle +seed=10``, and starts with the wake sequence unchanged. The other eleven entries are release 1.1's.
 
 After the wake sequence, ``idle`` judges every ``STATUS`` read at its address phase against a model of the work in flight: records accepted on the record port less colors taken on the color port, and a bank loading from a load's first accepted beat to its 768th. ``IDLE`` must read 0 once work has been in flight for 4 ``clk`` plus 4 ``hclk`` cycles, must read 1 once nothing has been in flight for that long, may read either value in between, must not read 1 within 2 ``clk`` plus 1 ``hclk`` cycles of the end of the work, and must read 0 whenever ``CLK_RESET`` reads 1. Each phase also counts the reads that it held to 0 and to 1, and fails when too few were, so that no phase passes without judging anything. The phases are:
 
@@ -301,7 +301,7 @@ After the wake sequence, ``idle`` judges every ``STATUS`` read at its address ph
    * - Resets
      - ``rst_n`` alone with nothing in flight and with records held, ``hresetn`` alone in both states with a ``STATUS`` read on the first ``hclk`` edge after it, and both resets at three relative alignments with records held, each at its minimum length. Records are held by a case whose load never comes.
 
-Each new check has a bad case, ``tests/cases/r2_bench_NAME.edit``, written against the patched RTL. ``make r2-bench-cases`` applies each to a copy of the patched sources and runs it like the bad cases above.
+Each new check has a bad case in ``tests/cases/bench_idle_NAME.edit``. Each runs ``idle`` from a zero start, and ``make bench-cases`` runs them with the bad cases above.
 
 .. list-table::
    :header-rows: 1
@@ -310,26 +310,59 @@ Each new check has a bad case, ``tests/cases/r2_bench_NAME.edit``, written again
    * - Case
      - Fault
      - Fails with
-   * - ``idle_ignores_records``
+   * - ``bench_idle_ignores_records``
      - ``IDLE`` leaves out the count of records without a color
      - ``STATUS.IDLE reads 1 with work in flight``, in the polled pauses
-   * - ``idle_ignores_loading``
+   * - ``bench_idle_ignores_loading``
      - ``IDLE`` leaves out the loading bank
      - the same message, in the load stopped halfway
-   * - ``idle_sync_fabric_reset``
+   * - ``bench_idle_sync_fabric_reset``
      - The synchronizer is in the ``hresetn`` reset
      - ``STATUS.IDLE reads 0 with nothing in flight``, after ``hresetn`` alone
-   * - ``idle_in_reset``
+   * - ``bench_idle_in_reset``
      - ``IDLE`` is not gated by ``CLK_RESET``
      - ``STATUS.IDLE reads 1 while STATUS.CLK_RESET reads 1``
-   * - ``idle_unsynchronized``
+   * - ``bench_idle_unsynchronized``
      - The flag reaches ``STATUS`` without its flip-flop and synchronizer
      - ``STATUS.IDLE reads 1 only ... after the work in flight ended``
-   * - ``revision_01``
-     - The revision stays at 0x01
-     - ``ID: register 0x000 reads 0x53484401``, in the ``registers`` run
 
 The bounds are the interface's, which allow for the crossing's delay and the clock latency at the pins. At RTL and on the netlists without delays the flag moves about 2 ``clk`` cycles plus 2 to 4 ``hclk`` cycles after the change, so the bench does not show how close the layout comes to the bound. The firmware sequence of the integration notes is not simulated, and neither is a ``CLEAR`` while records are in flight.
+
+Release 1.3
+-----------
+
+Release 1.3 is built again from the RTL with release 1.2's function, so it is judged by the same locked testbench. The sign-off's bench check runs every entry of the list on the RTL, and its netlist runs repeat every entry on the synthesized netlist and on the routed netlist, which holds the spare cells. The spare gates have tied inputs and open outputs, and a spare flip-flop drives only the scan input of the next flip-flop on its chain, which ``scan_en`` low ignores, so nothing that a run checks depends on a spare. The run record Release 1.3 gives the results.
+
+The bad cases of release 1.2 are ordinary bench cases now, and the revision's tie cells add one. ``bench_revision_tied_high`` gives the tie cell of ``ID`` bit 0 the other value in ``shd_revision``, as a move of that bit's net to its spare tie would. ``ID`` then reads 0x53484403, and the ``registers`` run from a zero start must fail with ``ID: register 0x000 reads 0x53484403, expected 0x53484402``. ``make bench-cases`` runs all nineteen cases.
+
+The spare cells have no partner in the synthesized netlist, and each check treats them as below. Honshu-SHD own checks gives the details of the own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Spares
+   * - Proofs of the placed and routed netlists (``make equivalence``, ``make equivalence-final``)
+     - The scan flip-flops whose names begin with ``spare_`` are taken out and their outputs tied low before the proof. The spare gates and ties stay. Every other register must find its partner.
+   * - Bad case of the placed proof, ``place_equivalence_extra_flop.edit``
+     - ``spare_10_flop_clk_0`` is renamed ``extra_10_flop_clk_0``. It feeds the scan input of a lane register and stays in the netlist, so the proof must fail for want of its partner. The routed proof has no bad case of its own.
+   * - Sign-off equivalence and rtl checks
+     - They judge the routed layout as it is, spares included.
+   * - Own scan check
+     - Each spare flip-flop is a flip-flop of its chain.
+   * - Own reset check
+     - The spare flip-flops of the routed netlist are ordinary flip-flops. The synthesized netlist has none.
+   * - Own power ratio, Vt mix and utilization
+     - Each spare is a placed cell.
+   * - Own clock report
+     - The spare flip-flops' clock pins count among their clock's flip-flops.
+   * - Spare report (``make spare-report``)
+     - Checks the spares themselves, with two bad cases.
+
+``make revision-trial`` sets revision 0x03 on a copy of the routed layout, to show that a revision is a change of metal and vias. It applies the RTL change (``IDENTIFIER`` 0x53484403) to a copy of the sources and synthesizes it as the reference. On a copy of the final DEF it moves the net of ``ID`` bit 0 from its low tie to the spare high tie beside it, routes that net alone on M2 and M3, with V1 vias down to the tie pins, while every other net is held as an obstacle, and splices the new wiring into the DEF. The copy must have no wiring faults and no routing violations, and it is streamed to GDS. Two checks of the sign-off then judge it, and both must pass. The frozen check compares it with release 1.3's final DEF, keeps the base layers and holds every layer except that one net. Equivalence proves it against the synthesized RTL with 0x03. The trial is not a release. Neither the sign-off nor CI runs it. The testbench, which expects 0x02, is not run on the copy, and the trial runs no timing, DRC, LVS or spare report. The run record Release 1.3 gives its result.
+
+``make mutant-30-proof`` tries to settle mutant 30 (section Equivalent mutants) with the equivalence tool. It maps one decoder and its clock gate to gates, with and without the change, each inside a wrapper that holds dispatch, take and free to the front end's order and leaves the line data free. The two are compared from reset, with free registers and ``scan_en`` held at 0. A bad case, the same change at bit 0 of the staged record, must differ first, and it fails at the wrapper's output ``form_residuals[0]``, as it should. The mutant itself must then be proved equal, under a budget of 1,200 s and then 3,600 s. Every run so far ended undecided with no difference found. The search for relations between the two sides' registers stopped at about the same time whatever the budget, and later, still without an answer, when it was given more time (the run record Release 1.3 gives the times). Mutant 30 therefore stays a survivor in the sign-off's pending list, and the argument of section Equivalent mutants stands without a proof.
 
 What is not checked
 -------------------
@@ -344,6 +377,7 @@ These are left out of every run, beyond the items in the table:
 * Scan shift and ``scan_out``.
 * Traffic that breaks the host's rules (records beyond the chunk rule, codes that overlap the previous record's, starts a ring or more apart).
 * Clock ratios other than the nominal ones, outside the last part of ``reset_edge``, unless you give ``+period_ns`` and ``+hclk_ns`` yourself.
+* A fix that takes spare cells. No run simulates a netlist with a spare in use, and the revision trial's copy is not simulated.
 
 Running the testbench
 ---------------------
