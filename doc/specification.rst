@@ -127,7 +127,68 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`
 Port timing
 -----------
 
-Port budgets count from the mean clock arrival at the registers. Every input and output is registered at the edge, and the port registers sit on short, ungated branches of the clock tree balanced to the mean arrival, within sign-off's port skew window of 30 ps. With a 470 ps input budget, about 440 ps remain inside the block for the input buffer, the wire to the port register and its setup, and with the 380 ps output budget for colors, about 530 ps remain for clock-to-output and the output wire.
+Port budgets count from the mean clock arrival at the registers. Every data input and output is registered at the edge, and the port registers sit on short, ungated branches of the clock tree balanced to the mean arrival, within sign-off's port skew window of 30 ps. A budget is the delay outside the block, which the constraints set as the port's maximum input or output delay. The minimum delay of every port is 0.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input budget
+     - Output budget
+   * - ``rec_*``
+     - ``clk``
+     - 420 ps
+     - 420 ps
+   * - ``cb_*``, ``res_*``
+     - ``clk``
+     - 470 ps
+     - 470 ps
+   * - ``col_*``
+     - ``clk``
+     - 380 ps
+     - 380 ps
+   * - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - 1,250 ps
+     - 1,250 ps
+   * - ``scan_in``, ``scan_out``
+     - ``clk``, and ``hclk`` for chain 15
+     - 380 ps
+     - 380 ps
+
+In ``shift`` every port has 2.0 ns of the 5 ns period. ``rst_n`` is asynchronous, so its wire to the reset synchronizer is bounded to one ``clk`` period and has no hold check. With a 470 ps input budget, about 440 ps remain inside the block for the input buffer, the wire to the port register and its setup, and with the 380 ps output budget for colors, about 530 ps remain for clock-to-output and the output wire.
+
+Each ready port takes the budget of its interface. The three ready outputs leave their flip-flops through the gate that holds them low in reset, and ``col_ready`` drives the load enables of the color queue's output registers, so these paths hold more than a buffer and a wire.
+
+.. list-table:: Ready ports at 941 ps
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Budget
+     - Left inside the block
+     - Path inside the block
+   * - ``rec_ready``
+     - output
+     - 420 ps
+     - about 490 ps
+     - ready flip-flop, reset gate, output buffer and wire
+   * - ``cb_tready``
+     - output
+     - 470 ps
+     - about 440 ps
+     - ready flip-flop, reset gate, output buffer and wire
+   * - ``res_tready``
+     - output
+     - 470 ps
+     - about 440 ps
+     - ready flip-flop, reset gate, output buffer and wire
+   * - ``col_ready``
+     - input
+     - 380 ps
+     - about 530 ps, less the register's setup
+     - input buffer, wire, and the enable logic of the color queue's output and count registers
 
 Floorplan
 ---------
@@ -146,9 +207,9 @@ The grid has rails on M1 and M2, straps on M5, M6 and M7 (M5 crosses the SRAMs' 
 Power and threshold voltage
 ---------------------------
 
-Idle standard-cell power, with both clocks running and no records or stream beats, must be at most 15% of the standard-cell power of the sustained workload. Both are measured on the routed database at the typical corner with extracted parasitics. Each unit, each decoder and each SRAM bank has its own clock gate. Register banks that change far less often than their unit's gate is open have gates of their own below it: each residual store entry, each record word, each staged line slot and the lanes' codebook words. Port registers, ready flip-flops and wake-up logic stay on the ungated clock, and each unit's gate opens from its input register's valid one cycle before the unit needs the clock. No counter runs while the block is idle.
+Idle standard-cell power, with both clocks running and no records or stream beats, must be at most 15% of the standard-cell power of the sustained workload. Both are measured on the routed database at the typical corner with extracted parasitics. Each unit, each decoder and each SRAM bank has its own clock gate. Register banks that change far less often than their unit's gate is open have gates of their own below it: each residual store entry, each record word, each staged line slot and the lanes' codebook words. Port registers, ready flip-flops, wake-up logic and the spare flip-flops stay on the ungated clock, and each unit's gate opens from its input register's valid one cycle before the unit needs the clock. No counter runs while the block is idle. The spare flip-flops therefore take clock power in both measurements, while the tied spare gates only leak. The run record Release 1.3 gives the spares' clock and leakage power, and no budget is set for it yet.
 
-Flip-flops off the critical loops, the clock tree, hold buffers and the hclk domain use RVT, the datapath LVT, and SLVT only where repair needs it. After timing closes, cells with slack are swapped to RVT until SLVT is at most 32% and RVT at least 35% of all standard cells except fill, tap and decap cells.
+Every flip-flop is LVT, because synthesis uses only LVT flip-flops and the scan swap after the floorplan maps each one to the LVT scan cell of its size. Repair takes a few to SLVT. The clock tree, hold buffers and the hclk domain's logic use RVT, the datapath LVT, and SLVT only where repair needs it. After timing closes, cells with slack are swapped to RVT until SLVT is at most 32% and RVT at least 35% of all standard cells except fill, tap and decap cells.
 
 Margins
 -------
@@ -158,9 +219,9 @@ Placed timing at SS, with scan flip-flops, clock gates, 5% OCV and the uncertain
 Spare cells
 -----------
 
-Once the base layers are on masks, a fix can change only metal and vias, so the base carries spare cells for it. The spares stand in small modules, and each module holds the cells below. Every gate input and the flip-flop's D are tied low through the module's ``TIELOx1``, and every gate output is open.
+Once the base layers are on masks, a fix can change only metal and vias, so the base carries spare cells for it. The spares stand in small modules, each of one clock domain. A clk module holds one spare flip-flop and an hclk module two, and both hold the same gates and ties. Every gate input and every flip-flop's D is tied low, in turn through the module's two ``TIELOx1``, so each tie drives 13 or 14 pins. Every gate output and the ``TIEHIx1`` output are open.
 
-.. list-table::
+.. list-table:: Cells of a module
    :header-rows: 1
 
    * - Cell
@@ -171,29 +232,37 @@ Once the base layers are on masks, a fix can change only metal and vias, so the 
      - an extra term in a condition, an AND or OR of two enables
    * - ``INVx2``
      - 2
-     - an inverted condition, the select of a multiplexer
+     - an inverted condition or select, the true output of a spare flip-flop
    * - ``BUFx2``
      - 1
      - a repeater on a rerouted net
    * - ``AO22x1``
      - 1
-     - a 2:1 multiplexer with one inverter (the libraries in use have no multiplexer cell)
+     - a 2:1 multiplexer with an inverted select (the libraries in use have no multiplexer cell), or an AND term ORed into a signal, with the ``TIEHIx1`` on one input
    * - ``OAI21x1``
      - 1
-     - a set and clear term of a sticky bit
+     - the set and clear of a sticky bit
    * - ``XOR2x1``
      - 2
-     - a compare of a few bits, with a ``NOR2x1`` or ``NAND2x1`` to join them
-   * - ``SDFHx1``
+     - one bit of a compare, or a polarity that a tie selects
+   * - ``OR4x1``
      - 1
-     - a register or a delay stage in the module's clock domain
-   * - ``TIELOx1``, ``TIEHIx1``
-     - 1 each
-     - the ties of the module, and a constant for a fix
+     - the join of up to four compared bits in one level
+   * - ``SDFHx1``
+     - 1 in a clk module, 2 in an hclk module
+     - a register or a delay stage, and in an hclk module the two stages of a synchronizer
+   * - ``TIELOx1``
+     - 2
+     - the ties of the module's inputs
+   * - ``TIEHIx1``
+     - 1
+     - a constant 1 for a fix
 
-Every spare is LVT, like the flip-flops and the datapath, so a spare gate is as fast as the logic that it joins. A tied-off gate does not switch, and the leakage of all spares is given with the power figures in the run record of release 1.3.
+The gates and ties of a module are LVT, like the datapath, so a spare gate is as fast as the logic that it joins. The spare flip-flops are placed LVT like every other flip-flop, but they are left free, so repair may resize them or change their threshold voltage. The revision's spare ties take the threshold voltage of the tie beside which they stand (section Revision). A tied-off gate does not switch.
 
-Modules stand on a grid of 32 um over the standard-cell area, clear of the SRAMs by 2 um, and more are added near the control logic until every flip-flop of the register unit, the record queue, the decoders' control (every decoder register except the residual stores and the line data) and the color queue lies within 15 um, measured along x plus y, of a module with a flip-flop of its own clock domain. At least four modules carry an ``hclk`` flip-flop, so that a new status bit finds its synchronizer. Legalization and the clock tree move cells a little, so the built layout is held to 20 um. The spare flip-flop is a scan flip-flop on the ungated root of ``clk`` or ``hclk``, with ``SE`` on the scan enable, and is stitched into a chain of its domain. A fix that takes it therefore finds it clocked and scanned.
+Clk modules stand on a grid of 32 um over the core, at every grid point that lies at least 2 um from an SRAM. More clk modules are then added near the control logic until every clk control flip-flop lies within 15 um, measured along x plus y, of a clk module. Each added module goes to the mean place of the uncovered flip-flops near the first uncovered one, or to that flip-flop's place where the mean falls out of reach or on an SRAM. Hclk modules are placed the same way around the hclk control flip-flops, and more are added at the hclk control flip-flop farthest from them until there are at least four, so that a new status bit finds its synchronizer. The control flip-flops are every register of the register unit, the record queue, the residual buffer, the decoders' control (every decoder register except the residual stores and the line data), the codebook store, the sequencer and the color queue. Legalization and the clock tree move cells a little, so the built layout is held to 20 um. The release 1.3 layout has 62 modules, 58 clk and 4 hclk.
+
+Each spare flip-flop is a scan flip-flop on the ungated root of ``clk`` or ``hclk``, with ``SE`` on the scan enable, and the scan stitch takes it into a chain of its domain. The stitch puts the two flip-flops of an hclk module on one chain, the first stage right before the second, so that the pair shifts as a synchronizer would. It ends every chain on a flip-flop that is no spare and samples its own domain. A fix that takes a spare flip-flop therefore finds it clocked and scanned.
 
 .. list-table:: Fixes that the spares serve
    :header-rows: 1
@@ -201,35 +270,100 @@ Modules stand on a grid of 32 um over the standard-cell area, clear of the SRAMs
    * - Fix
      - Domain
      - Spares
-   * - A new sticky ``STATUS`` bit, set by a clk event and read over AHB
+   * - A new sticky ``STATUS`` bit (bit 2), set by a clk event, cleared by the clk domain's reset and by ``CLEAR``, and read over AHB
      - clk and hclk
-     - a clk flip-flop with an ``OAI21x1`` for set and clear, two hclk flip-flops as synchronizer, an ``AO22x1`` in the read multiplexer
+     - In a clk module, the ``SDFHx1``, which holds the bit's complement so that its ``QN`` is the bit, with D = OAI21(``QN``, set, not clear) on the ``OAI21x1``, and an ``INVx2`` that makes the active-low clear from the counters' clear. A second ``INVx2`` is needed only where the set event exists in low polarity alone. In an hclk module, both ``SDFHx1`` as the synchronizer, whose second stage gives the bit true on its ``QN``, and the ``AO22x1`` on the D of bit 2 of the read data, with the old D and the ``TIEHIx1`` on one term and the bit and the ``STATUS`` select on the other. Where the layout holds no net for that select, an ``OR4x1`` and an ``INVx2`` of the same module form it from the inverted read strobe of the hclk registers (addresses 0x000 to 0x00C), the inverted address bit 3 and address bit 2.
    * - An extra term in a decoder's control, such as a further stall condition
      - clk
-     - one ``NAND2x1`` or ``NOR2x1``, or an ``AO22x1`` for a choice
-   * - A compare of a few bits on a handshake, such as a record field against a constant
+     - a ``NAND2x1`` or ``NOR2x1``, with an ``INVx2`` where the term's polarity does not fit, or the ``AO22x1`` and an ``INVx2`` for the inverted select where the fix chooses between two conditions
+   * - A compare of up to four bits on a handshake, such as a record field against a constant
      - clk
-     - an ``XOR2x1`` for each bit from one or two modules, and a ``NOR2x1`` or ``NAND2x1`` to join them
+     - an ``XOR2x1`` for each bit against the other value or a tie, from two modules for three or four bits, joined in one ``OR4x1`` whose output is high on a mismatch, and an ``INVx2`` where the match must be high. Five to eight bits take the ``XOR2x1`` of four modules, two ``OR4x1`` and a ``NOR2x1``, whose output is the match, in three levels.
    * - A one-cycle delay on a ready or valid
      - clk
-     - the module's flip-flop, with a ``NAND2x1`` or ``AO22x1`` where only some cycles are delayed
+     - the module's ``SDFHx1`` with an ``INVx2`` on its ``QN``, ahead of the port's own register so that the port keeps its budget. Where only some cycles are delayed, the ``AO22x1`` chooses between the delayed and the direct signal, with the second ``INVx2`` for the inverted select.
    * - An inverted condition on the color port, such as the error flag of a color
      - clk
-     - an ``INVx2``, or an ``XOR2x1`` with a tie cell where the polarity must stay selectable
+     - an ``INVx2``, or an ``XOR2x1`` with its second input on a tie where the polarity must stay selectable (``TIELOx1`` passes, ``TIEHIx1`` inverts)
    * - An extra address decode term in the register unit
      - hclk
-     - one ``NAND2x1`` or ``NOR2x1``
+     - a ``NAND2x1`` or ``NOR2x1``, with an ``INVx2`` where the polarity does not fit
+   * - A flip-flop on a branch below a unit's clock gate
+     - clk
+     - the ``SDFHx1`` with the ``AO22x1`` as its hold multiplexer, which passes the new value while the enable is high and the flip-flop's own value q otherwise, one ``INVx2`` that gives q from ``QN`` for the multiplexer and the loads, and the other ``INVx2`` for the inverted enable
+   * - A flip-flop on a branch below a second-level gate (a residual store entry, a record word, a staged line slot or the lanes' codebook words)
+     - clk
+     - the same cells and a ``NAND2x1`` of the unit's and the register's enables, which gives the inverted enable, with one ``INVx2`` turning it into the enable and the other giving q, all from one module
 
-A spare gate at the full reach adds two wires of up to 20 um and one gate to a path. From the platform's wire parasitics and the kit's SS tables, that is about 30 ps for the gate and about 25 ps for the wire load on an x1 driver, so a clk path needs about 60 ps of slack to take one spare gate at full reach, and less at the usual distance of a few microns. The run record of release 1.3 gives the slack that each unit's paths have. The hclk paths have far more than that. A fix that needs a flip-flop on a gated clock branch takes the ungated spare flip-flop with its ``AO22x1`` wired as a hold multiplexer on the enable, which behaves as a gated flip-flop and only costs its clock power.
+The sticky bit clears on the clk domain's registered reset and on a write of 1 to bit 0 of ``CLEAR``, together with the counters, because bit 0 is the only write-data bit that the register bridge carries into clk. The decode term is the bridge's serve strobe ANDed with a write, clk register index 7 (``CLEAR``) and write-data bit 0. The register unit ORs it with the reset to clear its counters, and the release 1.3 layout carries that OR on one net, which the ``INVx2`` taps. Where a layout does not, the same clk module forms the active-low clear from the bridge's held index, data bit and write flag with the ``OR4x1`` and a ``NOR2x1``, joins the serve strobe with a ``NAND2x1`` and an ``INVx2``, and merges the reset in the second ``NOR2x1``, whose output goes to the ``OAI21x1`` directly. The synchronizer has no reset, like the one of ``IDLE``.
 
-The spares are made in the hook after the main global placement (``flow/spares.tcl``), ahead of the scan stitch, which runs there too so that the chains follow the final global placement. The gates, ties and their nets are kept from removal and resizing. The flip-flops are left free, because the tree builder must reach them. Detailed placement then legalizes each module close to its site. Every spare is named with the prefix ``spare_``: a module's cells are ``spare_NN_CELL_K``, its flip-flop ``spare_NN_flop_clk`` or ``spare_NN_flop_hclk``, its ties ``spare_NN_tie_low`` and ``spare_NN_tie_high``, and the revision's spare ties ``spare_revision_B``. ``make spare-report`` lists them on the built layout and checks the reach, the ties, the open outputs, the clock roots and the chains.
+A spare flip-flop on the ungated root with a hold multiplexer behaves as a gated flip-flop and costs only its clock power. Its enable must be tapped where the unit forms it, not at the unit's gate near the clock root, and the enable so taken includes the reset term that holds every gate open in reset.
 
-Each spare counts as a placed cell in the utilization and the threshold voltage mix, each spare flip-flop as a flip-flop of its chain in the scan check, and the spare flip-flops' clock pins in the clock report. The reset check sees them as ordinary flip-flops, which load 0 from their tied D on the first clock edge in reset. Equivalence takes the spare flip-flops, found by their prefix, out of the placed and routed netlists before the proof, since they have no partner in the synthesized netlist. Their output only reaches the next scan input, which ``scan_en`` = 0 ignores. Every other register must still find its partner.
+A spare gate at the full reach adds two wires of up to 20 um and one gate to a path. From the platform's wire parasitics and the kit's SS tables, that is about 30 ps for the gate and about 25 ps for the wire load on an x1 driver, so a path needs about 60 ps of slack to take one spare gate at full reach, and less at the usual distance of a few microns. A four-bit compare has two spare levels and three wires. The wire from the field to an ``XOR2x1`` takes about 25 ps, the ``XOR2x1`` about 40 ps, the wire from the second module to the ``OR4x1`` (up to the 32 um pitch) about 40 ps, the ``OR4x1`` about 55 ps, because its four-high stack makes it about 25 ps slower than a two-input gate at the same load, and the wire to the load about 25 ps. That is about 185 ps, and about 200 ps with an ``INVx2`` for a match that must be high.
+
+.. list-table:: Setup slack at SS in ``func`` that a gate-level fix needs
+   :header-rows: 1
+
+   * - Paths
+     - Fix
+     - Slack
+   * - Every path into a decoder control register (every decoder register except the residual stores and the line data)
+     - one spare gate
+     - at least 60 ps
+   * - Every path into a handshake register of the record queue or the color queue (their port, ready, valid and count registers)
+     - a compare of up to four bits
+     - at least 200 ps
+
+The hclk paths have far more than that. Release 1.3 reserves no slack for these fixes, and a few of its decoder control and record queue paths have less (run record Release 1.3, section Slack for fixes). A fix on such a path must take a nearer spare or move the logic to a later cycle.
+
+The spares are made in the hook after the main global placement (``flow/spares.tcl``), ahead of the scan stitch, which runs there too so that the chains follow the final global placement. The gates, ties and their nets are kept from removal and resizing. The flip-flops are left free, because the tree builder must reach them. Detailed placement then legalizes each module close to its site. Every spare is named with the prefix ``spare_``, and modules are numbered from 00, the hclk modules first.
+
+.. list-table:: Names of the spares
+   :header-rows: 1
+
+   * - Cells
+     - Names
+   * - Gates
+     - ``spare_NN_CELL_K``, with CELL the cell name in lower case without its drive (``nand2``, ``nor2``, ``inv``, ``buf``, ``ao22``, ``oai21``, ``xor2``, ``or4``) and K counted from 0
+   * - Flip-flop of a clk module
+     - ``spare_NN_flop_clk_0``
+   * - Flip-flops of an hclk module
+     - ``spare_NN_flop_hclk_0`` (first stage) and ``spare_NN_flop_hclk_1`` (second stage)
+   * - Ties
+     - ``spare_NN_tie_low_0``, ``spare_NN_tie_low_1`` and ``spare_NN_tie_high``
+   * - Tie nets
+     - ``spare_NN_low_0`` and ``spare_NN_low_1``
+   * - Spare ties of the revision
+     - ``spare_revision_B``, with B the ``ID`` bit
+
+``make spare-report`` lists the spares of the built layout and fails on any of the checks below. It also runs on two bad copies, one with a spare flip-flop moved below a clock gate and one with an hclk pair in reverse order, and each must fail.
+
+.. list-table:: Checks of the spare report
+   :header-rows: 1
+
+   * - Check
+     - Limit
+   * - Area of all spares
+     - at most 2% of the standard-cell area, without fill, taps and decap
+   * - Gates and ties of a module
+     - LVT and kept, every input on one of the module's tie nets, every output open but those of the ``TIELOx1``
+   * - Flip-flops of a module
+     - one in a clk module and two in an hclk module, each on the ungated root of its domain and on a chain, none at the end of its chain, and each second stage right behind its first
+   * - Reach
+     - every control flip-flop within 20 um, along x plus y, of the centre of a module of its domain
+   * - Revision ties
+     - eight spare ties, each of the opposite value to its revision tie, within 3 um of it, and both kept
+
+Each spare counts as a placed cell in the utilization and the threshold voltage mix, each spare flip-flop as a flip-flop of its chain in the scan check, and the spare flip-flops' clock pins in the clock report. The reset check sees them as ordinary flip-flops, which load 0 from their tied D on the first clock edge in reset. Equivalence takes the spare flip-flops, found by their prefix, out of the placed and routed netlists before the proof, since they have no partner in the synthesized netlist. Their output only reaches the next scan input, which ``scan_en`` = 0 ignores. Every other register must still find its partner, and a spare flip-flop under another name fails the placed proof.
 
 Revision
 --------
 
-``ID`` bits 7:0 come from eight tie cells in ``shd_revision``, one for each bit, with the value that the parameter ``REVISION`` gives. Synthesis keeps the cells and their nets (dont-touch), and the floorplan stage sets them dont-touch in the database before it removes dead logic and repairs tie fanout, which would otherwise remove or rename them. The spare hook puts a tie cell of the other value, ``spare_revision_B``, beside each one, with its output open. A later revision moves a bit's net from its tie cell to the spare tie and routes that net again, which changes metal and vias only. The RTL holds the tie cells themselves, so equivalence still proves ``ID`` against the RTL, and a revision's RTL change is a new ``REVISION`` value.
+``ID`` bits 7:0 come from eight tie cells in ``shd_revision``, one for each bit, with the value that the parameter ``REVISION`` gives. The register unit sets ``REVISION`` from the low byte of its ``IDENTIFIER``, so a revision's RTL change is a new low byte there. Synthesis keeps the cells and their nets (dont-touch), and the floorplan stage sets them dont-touch in the database before it removes dead logic and repairs tie fanout, which would otherwise remove or rename them. The spare hook puts a kept tie cell of the other value and the same threshold voltage (RVT), ``spare_revision_B``, at the place of each one, with its output open, and detailed placement leaves it beside its tie. The RTL holds the tie cells themselves, so equivalence still proves ``ID`` against the RTL.
+
+A later revision changes the nets of the differing bits and nothing else. The change reads the revision from the layout, in which each bit is driven by exactly one of its two ties, and stops unless that revision is the current RTL's. It moves the net of each differing bit to the bit's other tie, holds every other net in place, routes the moved nets again on M2 and M3 only, and fails on open wiring or a routing violation. Cells, fill included, stay where they are, and the change lies within M1 to M3 and their vias. The spare report checks a revision tie's value, distance and keep flag but not its output, so it passes on either state of a bit.
+
+Revision 0x03 is the trial of such a change on the release 1.3 layout. It moves bit 0 to its spare high tie, and a partial sign-off then runs the frozen check, which holds every layer except that bit's net, and equivalence against the patched RTL. The run record Release 1.3 gives its result.
 
 Releases
 --------
@@ -253,6 +387,6 @@ Releases
      - spare cells and the tie-cell revision, with release 1.2's function in the RTL
      - from the RTL, as the tapeout base
 
-Release 1.3 is the tapeout base. Its RTL holds release 1.2's function: the idle count, flag and synchronizer in the register unit, and the revision 0x02. Its floorplan, pins, SRAM places, power grid and clock plan are release 1.1's.
+Release 1.3 is the tapeout base. Its RTL holds release 1.2's function: the idle count, flag and synchronizer in the register unit, and the revision 0x02. Its floorplan, pins, SRAM places, power grid and clock plan are release 1.1's, and its layout adds the spare modules and the revision's spare ties (sections Spare cells and Revision). A revision after tapeout is a metal-only change of this layout.
 
 The idle flag is formed in the register unit from signals that already cross it. A 6-bit count, on the counters' clock gate, goes up on ``record_accepted`` and down on ``color_sent``, which are both registered pulses. The gate already opens on either event and while the domain is in reset, so the count needs no gate of its own. A flip-flop on the ungated ``clk`` holds ``idle``, which is 1 out of reset with a count of 0 and neither bank in the loading state, and a two-flop synchronizer on ``hclk`` takes it to the read multiplexer. The synchronizer has no reset, like the one of ``CLK_RESET``, and the bit that ``STATUS`` returns is the synchronized flag gated by ``CLK_RESET``.
