@@ -386,7 +386,7 @@ def main():
     band = "within" if abs(change) <= RELEASE_BAND else "outside"
     print(f"spare power: workload {workload['block']:.3f} mW, {change:+.2f}% against release 1.2's "
           f"{RELEASE_WORKLOAD_MW:.3f} mW, {band} the {RELEASE_BAND:.0f}% band")
-    print(f"PASS: the spares take {100 * workload['spares'] / workload['block']:.3f}% of the workload's and "
+    print(f"spare power: the spares take {100 * workload['spares'] / workload['block']:.3f}% of the workload's and "
           f"{100 * idle['spares'] / idle['block']:.3f}% of the idle window's standard-cell power")
 
 
