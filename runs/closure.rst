@@ -113,11 +113,11 @@ The map below is the router's global route of the clock-tree DEF with the flow's
 
 The only dense region is a strip at y = 62.7 to 65 um, just under the codebook SRAM row, where three runs of M6 gcells (x = 143 to 167, 178 to 189 and 198 to 208 um, 209 gcells in all) reach 100%, with M4 clusters at x = 147 to 154 um. The codebook read buses leave each SRAM pair downwards on M5 (42 to 44% of their wire), M4 and M3 to capture registers that sit under the pair at y = 60 to 69 um. The captured words then run east and west along that same strip on M4 (40 to 47%) and M6 (20 to 29%) to the lanes, which is what fills it. The basis vector stays short: it runs from the evaluator at x = 80 to 99 um to the lanes at x = 96 to 117 um on M3 to M6. The specification's track budget (section Floorplan, wide buses) holds over the whole band, but not in that strip, where the codebook words meet the lanes' inputs. Detailed routing cleared it with no violation, so no change was made.
 
-.. image:: layout_congestion.png
+.. image:: layout_congestion_1_0.png
 
 The unit picture shows the data flow from west to east: record intake and loaders at the west edge, the residual ring SRAMs and their fetch above them, the four decoders under the ring, the basis evaluator in the southwest, the lanes in the middle under the codebook row, and the decoders' residual stores in the east half. Note that the color queue sits in two groups west of the lanes and near x = 130 um, far from the ``col_*`` pins on the east edge, and its output paths still meet their 380 ps budget.
 
-.. image:: layout_units.png
+.. image:: layout_units_1_0.png
 
 Margins
 -------

@@ -510,9 +510,9 @@ In scan shift, setup at SS is worst from ``ahb_addr[4]`` to ``u_regs.read_data[2
 Layout and congestion
 ---------------------
 
-.. image:: layout_units.png
+.. image:: layout_units_1_1.png
 
-.. image:: layout_congestion.png
+.. image:: layout_congestion_1_1.png
 
 The unit pictures of release 1.0 and the congestion map drawn from its clock-tree DEF are kept as ``layout_units_1_0.png`` and ``layout_congestion_1_0.png`` beside these. In release 1.1 the stores take less room under the green and blue codebook pairs, and the lanes fill the rest of that band up to the east edge. The color queue still sits in two groups, south of the lanes at about x = 147 to 170 um and by the record intake at about x = 28 to 54 um.
 

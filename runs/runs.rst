@@ -114,3 +114,12 @@ Each row is one run of the flow. WNS and TNS are setup at SS in the functional m
      - 0
      - 0 router, 0 DRC deck markers
      - 21,142 (cells and SRAMs)
+   * - Release 1.3 (release_1_3.rst)
+     - b8a0327, clean checkout
+     - every stage from synthesis with the spares, views, whole sign-off, SIGNOFF PASS, own checks pass
+     - +38.2 (sign-off, SS)
+     - 0
+     - +12.3 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC deck markers
+     - 21,056 (cells and SRAMs)
