@@ -225,17 +225,17 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - E9
      - Every clk spare flip-flop is on the ungated root, so the ungated tree, which the plan otherwise keeps to the port registers, ready flip-flops and wake-up logic, must reach a module at every 32 um grid point and toggles at 1.0625 GHz through idle. The plan gives no figure for this, only a spare leakage figure that it defers to the release 1.3 record. Spare power P added to both measurements raises the idle ratio by about 0.85 P/F at the 15% limit, so spares at 1% of full-load power F use about 0.85 points of idle margin and half of the 2% limit on the workload power change, and the plan sets no bound on P. All spares are LVT, including those for hclk and register-unit fixes, whose paths have far more slack than a spare needs, so they add leakage for no timing gain.
      - medium
-     - Put the clk spare flip-flops behind one spare clock gate near the root, with its enable formed from the registered reset ORed with a tie cell and its ``SE`` on ``scan_en``, so that unused spares draw no clock power in idle. Make the hclk-side spares RVT, and give the spares' clock and leakage power as a budget in the Power section. Open: the clk spare flip-flops stay on the ungated root, as the release asks, every module is LVT, the hclk modules included, and the specification sets no budget for the spares. Their clock and leakage power is being measured on the routed database, and the run record Release 1.3 gives it.
+     - Put the clk spare flip-flops behind one spare clock gate near the root, with its enable formed from the registered reset ORed with a tie cell and its ``SE`` on ``scan_en``, so that unused spares draw no clock power in idle. Make the hclk-side spares RVT, and give the spares' clock and leakage power as a budget in the Power section. Open: the clk spare flip-flops stay on the ungated root, as the release asks, every module is LVT, the hclk modules included, and the specification sets no budget for the spares. ``make spare-power`` measures their power on release 1.3's routed build: 0.108 mW at TT in both windows, almost all of it the spare flip-flops' clock power, which is 0.40% of the workload's standard-cell power and 0.40 points of the idle ratio of 7.8% (run record Release 1.3).
      - The idle and workload power measurement on the routed database, with the spares' share reported and held to that budget
    * - E10
      - The plan does not say where the eight ``shd_revision`` ties and their ``spare_revision_B`` partners are placed, or what a revision change may reroute. If a tie lands under the strip below the SRAM row, where M6 gcells are full and M4 carries the codebook words, moving an ID bit's net to the spare tie needs a V1 drop and free M2 and M3 tracks at the spare's pin plus a path out of the strip, and that can force other nets to move, including the near-critical codebook-to-lane wires. After the change, the spare report's open-output check also fails on the used ``spare_revision_B`` and on the original tie, which is now open.
      - medium
-     - Place the sixteen revision ties as fixed cells beside the register unit's read multiplexer, clear of congested gcells. State that a metal-only change touches M2 to M7 and vias V1 to V6 only (no M1, cell, M8 or M9 shapes) and reroutes only the changed nets, and have the spare report accept a revision tie in either state. Done: the specification states that a change moves only the nets of the differing bits, holds every other net in place and routes the moved nets on M2 and M3 only, which is what the change script does, and the spare report checks a revision tie's value, distance and keep flag but not its output, so it accepts either state. Open: the revision ties are placed by the placer beside their loads, each spare tie within 3 um of its tie, and not as fixed cells beside the read multiplexer. The metal-only trial has not landed, and its result goes to the run record Release 1.3.
+     - Place the sixteen revision ties as fixed cells beside the register unit's read multiplexer, clear of congested gcells. State that a metal-only change touches M2 to M7 and vias V1 to V6 only (no M1, cell, M8 or M9 shapes) and reroutes only the changed nets, and have the spare report accept a revision tie in either state. Done: the specification states that a change moves only the nets of the differing bits, holds every other net in place and routes the moved nets on M2 and M3 only, which is what the change script does, and the spare report checks a revision tie's value, distance and keep flag but not its output, so it accepts either state. Open: the revision ties are placed by the placer beside their loads, each spare tie within 3 um of its tie, and not as fixed cells beside the read multiplexer. Done: the trial runs as ``make revision-trial`` and passed on release 1.3's build, frozen 26 of 26 with ``base_layers`` held and equivalence 6 of 6 against the RTL with 0x03. The moved net's old and new wiring lie on M1 (the landing pads of the V1 vias on the tie pins), V1, M2, V2 and M3, so a change does touch M1 shapes at the pins, as the specification now says (run record Release 1.3).
      - ``make revision-trial``, which moves bit 0 to its spare tie (revision 0x02 to 0x03) on the release 1.3 routed database, checks the wiring and the router's rule check, streams the GDS, and runs the sign-off's frozen check (every layer held but that bit's net) and equivalence against the patched RTL. DRC, LVS and timing of the changed layout are not in it.
    * - E11
      - Equivalence is planned on netlists from which the spare flip-flops have been removed by their ``spare_`` prefix. The proof therefore covers an edited netlist rather than the handed-off one, a register wrongly given that prefix would drop out unseen, and the edit is a wrapper around a sign-off check, which the requirements rule out. The RTL check that pairs each RTL register with a netlist register is not addressed and will report every ``spare_NN_flop_clk`` and ``spare_NN_flop_hclk`` unpaired, and the spare flip-flops are left free, so the threshold-voltage recovery can swap them to RVT because of their large slack, against the plan's statement that every spare is LVT, with no check to show it.
      - medium
-     - Prove the whole netlist with ``scan_en`` and ``test_mode`` held at 0, under which the spare flip-flops reach no compared point, and give the pairing check exactly the spare report's list as its expected unpaired registers. Keep the spare flip-flops out of the Vt swap, or drop the LVT claim for them. Done in part: the sign-off's own equivalence and rtl checks judge the whole routed netlist with its spares, and both passed in a sign-off run on an earlier spare set, since superseded. The project's own proofs take the spare flip-flops out by prefix, and a spare flip-flop under another name fails the placed proof, as its bad case shows. The spare report fails a module's gate or tie of another Vt, and the specification now says that the spare flip-flops are placed LVT but left free. Open: the project's own proofs still cover an edited netlist, and nothing keeps the spare flip-flops out of the Vt changes or checks their Vt (all 66 are LVT in the release 1.3 layout).
+     - Prove the whole netlist with ``scan_en`` and ``test_mode`` held at 0, under which the spare flip-flops reach no compared point, and give the pairing check exactly the spare report's list as its expected unpaired registers. Keep the spare flip-flops out of the Vt swap, or drop the LVT claim for them. Done in part: the sign-off's own equivalence and rtl checks judge the whole routed netlist with its spares, and both passed in release 1.3's sign-off run. The project's own proofs take the spare flip-flops out by prefix, and a spare flip-flop under another name fails the placed proof, as its bad case shows. The spare report fails a module's gate or tie of another Vt, and the specification now says that the spare flip-flops are placed LVT but left free. Open: the project's own proofs still cover an edited netlist, and nothing keeps the spare flip-flops out of the Vt changes or checks their Vt (all 66 are LVT in the release 1.3 layout).
      - The sign-off's equivalence on the routed netlist with spares, the pairing check's unpaired list compared with the spare report's count, and the Vt check's list of spare cells
 
 The reviewer found no fault in a store freed and reassigned in consecutive cycles, in scan shift through the gated entries (every gate is open through its ``SE`` pin while ``scan_en`` is high), or in the first record after reset. The scan check shifts through every chain of the routed netlist, the gated entries included, and the power ratio script measures idle with every gate closed (Honshu-SHD own checks).

@@ -31,7 +31,7 @@ Each check is a make target. ``make own-checks`` runs all six and then the testb
      - 10 s
    * - ``make spare-report``
      - ``final.odb``, else ``place.odb``
-     - given in the run record Release 1.3
+     - 5 s
 
 The files lie in ``build/honshu_shd/``. A target takes the routed views once both ``final.v`` and ``final.odb`` exist, and the placed views until then, and it prints which it read. No target starts a stage of the flow: build the views with the flow's own targets first. The scripts write their logs and intermediate files to ``build/honshu_shd/checks/``. The tool commands and their options are set in the make include (see ``tools/README.rst``).
 
@@ -98,7 +98,7 @@ The simulator dumps the nets of the netlist. ``scripts/vcd_pins.py`` gives each 
 
 Standard-cell power is the total less the SRAM macros. The check passes when the idle standard-cell power is at most 15% of the workload's, and at least 99% of the pins have activity from the simulation in both windows. The specification asks for the routed database with extracted parasitics. On the placed database the figures use estimated parasitics and ideal clocks, and the script says so in its verdict.
 
-The spares are placed cells of the netlist and the database, so their power counts in both windows. The spare flip-flops stand on the ungated clock roots, and their clock pins toggle in the idle window as in the workload, while the tied gates do not switch. The ratio gives no separate figure for the spares.
+The spares are placed cells of the netlist and the database, so their power counts in both windows. The spare flip-flops stand on the ungated clock roots, and their clock pins toggle in the idle window as in the workload, while the tied gates do not switch. The ratio gives no separate figure for the spares. ``make spare-power`` does, after the power check, from the same parasitics and activity. It reports, for each window and clock domain, the spare flip-flops' internal power, their clock pins' share of the shared clock nets' switching power, the clock buffers that drive spares only and the spares' leakage, and fails when it finds no spare or cannot read a figure (bad case ``spare_power_renamed.edit``). It sets no limit and is not part of ``make own-checks``.
 
 Threshold-voltage mix
 ---------------------
