@@ -83,7 +83,7 @@ Not run or not judged:
 - Mutants of the decoders that survive are argued in the verification plan (section Equivalent mutants), not proved.
 - The bench has no run slot of its own for the idle test: the sign-off takes twelve runs, so the idle run takes the wake run's place and starts with the wake sequence (verification plan, section Release 1.2). The bench runs without delays, so it does not show how close the layout comes to the idle flag's bounds, and no run writes `CLEAR` while records are in flight or follows the firmware's stop sequence.
 - The standard-cell power at full load reads 26.3 mW in sign-off's power check and 26.8 mW in the ratio script over the same window, for the reasons given in run record "Release 1.1" (section The two standard-cell figures of release 1.1). Budget sign-off's figure; the release target and the idle ratio are stated on the ratio script's.
-- CI does not run the whole sign-off: it runs the sign-off of the sources and the flow through placement, with the spares, and its checks. A clean-clone run of commit `05ab734` (release 1.3's sources and flow) with an empty HOME passed all six steps in 15 minutes (879 s).
+- CI does not run the whole sign-off: it runs the sign-off of the sources and the flow through placement, with the spares, and its checks. A clean-clone run of commit `0d12f30` with an empty HOME passed all six steps in 15 minutes (897 s).
 
 ## Using the repository
 
