@@ -77,6 +77,7 @@ export SPARE_HCLK_FLOPS    = 2
 # what the report holds the built layout to
 export SPARE_REACH         = 20
 export SPARE_TIE_REACH     = 3
+export SPARE_TIE_FANOUT    = 14
 export SPARE_MAX_AREA_PCT  = 2
 export SPARE_CONTROL       = u_regs.* u_front_end.u_record_queue.* u_front_end.u_residual_buffer.* u_front_end.g_decoder*.u_decoder.* u_back_end.u_codebook.* u_back_end.u_sequencer.* u_back_end.u_color_queue.*
 export SPARE_CONTROL_EXCLUDE = u_front_end.g_decoder*.u_decoder.g_store* u_front_end.g_decoder*.u_decoder.*_data*

@@ -21,5 +21,15 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 utl::info FLW 961 "$kept cells at signal ports kept from timing repair"
 
+# Keep the spare flip-flops as placed, LVT, now that the tree reaches them.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_\d+_flop_} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+utl::info FLW 962 "$spare_flops spare flip-flops kept"
+
 repair_timing_helper
 detailed_placement

@@ -121,6 +121,12 @@ foreach {domain count} [list clk $clk_chains hclk $hclk_chains] {
         if {$at < 0} { utl::error FLW 943 "a $domain chain holds only synchronizer stages" }
         set tail [lindex $members $at]
         set members [concat [lreplace $members $at $at] [list $tail]]
+        # Start the chain on a flip-flop that is no spare, so that a spare is never next to a scan port.
+        for {set at 0} {$at < [llength $members]} {incr at} {
+            if {![string match spare_* [[lindex $members $at] getName]]} break
+        }
+        set head [lindex $members $at]
+        set members [concat [list $head] [lreplace $members $at $at]]
         lappend chains [list $domain $members]
     }
 }

@@ -34,3 +34,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 933 "scan swap: $swapped flip-flops swapped, $kept kept"
 if {$kept != 2} { utl::error FLW 934 "expected the two reset synchronizer stages outside scan, found $kept" }
+
+# Read the constraints again, because the swapped flip-flops' pins carry none of the settings made on the old ones.
+read_sdc $::env(LAYOUT_SDC)

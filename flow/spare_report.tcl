@@ -51,6 +51,13 @@ if {100.0 * $spare_area / $placed_area > $::env(SPARE_MAX_AREA_PCT)} {
 }
 dict for {master count} [lsort -stride 2 $masters] { puts "spare report: cell $master $count" }
 
+# Tie nets are checked for routing only on a routed layout.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {!$routed} { puts "spare report: the layout is not routed, so the tie nets' routing and the flip-flops' keep flag are not checked" }
+
 # Check each module: kept gates on the module's tie net with open outputs, and a flip-flop on the ungated clock
 # root and on a chain.
 set sites [dict create clk {} hclk {}]
@@ -72,9 +79,12 @@ dict for {module insts} $modules {
             lassign [chain_links $inst] ahead after
             if {$ahead eq "" || $after eq ""} { fail "$name is on no scan chain" }
             if {[string match "port *" $after]} { fail "$name ends its chain" }
+            if {[string match "port *" $ahead]} { fail "$name starts its chain" }
             if {[regexp {^(spare_\d+_flop_\w+)_1$} $name -> pair] && $ahead ne "cell ${pair}_0"} {
                 fail "$name does not follow ${pair}_0 on its chain but $ahead"
             }
+            if {![string match *_ASAP7_75t_$::env(SPARE_VT) [[$inst getMaster] getName]]} { fail "$name is not of Vt $::env(SPARE_VT)" }
+            if {$routed && ![$inst isDoNotTouch]} { fail "$name is not kept" }
             continue
         }
         if {![string match *_ASAP7_75t_$::env(SPARE_VT) [[$inst getMaster] getName]]} { fail "$name is not of Vt $::env(SPARE_VT)" }
@@ -89,6 +99,12 @@ dict for {module insts} $modules {
                 }
                 if {[string match *_tie_* $name]} {
                     if {[string match *_tie_high $name] && $loads} { fail "$name drives a load" }
+                    if {[string match *_tie_low_* $name]} {
+                        if {$loads > $::env(SPARE_TIE_FANOUT)} {
+                            fail "$name drives $loads pins, above the tie fanout of $::env(SPARE_TIE_FANOUT)"
+                        }
+                        if {$routed && [$net getWire] eq "NULL"} { fail "[$net getName] of $name is not routed" }
+                    }
                 } elseif {$loads} {
                     fail "$name drives a load"
                 }
