@@ -111,26 +111,33 @@ clock-report: $(call unstaged,$(CLOCK_DB) $(CLOCK_PLACED))
 	  $(CLOCK_REPORT) --work $(CHECKS_DIR)/clock_case --design $(CHECKS_DIR)/clock_case/design.odb $(CLOCK_ROUTED),\
 	  $(CHECKS_DIR)/clock_case/check.log)
 
-# spare modules: cells, places, clock roots, chains and the revision's spare ties
+# spare modules: cells, places, clock roots, chains, ties and the revision's spare ties
 spare_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 SPARE_REPORT = SPARE_FLOW_DIR=$(abspath flow) \
-  $(foreach name,SPARE_VT SPARE_HCLK_FLOPS SPARE_REACH SPARE_TIE_REACH SPARE_MAX_AREA_PCT SPARE_CONTROL SPARE_CONTROL_EXCLUDE,$(name)="$(call spare_setting,$(name))") \
+  $(foreach name,SPARE_VT SPARE_HCLK_FLOPS SPARE_REACH SPARE_TIE_REACH SPARE_TIE_FANOUT SPARE_MAX_AREA_PCT SPARE_CONTROL SPARE_CONTROL_EXCLUDE,$(name)="$(call spare_setting,$(name))") \
   $(LAYPNR) -exit -no_init -threads $(CHECKS_THREADS) $(abspath flow/spare_report.tcl)
+
+# Write a bad copy of the layout with case $(1) and run the spare report on it, which must fail.
+define spare_case
+	$(call expect_failure,tests/cases/$(1).tcl,\
+	  mkdir -p $(CHECKS_DIR)/$(1) && CASE_INPUT=$(abspath $(LAYOUT_DB)) CASE_OUTPUT=$(abspath $(CHECKS_DIR)/$(1)/design.odb) \
+	  $(LAYPNR) -exit -no_init -threads $(CHECKS_THREADS) tests/cases/$(1).tcl > $(CHECKS_DIR)/$(1)/edit.log 2>&1,\
+	  SPARE_DESIGN=$(abspath $(CHECKS_DIR)/$(1)/design.odb) $(SPARE_REPORT),\
+	  $(CHECKS_DIR)/$(1)/check.log)
+endef
+
+# The last two cases need a routed layout.
 spare-report: $(call unstaged,$(LAYOUT_DB))
-	@mkdir -p $(CHECKS_DIR)/spare_case
+	@mkdir -p $(CHECKS_DIR)
 	SPARE_DESIGN=$(abspath $(LAYOUT_DB)) $(SPARE_REPORT) > $(CHECKS_DIR)/spare_report.log 2>&1; status=$$?; \
 	  grep "spare report" $(CHECKS_DIR)/spare_report.log; exit $$status
-	$(call expect_failure,tests/cases/spare_flop_gated.tcl,\
-	  CASE_INPUT=$(abspath $(LAYOUT_DB)) CASE_OUTPUT=$(abspath $(CHECKS_DIR)/spare_case/design.odb) \
-	  $(LAYPNR) -exit -no_init -threads $(CHECKS_THREADS) tests/cases/spare_flop_gated.tcl > $(CHECKS_DIR)/spare_case/edit.log 2>&1,\
-	  SPARE_DESIGN=$(abspath $(CHECKS_DIR)/spare_case/design.odb) $(SPARE_REPORT),\
-	  $(CHECKS_DIR)/spare_case/check.log)
-	@mkdir -p $(CHECKS_DIR)/spare_pair_case
-	$(call expect_failure,tests/cases/spare_pair_reversed.tcl,\
-	  CASE_INPUT=$(abspath $(LAYOUT_DB)) CASE_OUTPUT=$(abspath $(CHECKS_DIR)/spare_pair_case/design.odb) \
-	  $(LAYPNR) -exit -no_init -threads $(CHECKS_THREADS) tests/cases/spare_pair_reversed.tcl > $(CHECKS_DIR)/spare_pair_case/edit.log 2>&1,\
-	  SPARE_DESIGN=$(abspath $(CHECKS_DIR)/spare_pair_case/design.odb) $(SPARE_REPORT),\
-	  $(CHECKS_DIR)/spare_pair_case/check.log)
+	$(call spare_case,spare_flop_gated)
+	$(call spare_case,spare_pair_reversed)
+	$(call spare_case,spare_flop_first)
+	$(call spare_case,spare_flop_rvt)
+	$(call spare_case,spare_tie_overloaded)
+	$(if $(ROUTED),$(call spare_case,spare_flop_free),@echo "spare report: spare_flop_free not run, the layout is not routed")
+	$(if $(ROUTED),$(call spare_case,spare_tie_unrouted),@echo "spare report: spare_tie_unrouted not run, the layout is not routed")
 
 # congestion map of the clock-tree stage, from a global route of the router's own
 CONGESTION_MAP = python3 scripts/congestion_map.py --router "$(LAYPNR) -exit -no_init -threads $(THREADS) {script}"

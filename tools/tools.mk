@@ -41,7 +41,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          OPENROAD_EXE=$(LAYPNR) \
          SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth.v) \
          SDC_FILE=$(abspath $(BUILD)/layout.sdc) \
-         LAYOUT_SDC=$(abspath constraints/flow.sdc) \
+         LAYOUT_SDC=$(abspath $(BUILD)/layout.sdc) \
          NUM_CORES=$(THREADS)
 ORFS_RESULTS = $(BUILD)/orfs/results/asap7/$(DESIGN)/base
 
@@ -53,7 +53,7 @@ define save_stage
 endef
 
 define run_floorplan
-	@echo 'source $(abspath constraints/flow.sdc)' > $(BUILD)/layout.sdc
+	@printf 'source %s\nsource %s\n' $(abspath constraints/flow.sdc) $(abspath constraints/reserve.sdc) > $(BUILD)/layout.sdc
 	$(ORFS) clean_all > /dev/null
 	$(ORFS) synth > $(BUILD)/synth.orfs.log 2>&1 || { tail -20 $(BUILD)/synth.orfs.log; exit 1; }
 	$(call save_stage,1_synth,synth,keep netlist)
