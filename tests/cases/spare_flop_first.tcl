@@ -15,9 +15,13 @@ if {$spare eq "NULL" || $scan_in eq "NULL"} {
     exit 1
 }
 
-# Hang its scan input on the port. The report reads connectivity only, so the copy is not routed again.
+# Hang its scan input on the port, with its keep flag lifted for the edit. The report reads connectivity only, so
+# the copy is not routed again.
+set kept [$spare isDoNotTouch]
+$spare setDoNotTouch 0
 set scan_input [$spare findITerm SI]
 $scan_input disconnect
 $scan_input connect $scan_in
+$spare setDoNotTouch $kept
 puts "[$spare getName] now follows scan_in\[0\]"
 write_db $::env(CASE_OUTPUT)

@@ -19,8 +19,13 @@ if {$leaf eq "NULL" || $spare eq "NULL"} {
     exit 1
 }
 
-# Move the clock pin only. The report reads connectivity, so the copy is not routed again.
+# Move the clock pin only, with the flip-flop's keep flag lifted for the edit. The report reads connectivity, so
+# the copy is not routed again.
+set flop [$spare getInst]
+set kept [$flop isDoNotTouch]
+$flop setDoNotTouch 0
 $spare disconnect
 $spare connect $leaf
+$flop setDoNotTouch $kept
 puts "moved [[$spare getInst] getName] to [$leaf getName]"
 write_db $::env(CASE_OUTPUT)

@@ -12,11 +12,19 @@ if {$first eq "NULL" || $second eq "NULL"} {
     exit 1
 }
 set moved 0
+$first setDoNotTouch 0
+$second setDoNotTouch 0
 foreach iterm [$second getITerms] {
     if {![$iterm isInputSignal]} continue
+    set gate [$iterm getInst]
+    set kept [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
     $iterm disconnect
     $iterm connect $first
+    $gate setDoNotTouch $kept
     incr moved
 }
+$first setDoNotTouch 1
+$second setDoNotTouch 1
 puts "$moved pins moved from spare_00_low_1 to spare_00_low_0"
 write_db $::env(CASE_OUTPUT)
