@@ -32,8 +32,8 @@ foreach inst [$block getInsts] {
     dict lappend domains $port $inst
 }
 
-# Mark flip-flops that sample another domain within two gates, not counting buffers, which repair adds on long
-# nets: no chain may end on a synchronizer's first stage.
+# Mark flip-flops that sample another domain within two gates, not counting buffers and inverters, which repair
+# adds on long nets in pairs: no chain may end on a synchronizer's first stage.
 proc domain_of {inst} {
     set master [[$inst getMaster] getName]
     if {![string match SDFH* $master] && ![string match DFF* $master]} { return "" }
@@ -52,7 +52,7 @@ proc samples_other_domain {inst domain} {
                 set other [domain_of $driver]
                 if {$other ne "" && $other ne $domain} { return 1 }
                 if {$other ne "" || [[$driver getMaster] isBlock]} continue
-                set buffer [regexp {^(BUF|HB)} [[$driver getMaster] getName]]
+                set buffer [regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]
                 foreach input [$driver getITerms] {
                     if {![$input isInputSignal]} continue
                     if {$buffer} { lappend frontier [$input getNet] } else { lappend next [$input getNet] }
