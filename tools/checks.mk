@@ -90,6 +90,21 @@ spare-power: $(call unstaged,$(LAYOUT_DB) $(UNIT_POWER_DEF))
 	  $(SPARE_POWER) --work $(CHECKS_DIR)/spare_power/case --design $(CHECKS_DIR)/spare_power/case/design.def,\
 	  $(CHECKS_DIR)/spare_power/case/check.log)
 
+# slack kept for spare fixes, at SS on the routed layout, and once more with every requirement raised until it fails
+RESERVE_REPORT = RESERVE_LIBS="$(STAGE_LIBS_slow)" RESERVE_DESIGN=$(abspath $(BUILD)/final.odb) \
+  RESERVE_MODE_SDC=$(abspath constraints/func.sdc) RESERVE_SDC=$(abspath constraints/reserve.sdc) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LAYER_PARASITICS_FILE=$(abspath flow/setrc.tcl) \
+  $(LAYPNR) -exit -no_init -threads $(CHECKS_THREADS) $(abspath flow/reserve_report.tcl)
+.PHONY: reserve-report
+reserve-report: $(call unstaged,$(BUILD)/final.odb)
+	@mkdir -p $(CHECKS_DIR)/reserve $(CHECKS_DIR)/reserve_case
+	RESERVE_WORK=$(abspath $(CHECKS_DIR)/reserve) $(RESERVE_REPORT) > $(CHECKS_DIR)/reserve/report.log 2>&1; status=$$?; \
+	  grep "reserve report" $(CHECKS_DIR)/reserve/report.log; exit $$status
+	$(call expect_failure,tests/cases/reserve_raised.env,\
+	  true,\
+	  env $$(grep -v '^#' tests/cases/reserve_raised.env) RESERVE_WORK=$(abspath $(CHECKS_DIR)/reserve_case) $(RESERVE_REPORT),\
+	  $(CHECKS_DIR)/reserve_case/check.log)
+
 # threshold voltage mix
 vt-mix: $(call unstaged,$(LAYOUT_NET))
 	python3 scripts/vt_mix.py $(LAYOUT_NET)
