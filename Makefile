@@ -153,7 +153,10 @@ $(BUILD)/final.stamp: $(BUILD)/eco.def FORCE
 	$(call stamp,$(BUILD)/eco.def $(LAYOUT_INPUTS),THREADS=$(THREADS))
 $(BUILD)/final.gds: $(BUILD)/final.stamp
 	$(run_final)
+# The empty recipe makes make read their dates again once the GDS stage has run, so that the views that read the
+# final database are written again after a new layout.
 $(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.gds
+	@:
 
 # The hand-off views and their check, the whole sign-off of the final layout, then the project's own checks. The
 # sign-off and the own checks both run, and either failure fails the target.
