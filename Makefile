@@ -30,8 +30,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-# The metal-only revision change and the spare report run on a built layout and are no inputs of its stages.
-LAYOUT_INPUTS = flow/config.mk $(filter-out flow/revision_change.tcl flow/spare_report.tcl,$(wildcard flow/*.tcl)) \
+# The metal-only revision change and the spare and reserve reports run on a built layout and are no inputs of its
+# stages.
+LAYOUT_INPUTS = flow/config.mk $(filter-out flow/revision_change.tcl flow/spare_report.tcl flow/reserve_report.tcl,$(wildcard flow/*.tcl)) \
                 $(wildcard constraints/*.sdc) tools/tools.mk
 
 # synthesis
