@@ -2,20 +2,20 @@ name,figure,value
 honshu_shd,bench_lanes,12
 honshu_shd,bench_stream_cycles,3956
 honshu_shd,bench_stream_gaussians,989
-honshu_shd,cell_area_um2,11224.7
+honshu_shd,cell_area_um2,11323.9
 honshu_shd,core_area_um2,36627.3
 honshu_shd,die_area_um2,38288
 honshu_shd,excepted_endpoints,4778
 honshu_shd,exceptions,10
-honshu_shd,hold_slack_ns,0.012267
+honshu_shd,hold_slack_ns,0.011209
 honshu_shd,lane_cycles_per_gaussian,48
 honshu_shd,max_delays_ns,5.941
 honshu_shd,period_ns,0.941
-honshu_shd,power_mw,63.0189
-honshu_shd,setup_slack_ns,0.038241
+honshu_shd,power_mw,63.402
+honshu_shd,setup_slack_ns,0.037741
 honshu_shd,synth_cells,57156
-honshu_shd,timed_endpoints,53869
-honshu_shd,wire_length_um,484312
+honshu_shd,timed_endpoints,53863
+honshu_shd,wire_length_um,505653
 honshu_shd_r2,bench_lanes,12
 honshu_shd_r2,bench_stream_cycles,3956
 honshu_shd_r2,bench_stream_gaussians,989
