@@ -185,8 +185,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - E1
      - An extra stall term in a decoder's control acts on the window's shift or hold, so it lies inside the pointer loop. The plan fills that loop with about 15 gate levels in the 860 ps left after uncertainty and derating (about 57 ps a level), and the loop must close under the SLVT cap. A spare ``NAND2x1`` at full reach adds about 60 ps, which is a 16th level plus two wires, and an x1 LVT spare that joins SLVT-repaired loop logic is slower than that logic, so the fix fails unless the loop keeps 60 ps of slack, which the plan neither reserves nor states.
      - high
-     - Build the hook into the RTL as an OR term on each decoder's stall decision, sized with the loop and driven by a kept tie cell like the revision ties, so a fix moves the hook's input from the tie to a registered condition. State the slack (at least 60 ps) that the other decoder control paths must keep for gate-level fixes. Done: the specification requires at least 60 ps of setup slack at SS on every path into a decoder control register (Honshu-SHD specification, section Spare cells). Open: the built layout does not keep it. The flow's timing of the release 1.3 routed database at SS, which is the flow's own estimate and not a sign-off figure, gives the decoder control registers a worst setup slack of 44.9 ps (``extra_count[3]`` of decoder 3, from ``reload_fetch``), and 11 of their 1,060 flip-flops have less than 60 ps. The RTL takes no hook, since release 1.3 changes the RTL only for the revision, and no trial ECO was run.
-     - A trial ECO on the release 1.3 database that wires a condition into one decoder's stall hook, with the sign-off's setup check at SS and the testbench on the changed netlist
+     - Build the hook into the RTL as an OR term on each decoder's stall decision, sized with the loop and driven by a kept tie cell like the revision ties, so a fix moves the hook's input from the tie to a registered condition. State the slack (at least 60 ps) that the other decoder control paths must keep for gate-level fixes. Done: the specification requires at least 60 ps of setup slack at SS on every path into a decoder control register (Honshu-SHD specification, section Spare cells), and the layout now keeps it with a setup uncertainty 60 ps above the clock's on those registers, which only the layout reads. The first build of release 1.3 had no such reserve and left 11 of the 1,060 flip-flops under 60 ps (worst 44.9 ps). The flow's timing of the rebuilt layout at SS, which is the flow's own estimate and not a sign-off figure, gives them a worst setup slack of 124.3 ps (``window[5]`` of decoder 0). Open: the RTL takes no hook, since release 1.3 changes the RTL only for the revision, and no trial ECO was run.
+     - The flow's timing of the routed layout by register group (run record Release 1.3, second build, section Slack for fixes). A trial ECO that wires a condition into one decoder's control, with the sign-off's setup check at SS and the testbench on the changed netlist, was not run
    * - E2
      - A one-cycle delay on ``cb_tready`` or ``res_tready`` is a listed fix. It is made in the codebook store's stream loader or the residual buffer's stream writer, and the 15 um reach rule covers neither of these (nor the sequencer or the bank states), so the nearest clk spare flip-flop is bound only by the 32 um grid, up to 32 um along x plus y. Scaling the plan's wire figure, that costs about 80 ps, not 60 ps, and the Port timing section gives no budget for the ready outputs or the ``col_ready`` input, so a spare placed after one of those port registers has nothing to be timed against.
      - medium
@@ -195,8 +195,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - E3
      - A compare of four bits of a record field against a constant needs four ``XOR2x1``, which means two modules because each holds two. It also needs three two-input gates to join the bits (two ``NOR2x1`` and a ``NAND2x1``), not the single join gate that the table lists. The path then holds three spare gate levels and the wires between two modules on the 32 um grid, about 3 x 30 ps plus 25 to 40 ps for each of three wires, so 170 to 210 ps against the 60 ps that the plan budgets, and a compare of more than four bits needs a third module.
      - medium
-     - Give the gate count and depth for each compare width, and add a four-input AND or NOR cell to the module so that up to four bits join in one level. State the slack that the handshake paths of the record queue and the color queue must keep for it. Done: each module holds two ``XOR2x1`` and an ``OR4x1``, so four bits join in one level, and the fix table gives the cells and levels for up to four and up to eight bits. With one ``OR4x1`` join the four-bit compare takes about 185 ps (200 ps with an inverter for an active-high match), because the ``OR4x1`` is about 25 ps slower than a two-input gate, against 170 to 210 ps with three two-input joins. The specification requires 200 ps at SS on every path into a handshake register of the record queue and the color queue. Open: the built layout does not keep it. The flow's timing of the release 1.3 routed database at SS, which is the flow's own estimate and not a sign-off figure, gives the record queue a worst setup slack of 37.6 ps (``rec_valid`` into the hold register ``hold_data``, and 132.5 ps into ``ready_flop``) and the color queue 66.0 ps (``col_ready`` into ``output_data``, and 91.0 ps into ``ready_count``). The trial ECO was not run.
-     - A trial ECO that builds a 4-bit compare on the record handshake from the nearest spares, timed at SS by the sign-off
+     - Give the gate count and depth for each compare width, and add a four-input AND or NOR cell to the module so that up to four bits join in one level. State the slack that the handshake paths of the record queue and the color queue must keep for it. Done: each module holds two ``XOR2x1`` and an ``OR4x1``, so four bits join in one level, and the fix table gives the cells and levels for up to four and up to eight bits. With one ``OR4x1`` join the four-bit compare takes about 185 ps (200 ps with an inverter for an active-high match), because the ``OR4x1`` is about 25 ps slower than a two-input gate, against 170 to 210 ps with three two-input joins. The specification requires 200 ps at SS on every path from a clk register into a handshake register of the record queue and the color queue, and the layout keeps it with a path delay limit of the period less 200 ps on those paths, which only the layout reads. The paths from the ports are left out of the requirement: their budgets are fixed, and the hold delay that they need at FF takes much of the rest at SS, so a compare of a record field is made on the registered field. The first build of release 1.3 had no reserve and left ``ready_flop`` at 132.5 ps. The flow's timing of the rebuilt layout at SS, the flow's own estimate and not a sign-off figure, gives every register path into these registers at least 263.3 ps (the color queue's ``count``, and 264.5 ps into ``ready_flop``). Open: the port paths keep only a little, 40.7 ps from ``rec_valid`` into ``hold_data`` and 49.3 ps from ``col_ready`` into ``output_data`` (66.0 ps in the first build), so a fix on them must take the spares nearest to the port register. The trial ECO was not run.
+     - The flow's timing of the routed layout by register group (run record Release 1.3, second build, section Slack for fixes). A trial ECO that builds a 4-bit compare on the registered record field from the nearest spares, timed at SS by the sign-off, was not run
    * - E4
      - The new sticky ``STATUS`` bit cannot be built from the cells listed for it. ``SDFHx1`` has only an inverted output, so the ``OAI21x1`` term (D = OAI21(QN, clear, not set)) needs an ``INVx2`` on the set, and the bit reaches the read ``AO22x1`` inverted after the two hclk stages, which needs another ``INVx2``. Nothing clears the bit on ``rst_n`` (that takes a ``NOR2x1`` and an ``INVx2`` to merge the reset into the clear), and a software clear is an hclk write that must cross into clk with a clk-side decode term, which neither the module list nor the fix table covers.
      - medium
@@ -210,32 +210,32 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - E6
      - Because chains are stitched by location, a spare hclk flip-flop can be the last on the hclk chain, driving ``scan_out``, or it can follow the flip-flop that would become its second stage. A sticky bit's synchronizer built from two spare hclk flip-flops then either ends a chain on a synchronizer's first stage or puts the second stage ahead of the first, and both the crossings rule and the interface's rule for the ``IDLE`` synchronizer forbid that. Each module holds only one flip-flop, so the two stages come from two modules that the plan does not place together.
      - medium
-     - Give each hclk spare module two hclk flip-flops side by side, stitched one after the other (first stage, then second), and keep every spare flip-flop off the ends of its chain. The spare report checks these positions. Done: each hclk module holds two hclk flip-flops (``spare_NN_flop_hclk_0`` and ``_1``). The scan stitch puts the second right after the first on one chain and ends no chain on a spare flip-flop, and the spare report fails a pair out of order, as its bad case ``spare_pair_reversed`` shows, and a spare flip-flop at the end of its chain. Open: the stitch keeps spares off the output end of a chain only, so a spare flip-flop can be the first after ``scan_in``, which the spare report accepts.
-     - The spare report's chain check with its bad case ``spare_pair_reversed`` (the chain-end check has no bad case), the scan shift simulation, and the sign-off's crossings check on a trial ECO that uses a spare pair as a synchronizer, which was not run
+     - Give each hclk spare module two hclk flip-flops side by side, stitched one after the other (first stage, then second), and keep every spare flip-flop off the ends of its chain. The spare report checks these positions. Done: each hclk module holds two hclk flip-flops (``spare_NN_flop_hclk_0`` and ``_1``). The scan stitch puts the second right after the first on one chain and starts and ends every chain on a flip-flop that is no spare. The spare report fails a pair out of order, as its bad case ``spare_pair_reversed`` shows, a spare flip-flop right after ``scan_in``, as ``spare_flop_first`` shows, and a spare flip-flop at the end of its chain.
+     - The spare report's chain check with its bad cases ``spare_pair_reversed`` and ``spare_flop_first`` (the chain-end check has no bad case), the scan shift simulation, and the sign-off's crossings check on a trial ECO that uses a spare pair as a synchronizer, which was not run
    * - E7
      - Each module's ``TIELOx1`` drives 23 pins (four ``NAND2x1``, four ``NOR2x1``, two ``INVx2``, one ``BUFx2``, four ``AO22x1``, three ``OAI21x1`` and four ``XOR2x1`` inputs, plus the flip-flop's D). That is above the tie fanout of about 20, and the tie-fanout repair runs at the floorplan stage, before the spare hook makes these nets, which are then kept from resizing, so the sign-off's fanout check sees them unrepaired. All 23 pins must be reached through V1 from M2, whose tracks over the module's rows also carry the M2 power rails, so a compact module can leave pins without access, and a later fix must cut one branch of the tie net without leaving the other inputs floating.
      - medium
-     - Tie each module through two ``TIELOx1``, or move part of the inputs to the ``TIEHIx1``, so that no tie drives more than about 12 pins. Have the spare report check tie fanout and that every spare input has a routed tie connection. Done: each module ties its inputs in turn through two ``TIELOx1`` cells, 13 or 14 pins each (27 pins in a clk module, 28 in an hclk module), and the spare report fails a gate input that is not on one of its module's tie nets. Open: the report checks neither a tie's fanout nor that the tie connection is routed.
+     - Tie each module through two ``TIELOx1``, or move part of the inputs to the ``TIEHIx1``, so that no tie drives more than about 12 pins. Have the spare report check tie fanout and that every spare input has a routed tie connection. Done: each module ties its inputs in turn through two ``TIELOx1`` cells, 13 or 14 pins each (27 pins in a clk module, 28 in an hclk module), and the spare report fails a gate input that is not on one of its module's tie nets, a ``TIELOx1`` that drives more than 14 pins (bad case ``spare_tie_overloaded``) and, on a routed layout, a tie net without wiring (bad case ``spare_tie_unrouted``). Open: the report does not check that the wiring reaches every pin, which is left to the router's check and sign-off's.
      - The sign-off's slew, capacitance and fanout check, the router's pin-access report on release 1.3, and the spare report's tie check
    * - E8
      - Modules are inserted after global placement at every 32 um grid point. Some fall in the lane array, in the strip just under the SRAM row (the 2 um clearance allows this) or in SRAM pin channels wider than 4 um, and each of these puts 14 cells into an area that global placement has already filled, with no density reserved for them. Detailed placement then moves lane cells off their timing-driven places on near-critical paths that already pull toward SLVT, and the modules under the strip add pins and nets to gcells whose M6 is already full, although no fix in the table uses spares in the lanes.
      - medium
-     - Reserve each module's site before global placement, with fixed cells or a partial placement blockage. Take the lane array, the strip under the SRAM row and the SRAM pin channels off the grid, and put the lane area's modules at the edges of the lane array. Open: the modules are not reserved before global placement, and the grid still takes every point 2 um clear of the SRAMs, the lane array, the strip under the SRAM row and the SRAM pin channels included. A build with the release 1.3 spare set (62 modules) routed with no overflow and 0 router violations.
+     - Reserve each module's site before global placement, with fixed cells or a partial placement blockage. Take the lane array, the strip under the SRAM row and the SRAM pin channels off the grid, and put the lane area's modules at the edges of the lane array. Open: the modules are not reserved before global placement, and the grid still takes every point 2 um clear of the SRAMs, the lane array, the strip under the SRAM row and the SRAM pin channels included. Both builds of release 1.3, with 62 and 59 modules, routed with no overflow and 0 router violations.
      - Release 1.3's placed timing, SLVT share and congestion in the strip compared with release 1.1's in its run record, and the CI floorplan check of module sites
    * - E9
      - Every clk spare flip-flop is on the ungated root, so the ungated tree, which the plan otherwise keeps to the port registers, ready flip-flops and wake-up logic, must reach a module at every 32 um grid point and toggles at 1.0625 GHz through idle. The plan gives no figure for this, only a spare leakage figure that it defers to the release 1.3 record. Spare power P added to both measurements raises the idle ratio by about 0.85 P/F at the 15% limit, so spares at 1% of full-load power F use about 0.85 points of idle margin and half of the 2% limit on the workload power change, and the plan sets no bound on P. All spares are LVT, including those for hclk and register-unit fixes, whose paths have far more slack than a spare needs, so they add leakage for no timing gain.
      - medium
-     - Put the clk spare flip-flops behind one spare clock gate near the root, with its enable formed from the registered reset ORed with a tie cell and its ``SE`` on ``scan_en``, so that unused spares draw no clock power in idle. Make the hclk-side spares RVT, and give the spares' clock and leakage power as a budget in the Power section. Open: the clk spare flip-flops stay on the ungated root, as the release asks, every module is LVT, the hclk modules included, and the specification sets no budget for the spares. ``make spare-power`` measures their power on release 1.3's routed build: 0.108 mW at TT in both windows, almost all of it the spare flip-flops' clock power, which is 0.40% of the workload's standard-cell power and 0.40 points of the idle ratio of 7.8% (run record Release 1.3).
+     - Put the clk spare flip-flops behind one spare clock gate near the root, with its enable formed from the registered reset ORed with a tie cell and its ``SE`` on ``scan_en``, so that unused spares draw no clock power in idle. Make the hclk-side spares RVT, and give the spares' clock and leakage power as a budget in the Power section. Open: the clk spare flip-flops stay on the ungated root, as the release asks, every module is LVT, the hclk modules included, and the specification sets no budget for the spares. ``make spare-power`` measures their power on release 1.3's routed build: 0.105 mW at TT in both windows, almost all of it the spare flip-flops' clock power, which is 0.39% of the workload's standard-cell power and 0.39 points of the idle ratio of 7.9% (run record Release 1.3, second build).
      - The idle and workload power measurement on the routed database, with the spares' share reported and held to that budget
    * - E10
      - The plan does not say where the eight ``shd_revision`` ties and their ``spare_revision_B`` partners are placed, or what a revision change may reroute. If a tie lands under the strip below the SRAM row, where M6 gcells are full and M4 carries the codebook words, moving an ID bit's net to the spare tie needs a V1 drop and free M2 and M3 tracks at the spare's pin plus a path out of the strip, and that can force other nets to move, including the near-critical codebook-to-lane wires. After the change, the spare report's open-output check also fails on the used ``spare_revision_B`` and on the original tie, which is now open.
      - medium
-     - Place the sixteen revision ties as fixed cells beside the register unit's read multiplexer, clear of congested gcells. State that a metal-only change touches M2 to M7 and vias V1 to V6 only (no M1, cell, M8 or M9 shapes) and reroutes only the changed nets, and have the spare report accept a revision tie in either state. Done: the specification states that a change moves only the nets of the differing bits, holds every other net in place and routes the moved nets on M2 and M3 only, which is what the change script does, and the spare report checks a revision tie's value, distance and keep flag but not its output, so it accepts either state. Open: the revision ties are placed by the placer beside their loads, each spare tie within 3 um of its tie, and not as fixed cells beside the read multiplexer. Done: the trial runs as ``make revision-trial`` and passed on release 1.3's build, frozen 26 of 26 with ``base_layers`` held and equivalence 6 of 6 against the RTL with 0x03. The moved net's old and new wiring lie on M1 (the landing pads of the V1 vias on the tie pins), V1, M2, V2 and M3, so a change does touch M1 shapes at the pins, as the specification now says (run record Release 1.3).
+     - Place the sixteen revision ties as fixed cells beside the register unit's read multiplexer, clear of congested gcells. State that a metal-only change touches M2 to M7 and vias V1 to V6 only (no M1, cell, M8 or M9 shapes) and reroutes only the changed nets, and have the spare report accept a revision tie in either state. Done: the specification states that a change moves only the nets of the differing bits, holds every other net in place and routes the moved nets on M2 and M3 only, which is what the change script does, and the spare report checks a revision tie's value, distance and keep flag but not its output, so it accepts either state. Open: the revision ties are placed by the placer beside their loads, each spare tie within 3 um of its tie, and not as fixed cells beside the read multiplexer. Done: the trial runs as ``make revision-trial`` and passed on both builds of release 1.3, frozen 26 of 26 with ``base_layers`` held and equivalence 6 of 6 against the RTL with 0x03. The moved net's old and new wiring lie on M1 (the landing pads of the V1 vias on the tie pins), V1, M2, V2 and M3, so a change does touch M1 shapes at the pins, as the specification now says (run record Release 1.3).
      - ``make revision-trial``, which moves bit 0 to its spare tie (revision 0x02 to 0x03) on the release 1.3 routed database, checks the wiring and the router's rule check, streams the GDS, and runs the sign-off's frozen check (every layer held but that bit's net) and equivalence against the patched RTL. DRC, LVS and timing of the changed layout are not in it.
    * - E11
      - Equivalence is planned on netlists from which the spare flip-flops have been removed by their ``spare_`` prefix. The proof therefore covers an edited netlist rather than the handed-off one, a register wrongly given that prefix would drop out unseen, and the edit is a wrapper around a sign-off check, which the requirements rule out. The RTL check that pairs each RTL register with a netlist register is not addressed and will report every ``spare_NN_flop_clk`` and ``spare_NN_flop_hclk`` unpaired, and the spare flip-flops are left free, so the threshold-voltage recovery can swap them to RVT because of their large slack, against the plan's statement that every spare is LVT, with no check to show it.
      - medium
-     - Prove the whole netlist with ``scan_en`` and ``test_mode`` held at 0, under which the spare flip-flops reach no compared point, and give the pairing check exactly the spare report's list as its expected unpaired registers. Keep the spare flip-flops out of the Vt swap, or drop the LVT claim for them. Done in part: the sign-off's own equivalence and rtl checks judge the whole routed netlist with its spares, and both passed in release 1.3's sign-off run. The project's own proofs take the spare flip-flops out by prefix, and a spare flip-flop under another name fails the placed proof, as its bad case shows. The spare report fails a module's gate or tie of another Vt, and the specification now says that the spare flip-flops are placed LVT but left free. Open: the project's own proofs still cover an edited netlist, and nothing keeps the spare flip-flops out of the Vt changes or checks their Vt (all 66 are LVT in the release 1.3 layout).
+     - Prove the whole netlist with ``scan_en`` and ``test_mode`` held at 0, under which the spare flip-flops reach no compared point, and give the pairing check exactly the spare report's list as its expected unpaired registers. Keep the spare flip-flops out of the Vt swap, or drop the LVT claim for them. Done in part: the sign-off's own equivalence and rtl checks judge the whole routed netlist with its spares, and both passed in release 1.3's sign-off run. The project's own proofs take the spare flip-flops out by prefix, and a spare flip-flop under another name fails the placed proof, as its bad case shows. The spare report fails a module's gate or tie of another Vt. The spare flip-flops are now kept once the clock tree reaches them, so repair leaves them LVT, and the spare report fails a spare flip-flop that is not LVT (bad case ``spare_flop_rvt``) or, on a routed layout, not kept (bad case ``spare_flop_free``). Open: the project's own proofs still cover an edited netlist.
      - The sign-off's equivalence on the routed netlist with spares, the pairing check's unpaired list compared with the spare report's count, and the Vt check's list of spare cells
 
 The reviewer found no fault in a store freed and reassigned in consecutive cycles, in scan shift through the gated entries (every gate is open through its ``SE`` pin while ``scan_en`` is high), or in the first record after reset. The scan check shifts through every chain of the routed netlist, the gated entries included, and the power ratio script measures idle with every gate closed (Honshu-SHD own checks).

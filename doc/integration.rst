@@ -3,7 +3,7 @@ Honshu-SHD integration notes
 
 Honshu-SHD is delivered as a hard macro, ``honshu_shd``, placed twice on the chip, once per eye. This page gives what you need to place, supply, clock, time and test it. The behaviour at its ports is specified in the interface document (Honshu-SHD interface), and the plan of the block in the specification (Honshu-SHD specification).
 
-Release 1.3 is the tapeout base. It is built again from the RTL with release 1.2's function, and it adds spare cells for fixes in metal after tapeout (section Spare cells). Release 1.1 has release 1.0's outline, pins, SRAM places and supply pins, and releases 1.2 and 1.3 keep them, so each release replaces the one before it without a change to the chip's floorplan. Release 1.3's layout is new, and the figures on this page are its own, from its release run (run record Release 1.3), unless they name another release.
+Release 1.3 is the tapeout base. It is built again from the RTL with release 1.2's function, and it adds spare cells for fixes in metal after tapeout (section Spare cells). Release 1.1 has release 1.0's outline, pins, SRAM places and supply pins, and releases 1.2 and 1.3 keep them, so each release replaces the one before it without a change to the chip's floorplan. Release 1.3's layout is new, and the figures on this page are its own, from its release run (run record Release 1.3, second build), unless they name another release.
 
 Views
 -----
@@ -88,13 +88,13 @@ Connect every strap to the chip's grid over its whole length. The block has one 
    * - Figure
      - Value
    * - Power at full load (sustained workload window, first to last color), TT
-     - 63.0 mW, of which 26.3 mW in the standard cells and 36.7 mW in the SRAMs (an estimate from typical-only views), about 90 mA at 0.7 V (sign-off's power check)
+     - 63.4 mW, of which 26.7 mW in the standard cells and 36.7 mW in the SRAMs (an estimate from typical-only views), about 91 mA at 0.7 V (sign-off's power check)
    * - Idle power of the standard cells, clock running and no records, TT
-     - 2.103 mW, 7.8% of their 26.803 mW over the same window (own power ratio script), of which the spare cells take 0.108 mW
+     - 2.139 mW, 7.9% of their 27.233 mW over the same window (own power ratio script), of which the spare cells take 0.105 mW
    * - Static drop inside the block at full load, VDD and VSS
-     - VDD 0.84% (5.9 mV), VSS 0.66% (4.6 mV)
+     - VDD 0.84% (5.8 mV), VSS 0.69% (4.9 mV)
    * - Left for the chip's grid, each rail
-     - VDD 2.16%, VSS 2.34%
+     - VDD 2.16%, VSS 2.31%
 
 The abstract obstructs M1 to M8 over the whole outline, and M9 everywhere except the supply straps. Route no chip signal over the block. Keep other cells out of the outline.
 
@@ -111,18 +111,18 @@ Clocks
      - Skew, SS
    * - ``clk``
      - 1.0625 GHz (941 ps)
-     - 337 to 361 ps, mean 352 ps
-     - 179 to 201 ps, mean 191 ps
-     - 23.9 ps
+     - 353 to 375 ps, mean 365 ps
+     - 186 to 206 ps, mean 197 ps
+     - 22.4 ps
    * - ``hclk``
      - 400 MHz, asynchronous to ``clk``
-     - 124 to 127 ps, mean 126 ps
-     - 64 to 67 ps, mean 65 ps
+     - 122 to 126 ps, mean 125 ps
+     - 62 to 65 ps, mean 64 ps
      - 3.2 ps
 
-At TT the mean arrival at the port registers is 244 ps on ``clk`` and 84 ps on ``hclk`` (sign-off's clock report). The block's port budgets count from the mean arrival of its clock at the port registers (344 ps on ``clk`` at SS), which the timing models already contain as clock-to-output and setup times at the pin. Balance the chip's clock to each copy's ``clk`` pin. The clock arrives about 65 ps later inside the block than in release 1.0, because each residual store entry has a clock gate below its decoder's gate, and a chip balanced to release 1.0's views must be balanced again with release 1.1's. Hold at the ports depends on the chip's wires to them, which the models cannot see, so time the top flat with the routed netlist and SPEF as well as with the models.
+At TT the mean arrival at the port registers is 251 ps on ``clk`` and 82 ps on ``hclk`` (sign-off's clock report). The block's port budgets count from the mean arrival of its clock at the port registers (355 ps on ``clk`` at SS), which the timing models already contain as clock-to-output and setup times at the pin. Balance the chip's clock to each copy's ``clk`` pin. The clock arrives about 65 ps later inside the block than in release 1.0, because each residual store entry has a clock gate below its decoder's gate, and a chip balanced to release 1.0's views must be balanced again with release 1.1's. Hold at the ports depends on the chip's wires to them, which the models cannot see, so time the top flat with the routed netlist and SPEF as well as with the models.
 
-Release 1.3's clock trees are built again, and they also reach the spare flip-flops, which stand on the ungated roots of ``clk`` and ``hclk``. The ``clk`` tree is about 50 ps shorter than in releases 1.1 and 1.2 (a mean of 405 ps at SS there), so a chip balanced to release 1.2's views must be balanced again with release 1.3's.
+Release 1.3's clock trees are built again, and they also reach the spare flip-flops, which stand on the ungated roots of ``clk`` and ``hclk``. The ``clk`` tree is about 40 ps shorter than in releases 1.1 and 1.2 (a mean of 405 ps at SS there), so a chip balanced to release 1.2's views must be balanced again with release 1.3's.
 
 Resets
 ------
@@ -197,7 +197,7 @@ Scan
 
 The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``hclk`` flip-flops. The scan flip-flops have only an inverted output, so some chains invert from input to output.
 
-The table gives release 1.3's chains, from the scan check's trace of its routed netlist, beside release 1.2's. Release 1.3 is stitched again by location after global placement, and its spare flip-flops are on the chains: the one of each ``clk`` module on a ``clk`` chain, and the pair of each ``hclk`` module on chain 15, the second right after the first. No chain ends on a spare flip-flop, and each chain reaches its ``scan_out`` pin through a buffer of its own. Build the test program from release 1.3's column.
+The table gives release 1.3's chains, from the scan check's trace of its routed netlist, beside release 1.2's. Release 1.3 is stitched again by location after global placement, and its spare flip-flops are on the chains: the one of each ``clk`` module on a ``clk`` chain, and the pair of each ``hclk`` module on chain 15, the second right after the first. No chain starts or ends on a spare flip-flop, and each chain reaches its ``scan_out`` pin through a buffer of its own. Build the test program from release 1.3's column.
 
 .. list-table::
    :header-rows: 1
@@ -206,17 +206,17 @@ The table gives release 1.3's chains, from the scan check's trace of its routed 
      - Clock
      - Release 1.3
      - Release 1.2
-   * - 0 to 6, 8 to 13
+   * - 0
+     - ``clk``
+     - 843 flip-flops, inverting
+     - 839, inverting
+   * - 1 to 13
      - ``clk``
      - 844 flip-flops, non-inverting
-     - 839 (chains 0, 5, 10, inverting) or 840 (non-inverting)
-   * - 7
-     - ``clk``
-     - 845 flip-flops, inverting
-     - 840, non-inverting
+     - 839 (chains 5 and 10, inverting) or 840 (non-inverting)
    * - 14
      - ``clk``
-     - 845 flip-flops, inverting
+     - 844 flip-flops, non-inverting
      - 847, inverting
    * - 15
      - ``hclk``
@@ -228,9 +228,9 @@ Hold ``test_mode`` high and ``scan_en`` high to shift, and shift one clock at a 
 Spare cells
 -----------
 
-The block holds spare cells for fixes in metal and vias after tapeout. Every spare's instance name begins with ``spare_``, so you find them by that prefix in the routed netlist and the layout database. They stand in modules spread over the standard-cell area and near the control logic of each clock domain, and the specification gives the rule for their places and the delay that a spare gate adds (Honshu-SHD specification, section Spare cells). Release 1.3 has 62 modules, 58 for ``clk`` and 4 for ``hclk``, and the ``hclk`` modules take the lowest numbers.
+The block holds spare cells for fixes in metal and vias after tapeout. Every spare's instance name begins with ``spare_``, so you find them by that prefix in the routed netlist and the layout database. They stand in modules spread over the standard-cell area and near the control logic of each clock domain, and the specification gives the rule for their places and the delay that a spare gate adds (Honshu-SHD specification, section Spare cells). Release 1.3 has 59 modules, 55 for ``clk`` and 4 for ``hclk``, and the ``hclk`` modules take the lowest numbers.
 
-Module ``NN`` (two digits, from 00) holds the cells below. Every gate input and each flip-flop's ``D`` is tied low through one of the module's two ``TIELOx1``, whose nets are ``spare_NN_low_0`` and ``spare_NN_low_1``, and every gate output is open. The gates and ties are LVT (``_ASAP7_75t_L``) and kept from removal and resizing. The flip-flops are left free for the clock tree builder.
+Module ``NN`` (two digits, from 00) holds the cells below. Every gate input and each flip-flop's ``D`` is tied low through one of the module's two ``TIELOx1``, whose nets are ``spare_NN_low_0`` and ``spare_NN_low_1``, and every gate output is open. The gates and ties are LVT (``_ASAP7_75t_L``) and kept from removal and resizing. The flip-flops are left free for the clock tree builder and kept from resizing once the tree reaches them.
 
 .. list-table::
    :header-rows: 1

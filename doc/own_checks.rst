@@ -39,7 +39,7 @@ You can check other views by overriding the make variables, for example ``make r
 
 ``make bench-cases`` runs every bad case of the testbench (``tests/cases/bench_NAME.edit``), as the verification plan describes (Honshu-SHD verification, section Resets).
 
-Every target then runs its check once more on a bad copy of its input, kept in ``tests/cases/``, and the spare report on two. Each such run must fail with the message named on the case's ``# expect:`` line, otherwise the target fails.
+Every target then runs its check once more on a bad copy of its input, kept in ``tests/cases/``, and the spare report on seven. Each such run must fail with the message named on the case's ``# expect:`` line, otherwise the target fails.
 
 Netlist simulations
 -------------------
@@ -128,12 +128,15 @@ The report fails on any of the following:
 * a spare that belongs to no module, or no module at all,
 * spares over 2% of the standard-cell area (fill, taps and decap left out),
 * a spare gate or tie that is not LVT or not kept, an input that is not on one of its module's low tie nets (``spare_NN_low_0`` and ``_1``), or an output with a load, except on the low ties,
-* a spare flip-flop whose clock does not come from the port of its own clock through buffers and inverters alone, that is on no chain or drives its chain's ``scan_out``, or that is the second of an ``hclk`` pair (``spare_NN_flop_hclk_1``) and does not directly follow the first,
+* a low tie that drives more than 14 pins, or, on a routed database, whose net has no wiring,
+* a spare flip-flop whose clock does not come from the port of its own clock through buffers and inverters alone, that is on no chain, follows its chain's ``scan_in`` or drives its ``scan_out``, that is the second of an ``hclk`` pair (``spare_NN_flop_hclk_1``) and does not directly follow the first, that is not LVT, or, on a routed database, that is not kept,
 * a module with other than one flip-flop (``clk``) or two (``hclk``),
 * a control flip-flop more than 20 um, along x plus y, from the centre of the nearest module with a flip-flop of its clock,
 * a revision bit with no spare tie, with a spare tie of the same value or more than 3 um away, or with either cell not kept, and other than eight spare revision ties.
 
-The control flip-flops are those of the register unit, the record queue, the residual buffer, the decoders (except their residual stores and line data), the codebook store, the sequencer and the color queue. The report reads names, places and connections. It does not route or time anything.
+The control flip-flops are those of the register unit, the record queue, the residual buffer, the decoders (except their residual stores and line data), the codebook store, the sequencer and the color queue. The report reads names, places, connections and whether a net has wiring. It does not route or time anything. The spare flip-flops are kept only from the clock tree stage on, so on a placed database the report says that it checks neither their keep flag nor the tie nets' wiring.
+
+``make reserve-report`` (``flow/reserve_report.tcl``) gives the setup slack that the routed layout keeps for fixes from the spares. It extracts the final database, reads the functional constraints and the layout's reserve (``constraints/reserve.sdc``), and reports at SS the worst path into the decoder control registers and the worst path into the record and color queues' handshake registers, from registers and from the ports. It fails when either of the first two keeps less than its reserve (60 and 200 ps), or when a group has no timed path. The ports' paths are reported only. Its bad case, ``reserve_raised.env``, raises every requirement by 1 ns and must fail with ``keeps less than``. The figures are the flow's timing, not sign-off's, and the report is not part of ``make own-checks``.
 
 Bad inputs
 ----------
@@ -165,8 +168,23 @@ Bad inputs
    * - ``spare_pair_reversed.tcl``
      - The names of the two flip-flops of the first ``hclk`` spare pair swapped, so that the second stage shifts first
      - ``does not follow``, naming the pair
+   * - ``spare_flop_first.tcl``
+     - The scan input of the first ``clk`` spare flip-flop moved onto ``scan_in[0]``
+     - ``starts its chain``
+   * - ``spare_flop_rvt.tcl``
+     - The first ``clk`` spare flip-flop swapped to its RVT twin
+     - ``flop_clk_0 is not of Vt``
+   * - ``spare_tie_overloaded.tcl``
+     - Every input of module 00 moved onto its first low tie, which then drives 27 pins
+     - ``above the tie fanout``
+   * - ``spare_flop_free.tcl``
+     - The keep flag of the first ``clk`` spare flip-flop cleared (routed database only)
+     - ``flop_clk_0 is not kept``
+   * - ``spare_tie_unrouted.tcl``
+     - The wiring of ``spare_00_low_0`` removed (routed database only)
+     - ``is not routed``
 
-The ``.edit`` cases are sed scripts applied to a copy of the netlist. The ``.tcl`` cases edit a copy of the database. The two spare cases change a connection or two names only, and the report reads no wiring, so their copies are not routed again.
+The ``.edit`` cases are sed scripts applied to a copy of the netlist. The ``.tcl`` cases edit a copy of the database. The spare cases change a connection, a name, a cell, a flag or one net's wiring, and lift a kept cell's flag only for their edit, so their copies are not routed again. On a placed database the last two cases are not run, and the target says so.
 
 What is not checked
 -------------------
@@ -176,6 +194,6 @@ What is not checked
 * Resets longer than the minimum, or released in other orders and at other offsets.
 * Glitch power. Activity comes from a simulation without delays.
 * The SRAMs' own power, which the ratio leaves out as the specification does.
-* The threshold voltage of the spare flip-flops and of the revision's spare ties, the fanout of the spare tie cells and whether every spare input has a routed tie connection. The spare report checks none of these.
-* A spare flip-flop first on its chain, right after ``scan_in``, which the spare report accepts.
+* The threshold voltage of the revision's spare ties, which the spare report does not check.
+* Whether the wiring of a spare tie net reaches every pin. The report only checks that the net has wiring, and leaves open connections to the router's check and sign-off's.
 * A fix that takes spare cells. No check runs on a layout with a spare in use.

@@ -258,11 +258,11 @@ Once the base layers are on masks, a fix can change only metal and vias, so the 
      - 1
      - a constant 1 for a fix
 
-The gates and ties of a module are LVT, like the datapath, so a spare gate is as fast as the logic that it joins. The spare flip-flops are placed LVT like every other flip-flop, but they are left free, so repair may resize them or change their threshold voltage. The revision's spare ties take the threshold voltage of the tie beside which they stand (section Revision). A tied-off gate does not switch.
+The gates and ties of a module are LVT, like the datapath, so a spare gate is as fast as the logic that it joins. The spare flip-flops are placed LVT like every other flip-flop and left free until the clock tree reaches them. From then on they are kept, so that repair neither resizes them nor changes their threshold voltage. The revision's spare ties take the threshold voltage of the tie beside which they stand (section Revision). A tied-off gate does not switch.
 
-Clk modules stand on a grid of 32 um over the core, at every grid point that lies at least 2 um from an SRAM. More clk modules are then added near the control logic until every clk control flip-flop lies within 15 um, measured along x plus y, of a clk module. Each added module goes to the mean place of the uncovered flip-flops near the first uncovered one, or to that flip-flop's place where the mean falls out of reach or on an SRAM. Hclk modules are placed the same way around the hclk control flip-flops, and more are added at the hclk control flip-flop farthest from them until there are at least four, so that a new status bit finds its synchronizer. The control flip-flops are every register of the register unit, the record queue, the residual buffer, the decoders' control (every decoder register except the residual stores and the line data), the codebook store, the sequencer and the color queue. Legalization and the clock tree move cells a little, so the built layout is held to 20 um. The release 1.3 layout has 62 modules, 58 clk and 4 hclk.
+Clk modules stand on a grid of 32 um over the core, at every grid point that lies at least 2 um from an SRAM. More clk modules are then added near the control logic until every clk control flip-flop lies within 15 um, measured along x plus y, of a clk module. Each added module goes to the mean place of the uncovered flip-flops near the first uncovered one, or to that flip-flop's place where the mean falls out of reach or on an SRAM. Hclk modules are placed the same way around the hclk control flip-flops, and more are added at the hclk control flip-flop farthest from them until there are at least four, so that a new status bit finds its synchronizer. The control flip-flops are every register of the register unit, the record queue, the residual buffer, the decoders' control (every decoder register except the residual stores and the line data), the codebook store, the sequencer and the color queue. Legalization and the clock tree move cells a little, so the built layout is held to 20 um. The release 1.3 layout has 59 modules, 55 clk and 4 hclk.
 
-Each spare flip-flop is a scan flip-flop on the ungated root of ``clk`` or ``hclk``, with ``SE`` on the scan enable, and the scan stitch takes it into a chain of its domain. The stitch puts the two flip-flops of an hclk module on one chain, the first stage right before the second, so that the pair shifts as a synchronizer would. It ends every chain on a flip-flop that is no spare and samples its own domain. A fix that takes a spare flip-flop therefore finds it clocked and scanned.
+Each spare flip-flop is a scan flip-flop on the ungated root of ``clk`` or ``hclk``, with ``SE`` on the scan enable, and the scan stitch takes it into a chain of its domain. The stitch puts the two flip-flops of an hclk module on one chain, the first stage right before the second, so that the pair shifts as a synchronizer would. It starts every chain on a flip-flop that is no spare, and ends it on one that is no spare and samples its own domain. A fix that takes a spare flip-flop therefore finds it clocked and scanned.
 
 .. list-table:: Fixes that the spares serve
    :header-rows: 1
@@ -310,11 +310,13 @@ A spare gate at the full reach adds two wires of up to 20 um and one gate to a p
    * - Every path into a decoder control register (every decoder register except the residual stores and the line data)
      - one spare gate
      - at least 60 ps
-   * - Every path into a handshake register of the record queue or the color queue (their port, ready, valid and count registers)
+   * - Every path from a clk register into a handshake register of the record queue or the color queue (their port, ready, valid and count registers)
      - a compare of up to four bits
      - at least 200 ps
 
-The hclk paths have far more than that. Release 1.3 reserves no slack for these fixes, and a few of its decoder control and record queue paths have less (run record Release 1.3, section Slack for fixes). A fix on such a path must take a nearer spare or move the logic to a later cycle.
+The hclk paths have far more than that. The paths from the ports into the handshake registers are not held to the table. Their budgets are those of section Port timing, and the hold delay that a port path needs at FF, with a minimum input delay of 0, takes much of what the budget leaves at SS, so ``rec_valid`` reaches ``hold_data`` with about 40 ps. A compare of a record field is therefore made on the registered field, one cycle later, and a fix on a port path must take the spare nearest to the port register.
+
+The layout keeps the table's slack with constraints of its own (``constraints/reserve.sdc``), which it reads after the layout constraints. They give every decoder control register a setup uncertainty 60 ps above the clock's, and hold every path from a clk register into a handshake register to the period less 200 ps, clock latency, uncertainty and setup included. Sign-off and the hand-off views time the same paths with the mode's constraints only. Release 1.3's first build had no reserve, and 11 of its decoder control flip-flops kept less than 60 ps (run record Release 1.3, section Slack for fixes).
 
 The spares are made in the hook after the main global placement (``flow/spares.tcl``), ahead of the scan stitch, which runs there too so that the chains follow the final global placement. The gates, ties and their nets are kept from removal and resizing. The flip-flops are left free, because the tree builder must reach them. Detailed placement then legalizes each module close to its site. Every spare is named with the prefix ``spare_``, and modules are numbered from 00, the hclk modules first.
 
@@ -336,7 +338,7 @@ The spares are made in the hook after the main global placement (``flow/spares.t
    * - Spare ties of the revision
      - ``spare_revision_B``, with B the ``ID`` bit
 
-``make spare-report`` lists the spares of the built layout and fails on any of the checks below. It also runs on two bad copies, one with a spare flip-flop moved below a clock gate and one with an hclk pair in reverse order, and each must fail.
+``make spare-report`` lists the spares of the built layout and fails on any of the checks below. It also runs on seven bad copies, one for each kind of fault that the checks below name, and each must fail.
 
 .. list-table:: Checks of the spare report
    :header-rows: 1
@@ -346,9 +348,9 @@ The spares are made in the hook after the main global placement (``flow/spares.t
    * - Area of all spares
      - at most 2% of the standard-cell area, without fill, taps and decap
    * - Gates and ties of a module
-     - LVT and kept, every input on one of the module's tie nets, every output open but those of the ``TIELOx1``
+     - LVT and kept, every input on one of the module's tie nets, every output open but those of the ``TIELOx1``, at most 14 pins on each ``TIELOx1``, and each tie net routed
    * - Flip-flops of a module
-     - one in a clk module and two in an hclk module, each on the ungated root of its domain and on a chain, none at the end of its chain, and each second stage right behind its first
+     - one in a clk module and two in an hclk module, each LVT, kept once routed, on the ungated root of its domain and on a chain, at neither end of its chain, and each second stage right behind its first
    * - Reach
      - every control flip-flop within 20 um, along x plus y, of the centre of a module of its domain
    * - Revision ties

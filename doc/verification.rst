@@ -358,7 +358,7 @@ The spare cells have no partner in the synthesized netlist, and each check treat
    * - Own clock report
      - The spare flip-flops' clock pins count among their clock's flip-flops.
    * - Spare report (``make spare-report``)
-     - Checks the spares themselves, with two bad cases.
+     - Checks the spares themselves, with seven bad cases.
 
 ``make revision-trial`` sets revision 0x03 on a copy of the routed layout, to show that a revision is a change of metal and vias. It applies the RTL change (``IDENTIFIER`` 0x53484403) to a copy of the sources and synthesizes it as the reference. On a copy of the final DEF it moves the net of ``ID`` bit 0 from its low tie to the spare high tie beside it, routes that net alone on M2 and M3, with V1 vias down to the tie pins, while every other net is held as an obstacle, and splices the new wiring into the DEF. The copy must have no wiring faults and no routing violations, and it is streamed to GDS. Two checks of the sign-off then judge it, and both must pass. The frozen check compares it with release 1.3's final DEF, keeps the base layers and holds every layer except that one net. Equivalence proves it against the synthesized RTL with 0x03. The trial is not a release. Neither the sign-off nor CI runs it. The testbench, which expects 0x02, is not run on the copy, and the trial runs no timing, DRC, LVS or spare report. The run record Release 1.3 gives its result.
 
