@@ -3,6 +3,8 @@ Release 1.3
 
 Release 1.3 is the tapeout base. Its RTL holds release 1.2's function (the idle flag and revision 0x02), with ``ID`` bits 7:0 on eight kept tie cells, and the layout is built again from that RTL with the floorplan, pins, SRAM places, grid and clock plan of release 1.1. Spare cells for fixes in metal are added after global placement. This record gives the spare plan's figures, the closure, power, drop and threshold voltage before and after the spares, the slack that fixes find, the trial metal-only change to revision 0x03, the layout with the spares marked, and the release run.
 
+This first build was signed off and then built again before hand-off, with slack kept for fixes from the spares and the further spare checks of design review rows E6, E7 and E11. The second build is the release, and the run record Release 1.3, second build, gives it. The figures below are the first build's.
+
 Every figure below comes from one build, the clean clone of commit b8a0327 described under Release run, unless a row names another run. The working build of the same commit gave a byte-identical ``final.def`` and identical views.
 
 Spare plan and its figures
@@ -228,7 +230,7 @@ The specification asks for about 60 ps of setup slack at SS on a decoder control
      - 125.9 ps on ``clk``, 560.7 ps on ``hclk``
      - 
 
-Most decoder control paths keep the 60 ps, but 11 flip-flops do not, and no handshake group keeps 200 ps at its worst endpoint. A fix on those endpoints has to take a spare closer than the full reach, split the logic over a cycle, or wait for a base-layer change. The release reserves no slack for fixes, and the review rows E1 and E3 stay open.
+Most decoder control paths keep the 60 ps, but 11 flip-flops do not, and no handshake group keeps 200 ps at its worst endpoint. A fix on those endpoints has to take a spare closer than the full reach, split the logic over a cycle, or wait for a base-layer change. This build reserves no slack for fixes. The second build does (run record Release 1.3, second build, section Slack for fixes).
 
 Trial metal-only change
 -----------------------
@@ -269,11 +271,11 @@ Mutant 30
 Layout
 ------
 
-.. image:: layout_release_1_3.png
+.. image:: layout_release_1_3_first.png
 
 The spares (magenta, each module ringed) stand on the 32 um grid over the logic band and in the pin channels between SRAM pairs, with more near the record intake, the decoders' control and the register unit in the south-west. The four ``hclk`` modules and the revision's spare ties sit by the register unit. The units themselves lie as in release 1.1.
 
-.. image:: layout_congestion.png
+.. image:: layout_congestion_1_3_first.png
 
 Global-route congestion at the clock-tree stage is like release 1.1's. On M6, 289 gcells are at 90% or more (release 1.1: 415), and the three largest groups, 79, 41 and 38 gcells, lie in the strip under the codebook row at y = 62.7 to 65.5 um, where the captured codebook words run to the lanes. No gcell is over capacity.
 

@@ -123,3 +123,12 @@ Each row is one run of the flow. WNS and TNS are setup at SS in the functional m
      - 0
      - 0 router, 0 DRC deck markers
      - 21,056 (cells and SRAMs)
+   * - Release 1.3, second build (release_1_3_second_build.rst)
+     - 77d9a4f, clean checkout
+     - every stage from synthesis with the spares and the slack reserve, views, whole sign-off, SIGNOFF PASS, own checks pass
+     - +37.7 (sign-off, SS)
+     - 0
+     - +11.2 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC deck markers
+     - 21,155 (cells and SRAMs)
