@@ -6,7 +6,7 @@ Honshu-SHD is the spherical-harmonic color decoder of a splatting headset SoC: a
 
 ## Status
 
-Release 1.3, the tapeout base, is **signed off**. Its RTL carries release 1.2's function (the idle flag and revision 0x02), with `ID` bits 7:0 on kept tie cells, and its layout is built again from the RTL with 59 spare modules for fixes in metal and with setup slack kept for such fixes (specification, sections Spare cells, Revision and Releases). This is release 1.3's second build. The first, of commit `b8a0327`, was signed off too, but kept no slack for fixes (run record "Release 1.3"). A clean clone of commit `77d9a4f`, with an empty build folder and the locked files beside it, gave with `make signoff THREADS=8 SIGNOFF_ARGS="-j 4 --record"` SIGNOFF PASS in the functional and scan shift modes (29 checks passed, rebuilt and rtl among them; record not applicable in the recording run) and every own check passing, each bad case failing with its message, in 52 minutes. The recorded `runs/signoff.csv` was committed as `c6e0116`, and `signoff run signoff/honshu_shd.toml --release -j 4` on the same build then gave SIGNOFF PASS (30 passed). Every figure below comes from that build (run record "Release 1.3, second build"), unless its source names another run.
+Release 1.3, the tapeout base, is **signed off**. Its RTL carries release 1.2's function (the idle flag and revision 0x02), with `ID` bits 7:0 on kept tie cells, and its layout is built again from the RTL with 59 spare modules for fixes in metal and with setup slack kept for such fixes (specification, sections Spare cells, Revision and Releases). This is release 1.3's second build. The first, of commit `b8a0327`, was signed off too, but kept no slack for fixes (run record "Release 1.3"). A clean clone of commit `77d9a4f`, with an empty build folder and the locked files beside it, gave with `make signoff THREADS=8 SIGNOFF_ARGS="-j 4 --record"` SIGNOFF PASS in the functional and scan shift modes (29 checks passed, rebuilt and rtl among them; record not applicable in the recording run) and every own check passing, each bad case failing with its message, in 52 minutes. The recorded `runs/signoff.csv` was committed as `c6e0116`, and `signoff run signoff/honshu_shd.toml --release -j 4` on the same build then gave SIGNOFF PASS (30 passed). Every figure below comes from that build (run record "Release 1.3, second build"), unless its source names another run. The reserve, spare power and revision trial figures were taken on the working build of `79cec8d`, whose final DEF is byte for byte the release build's.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
