@@ -3,7 +3,7 @@ Release 1.3, second build
 
 The first build of release 1.3 (commit b8a0327, run record Release 1.3) was signed off, but it kept no slack for fixes from the spares: 11 decoder control flip-flops had less than the 60 ps that the specification gives one spare gate, and the record and color queues' handshake registers less than the 200 ps of a four-bit compare. A spare flip-flop could also start a chain, the spare flip-flops were free to be resized, and nothing checked their threshold voltage or the spare ties' fanout and wiring. Once the base layers are on masks none of this can change, so release 1.3 was built again from the same RTL before hand-off. This record gives what changed, the runs that led to it and the second build's figures against the first's.
 
-Every figure of the second build comes from the clean clone of commit 77d9a4f described under Release run, unless a row names another run. Its final DEF is byte for byte that of the working build of the same commit, on which the spare power, unit power, reserve and revision figures were taken.
+Every figure of the second build comes from the clean clone of commit 77d9a4f described under Release run, unless a row names another run. Its final DEF is byte for byte that of the working build of 79cec8d, on which the spare power, unit power, reserve and revision figures were taken.
 
 What changed
 ------------
