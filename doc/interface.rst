@@ -246,8 +246,8 @@ The AHB-Lite slave decodes ``ahb_addr[11:0]``. A transfer starts on an ``hclk`` 
      - ``ID``
      - hclk
      - RO
-     - 0x53484402
-     - Block identifier. Bits 7:0 are the revision (see Revision).
+     - 0x53484403
+     - Block identifier. Bits 7:0 are the revision (see Revision). Release 1.4 reads 0x53484403, releases 1.2 and 1.3 0x53484402.
    * - 0x004
      - ``CONFIG``
      - hclk
@@ -259,7 +259,7 @@ The AHB-Lite slave decodes ``ahb_addr[11:0]``. A transfer starts on an ``hclk`` 
      - hclk
      - RO
      - see contents
-     - bit 0 ``CLK_RESET``: the clk domain is in reset, as seen in hclk. Bit 1 ``IDLE`` (from release 1.2): the clk domain holds no work, as seen in hclk (see Idle flag).
+     - bit 0 ``CLK_RESET``: the clk domain is in reset, as seen in hclk. Bit 1 ``IDLE`` (from release 1.2): the clk domain holds no work, as seen in hclk (see Idle flag). Bit 2 ``ERROR`` (from release 1.4): an error has been counted since the last ``CLEAR`` or clk reset, as seen in hclk (see Error flag).
    * - 0x00C
      - ``SCRATCH``
      - hclk
@@ -313,7 +313,7 @@ The AHB-Lite slave decodes ``ahb_addr[11:0]``. A transfer starts on an ``hclk`` 
      - clk
      - WO
      - 0
-     - Writing 1 to bit 0 sets the six counters to 0. Reads return 0.
+     - Writing 1 to bit 0 sets the six counters to 0, and from release 1.4 clears ``STATUS.ERROR``. Reads return 0.
 
 The counters are 32 bits wide and wrap. ``STATUS.CLK_RESET`` is not cleared by ``hresetn``: it always follows the clk domain, so a clk-register access in the first cycle after ``hresetn`` is served normally, after wait states.
 
@@ -350,6 +350,32 @@ After the last color or the last beat, with nothing else arriving, ``IDLE`` read
 
 While ``clk`` is stopped, the flag keeps the value that it had when the clock stopped. Stopping and restarting ``clk`` changes no state of the block, so the next record after a restart is decoded as it would have been without the stop. The integration notes give the sequence for stopping the clock.
 
+Error flag
+----------
+
+``STATUS.ERROR`` (from release 1.4) tells firmware in one zero-wait read whether a view tile had an error, where it would otherwise read ``FORMAT_ERRORS`` and ``LOAD_ERRORS``, two clk registers with wait states each, which cannot be read at all while ``clk`` is stopped. Releases 1.0 to 1.3 read bit 2 as 0.
+
+The flag is sticky. It is set by every event that ``FORMAT_ERRORS`` or ``LOAD_ERRORS`` counts: a color taken on the color port with its format error bit, and a codebook beat with a wrong ``cb_tlast``. Both events in one clk cycle set it once. It is cleared by the clk domain's reset and by a write of 1 to bit 0 of ``CLEAR``, at the clk edge at which the counters go to 0. A clear and an error in the same clk cycle leave the flag at 0, as they leave the counter at 0: the clear wins. ``ERROR`` therefore reads 1 exactly when an error has been counted since the last clear or reset, the counters' wrap aside. ``hresetn`` does not touch the flag, since neither the clk side nor its synchronizer is in the hclk reset, so a ``STATUS`` read in the first cycle after ``hresetn`` returns what the clk domain holds.
+
+The flag is formed in the clk domain on the ungated ``clk`` and crosses to hclk through a two-stage synchronizer without a reset, like ``IDLE``. A ``STATUS`` read takes it at the read's address phase, with zero wait states, also while ``clk`` is stopped, when it keeps the value that it had when the clock stopped. ``ERROR`` reads 0 in every read in which ``CLK_RESET`` reads 1. It appears at ``STATUS`` alone: every other address, used or not, reads as in release 1.3. Its timing is counted at the block's pins, from the ``clk`` edge at which the counters count the error or go to 0 to the ``hclk`` edge of the read's address phase. ``FORMAT_ERRORS`` counts a color at the first ``clk`` edge after the one at which the color port takes it. The bounds allow for the crossing's delay, which the constraints hold to one ``clk`` period, and for the clock latency inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``ERROR`` reads the new value in every read from
+     - ``ERROR`` reads the new value in no read before
+   * - An error is counted: ``ERROR`` becomes 1
+     - 2 ``clk`` cycles plus 4 ``hclk`` cycles later
+     - 1 ``hclk`` cycle later
+   * - ``CLEAR`` is served with bit 0 at 1, and no error is counted after it: ``ERROR`` becomes 0
+     - 2 ``clk`` cycles plus 4 ``hclk`` cycles later
+     - 1 ``hclk`` cycle later
+
+Between the bounds a read can return either value. A ``STATUS`` read right behind the ``CLEAR`` write can therefore still return ``ERROR`` = 1, because the write completes once the clk domain's acknowledge has crossed to hclk, which is about as long as the flag's crossing. Firmware that clears and then tests the flag waits 2 ``clk`` cycles plus 4 ``hclk`` cycles after the write completes, which covers both crossings.
+
+After the clk domain leaves reset, ``ERROR`` reads 0 until an error is counted. The flag is 0 from the first ``clk`` edge in reset, so the minimum ``rst_n`` of 8 ``hclk`` cycles has flushed its synchronizer before ``CLK_RESET`` falls. An error in the first ``clk`` cycle after reset is counted and sets the flag like any other.
+
 Revision
 --------
 
@@ -373,8 +399,11 @@ Revision
    * - 1.3
      - 0x53484402
      - Nothing new (release 1.2's function, built again with spare cells)
+   * - 1.4
+     - 0x53484403
+     - ``STATUS.ERROR``, made in metal and vias on release 1.3's layout
 
-Release 1.3 has nothing new at the ports or registers, and ``ID`` reads 0x53484402 as in release 1.2. Firmware that uses ``IDLE`` therefore checks for a revision of 0x02 or more.
+Release 1.3 has nothing new at the ports or registers, and ``ID`` reads 0x53484402 as in release 1.2. Firmware that uses ``IDLE`` therefore checks for a revision of 0x02 or more, and firmware that uses ``ERROR`` for 0x03 or more.
 
 Each revision bit is driven by a tie cell of its own, with a spare tie of the other value beside it. A later fix made in metal and vias only can therefore set a new revision, and it does so when it changes what firmware can see.
 
@@ -388,6 +417,10 @@ Where requests meet
      - Outcome
    * - A counter event and a ``CLEAR`` write in the same clk cycle
      - The clear wins and the event is not counted.
+   * - An error and a ``CLEAR`` write in the same clk cycle (from release 1.4)
+     - The clear wins: the error is not counted and ``STATUS.ERROR`` is 0.
+   * - A format error and a load framing error in the same clk cycle (from release 1.4)
+     - Each counter counts its own event, and ``STATUS.ERROR`` is set once.
    * - A counter read and a counter event in the same clk cycle
      - The read returns the value before the event.
    * - A record of a load that is not ready yet

@@ -272,7 +272,7 @@ Each spare flip-flop is a scan flip-flop on the ungated root of ``clk`` or ``hcl
      - Spares
    * - A new sticky ``STATUS`` bit (bit 2), set by a clk event, cleared by the clk domain's reset and by ``CLEAR``, and read over AHB
      - clk and hclk
-     - In a clk module, the ``SDFHx1``, which holds the bit's complement so that its ``QN`` is the bit, with D = OAI21(``QN``, set, not clear) on the ``OAI21x1``, and an ``INVx2`` that makes the active-low clear from the counters' clear. A second ``INVx2`` is needed only where the set event exists in low polarity alone. In an hclk module, both ``SDFHx1`` as the synchronizer, whose second stage gives the bit true on its ``QN``, and the ``AO22x1`` on the D of bit 2 of the read data, with the old D and the ``TIEHIx1`` on one term and the bit and the ``STATUS`` select on the other. Where the layout holds no net for that select, an ``OR4x1`` and an ``INVx2`` of the same module form it from the inverted read strobe of the hclk registers (addresses 0x000 to 0x00C), the inverted address bit 3 and address bit 2.
+     - In a clk module, the ``SDFHx1``, which holds the bit's complement with a reset value of 1, so that its ``QN`` is the bit, with D = OAI21(``QN``, set, not clear) on the ``OAI21x1``, and an ``INVx2`` that makes the active-low clear from the net that carries the counters' clear ORed with the reset. A single set event goes to the ``OAI21x1`` directly. Two events are joined by a ``NAND2x1`` of their inverted nets (the ``QN`` of their registers), or by the ``OR4x1`` with its other inputs tied low where the layout holds them true only. In an hclk module, both ``SDFHx1`` as the synchronizer: the first stage takes the bit from the clk flip-flop's ``QN`` and holds it, and the second takes the first stage's ``QN`` and holds its complement, so that its own ``QN`` gives the bit true. The ``AO22x1`` drives the D of bit 2 of the read data, with the old D and the ``TIEHIx1`` on one term and the bit and the ``STATUS`` select on the other. The select is high for a read of the hclk registers (a local read with address bits 11:4 at 0), address bit 3 at 1, address bit 2 at 0 and ``CLK_RESET`` at 0. The ``OR4x1`` of the same module forms its complement from the inverted read strobe, the inverted address bit 3, address bit 2 and ``CLK_RESET``, and the module's ``INVx2`` turns it into the select. An ``XOR2x1`` with one input on the ``TIEHIx1`` gives a term that the layout holds in the wrong polarity only.
    * - An extra term in a decoder's control, such as a further stall condition
      - clk
      - a ``NAND2x1`` or ``NOR2x1``, with an ``INVx2`` where the term's polarity does not fit, or the ``AO22x1`` and an ``INVx2`` for the inverted select where the fix chooses between two conditions
@@ -294,6 +294,8 @@ Each spare flip-flop is a scan flip-flop on the ungated root of ``clk`` or ``hcl
    * - A flip-flop on a branch below a second-level gate (a residual store entry, a record word, a staged line slot or the lanes' codebook words)
      - clk
      - the same cells and a ``NAND2x1`` of the unit's and the register's enables, which gives the inverted enable, with one ``INVx2`` turning it into the enable and the other giving q, all from one module
+
+Release 1.4 makes this fix as ``STATUS.ERROR``, with the two error counters' events as the set, and the release 1.3 layout holds every net that the recipe above taps (section Release 1.4). The recipe's first form had one set input, no ``CLK_RESET`` term in the select, and a select from the read strobe without address bits 11:4, so it would have shown the bit at unused addresses such as 0x038 and, for about one ``hclk`` cycle after the clk domain enters reset, together with ``CLK_RESET`` = 1. It was corrected before the change was scripted.
 
 The sticky bit clears on the clk domain's registered reset and on a write of 1 to bit 0 of ``CLEAR``, together with the counters, because bit 0 is the only write-data bit that the register bridge carries into clk. The decode term is the bridge's serve strobe ANDed with a write, clk register index 7 (``CLEAR``) and write-data bit 0. The register unit ORs it with the reset to clear its counters, and the release 1.3 layout carries that OR on one net, which the ``INVx2`` taps. Where a layout does not, the same clk module forms the active-low clear from the bridge's held index, data bit and write flag with the ``OR4x1`` and a ``NOR2x1``, joins the serve strobe with a ``NAND2x1`` and an ``INVx2``, and merges the reset in the second ``NOR2x1``, whose output goes to the ``OAI21x1`` directly. The synchronizer has no reset, like the one of ``IDLE``.
 
@@ -388,7 +390,41 @@ Releases
    * - 1.3
      - spare cells and the tie-cell revision, with release 1.2's function in the RTL
      - from the RTL, as the tapeout base
+   * - 1.4
+     - ``STATUS.ERROR`` and revision 0x03
+     - metal-only ECO on release 1.3's routed layout, from its spare cells
 
 Release 1.3 is the tapeout base. Its RTL holds release 1.2's function: the idle count, flag and synchronizer in the register unit, and the revision 0x02. Its floorplan, pins, SRAM places, power grid and clock plan are release 1.1's, and its layout adds the spare modules and the revision's spare ties (sections Spare cells and Revision). A revision after tapeout is a metal-only change of this layout.
 
 The idle flag is formed in the register unit from signals that already cross it. A 6-bit count, on the counters' clock gate, goes up on ``record_accepted`` and down on ``color_sent``, which are both registered pulses. The gate already opens on either event and while the domain is in reset, so the count needs no gate of its own. A flip-flop on the ungated ``clk`` holds ``idle``, which is 1 out of reset with a count of 0 and neither bank in the loading state, and a two-flop synchronizer on ``hclk`` takes it to the read multiplexer. The synchronizer has no reset, like the one of ``CLK_RESET``, and the bit that ``STATUS`` returns is the synchronized flag gated by ``CLK_RESET``.
+
+Release 1.4
+-----------
+
+Release 1.4 adds ``STATUS.ERROR`` (Honshu-SHD interface, section Error flag) and sets the revision to 0x03, in metal and vias only, on release 1.3's routed layout. No cell is added, removed, moved, resized or swapped, fill included.
+
+A change after tapeout follows one rule. The base's RTL, constraints, flow scripts and synthesis settings stay as they are, so that make rebuilds the base's routed database exactly. The change is a script on that database, and the RTL and test changes are patches in ``eco/`` that make applies to a copy of the sources. The changed block has a sign-off configuration of its own, named for its revision, with the same locked limits, a frozen table that holds the base's cells and every wire but those of the touched nets, and its own targets. The base's final layout has a fingerprint (every cell, place, net and wire), taken once on a clean build of the base and committed, and make checks each rebuilt base against it before the change runs.
+
+The RTL patch (``eco/error_flag_rtl.patch``) writes each new register as its spare flip-flop holds it, because the spare flip-flops have an inverted output only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Holds
+     - Input
+   * - ``u_regs.error_n``
+     - ``clk``
+     - the complement of the flag, 1 after reset and ``CLEAR``
+     - OAI21 of the flag (its own ``QN``), the set and the active-low clear
+   * - ``u_regs.u_error_sync.stage1``
+     - ``hclk``
+     - the flag
+     - ``QN`` of ``u_regs.error_n``
+   * - ``u_regs.u_error_sync.stage2_n``
+     - ``hclk``
+     - the complement of the first stage
+     - ``QN`` of ``u_regs.u_error_sync.stage1``
+
+The ECO script finds every net that it joins by query on the base layout: the two events by the registers that drive them (``u_back_end.u_color_queue.color_error`` and ``u_back_end.u_codebook.load_framing_error``, whose ``QN`` nets carry them inverted), the counters' clear as the OR gate that joins the reset with the ``CLEAR`` decode of the bridge's held registers, the D of ``u_regs.read_data[2]``, the read strobe of the hclk registers, the address bits and ``CLK_RESET`` by what drives them. It takes each spare gate from the nearest module that still has one, and the flip-flops from the nearest module of their domain, and writes which spare stands for which register or gate in ``eco/spares_used.tsv``. It moves ``ID`` bit 0 to its spare high tie. It takes each used input off its tie net, connects the new nets, and leaves the unused inputs of a used gate on their tie. Only the touched nets are routed again, with every other wire held in place.

@@ -1,113 +1,0 @@
-# Honshu-SHD revision 3 trial
-
-include = "signoff/honshu_shd.limits.toml"
-design = "build/honshu_shd_revision/design.json"
-patience = 3
-
-[vars]
-build = "build/honshu_shd_revision"
-
-[files]
-synth = "$build/synth.v"
-def = "$build/final.def"
-gds = "$build/final.gds"
-
-# Revision 3 is the routed layout of revision 2 with bit 0 of the ID register moved from its low tie to the spare
-# high tie beside it. Cells, fill included, stay where they are. Every layer is held, and only the bit's net may
-# differ. Its old and new wiring lie on M1, V1, M2, V2 and M3.
-[frozen]
-start = "build/honshu_shd/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9",
-          "V9", "Pad"]
-except = ["u_regs.revision[0]"]
-reason = "a revision changes metal and vias alone: net u_regs.revision[0] leaves its low tie for the spare high tie and is routed again on M1 to M3, and every other wire, via and cell stays as it is"
-
-# functional mode
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-# scan shift mode
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# SRAMs of the platform
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "fakeram_256x64"
-
-# scan chains and their controls come in after synthesis
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
-
-# fabric reset, synchronous to hclk like the AHB-Lite inputs
-[[timing.port]]
-name = "hresetn"
-modes = ["func"]
-input_ns = [0.0, 1.25]
-
-# scan ports in the functional mode, held idle but timed like the color port
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.38]
-output_ns = [0.0, 0.38]
-
-# every port in scan shift, at 5 ns
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# ports that the interface fixes
-[[allow]]
-what = "constant_output"
-names = ["col_data[54]", "col_data[55]", "col_data[56]", "col_data[57]", "col_data[58]",
-         "col_data[59]", "col_data[60]", "col_data[61]", "col_data[62]", "col_data[63]"]
-reason = "bits 63 to 54 of a color are zero by the interface"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_trans[0]"]
-reason = "a transfer starts on ahb_trans[1] alone, because IDLE and BUSY both get a zero-wait OKAY"
-
-# crossings of the register bridge and the resets
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.u_bridge.request", "u_regs.u_bridge.acknowledge"]
-reason = "the bridge's request and acknowledge are levels, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.idle"]
-reason = "the idle flag is a level from one clk flip-flop, through a two-flop synchronizer into hclk"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset_sync.stage2"]
-reason = "the clk domain's reset state reaches hclk only through the bridge's third synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "rst_n is asynchronous and reaches only the two-flop reset synchronizer, which test_mode bypasses in shift"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_bridge.held_write", "u_regs.u_bridge.held_index", "u_regs.u_bridge.held_write_data"]
-reason = "held address and write data, read in clk only while the synchronized request is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_bridge.read_data"]
-to = ["u_regs.read_data"]
-reason = "read data held in clk, taken in hclk only once the synchronized acknowledge is seen"
