@@ -186,6 +186,3 @@ pictures:
 	python3 scripts/unit_picture.py --spares --width 1400 $(BUILD)/final.def runs/layout_release_1_3.png
 	$(CONGESTION_MAP) --work $(BUILD)/congestion $(BUILD)/cts.def runs/layout_congestion.png
 	python3 scripts/bus_routes.py $(BUILD)/final.def
-
-# the metal-only revision trial on the final layout, outside the sign-off and CI
-include tools/revision.mk
