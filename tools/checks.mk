@@ -49,7 +49,8 @@ scan-check: $(call unstaged,$(LAYOUT_NET))
 	  $(CHECKS_DIR)/scan_case/check.log)
 
 # outputs known after reset from all-X
-RESET_CHECK = python3 scripts/reset_check.py --simulate "$(CHECKS_SIM)"
+RESET_BENCH ?= tb/reset_xcheck_tb.sv
+RESET_CHECK = python3 scripts/reset_check.py --simulate "$(CHECKS_SIM)" --bench $(RESET_BENCH)
 reset-check: $(call unstaged,$(RESET_NETLISTS))
 	$(RESET_CHECK) --work $(CHECKS_DIR)/reset $(RESET_NETLISTS)
 	@mkdir -p $(CHECKS_DIR)/reset_case
@@ -128,9 +129,12 @@ clock-report: $(call unstaged,$(CLOCK_DB) $(CLOCK_PLACED))
 
 # spare modules: cells, places, clock roots, chains, ties and the revision's spare ties
 spare_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
-SPARE_REPORT = SPARE_FLOW_DIR=$(abspath flow) \
+SPARE_REPORT_SCRIPT ?= flow/spare_report.tcl
+SPARE_USED ?=
+SPARE_CASES ?=
+SPARE_REPORT = SPARE_FLOW_DIR=$(abspath flow) $(if $(SPARE_USED),SPARE_USED=$(abspath $(SPARE_USED))) \
   $(foreach name,SPARE_VT SPARE_HCLK_FLOPS SPARE_REACH SPARE_TIE_REACH SPARE_TIE_FANOUT SPARE_MAX_AREA_PCT SPARE_CONTROL SPARE_CONTROL_EXCLUDE,$(name)="$(call spare_setting,$(name))") \
-  $(LAYPNR) -exit -no_init -threads $(CHECKS_THREADS) $(abspath flow/spare_report.tcl)
+  $(LAYPNR) -exit -no_init -threads $(CHECKS_THREADS) $(abspath $(SPARE_REPORT_SCRIPT))
 
 # Write a bad copy of the layout with case $(1) and run the spare report on it, which must fail.
 define spare_case
@@ -153,6 +157,8 @@ spare-report: $(call unstaged,$(LAYOUT_DB))
 	$(call spare_case,spare_tie_overloaded)
 	$(if $(ROUTED),$(call spare_case,spare_flop_free),@echo "spare report: spare_flop_free not run, the layout is not routed")
 	$(if $(ROUTED),$(call spare_case,spare_tie_unrouted),@echo "spare report: spare_tie_unrouted not run, the layout is not routed")
+	$(if $(word 1,$(SPARE_CASES)),$(call spare_case,$(word 1,$(SPARE_CASES))))
+	$(if $(word 2,$(SPARE_CASES)),$(call spare_case,$(word 2,$(SPARE_CASES))))
 
 # congestion map of the clock-tree stage, from a global route of the router's own
 CONGESTION_MAP = python3 scripts/congestion_map.py --router "$(LAYPNR) -exit -no_init -threads $(THREADS) {script}"
@@ -165,3 +171,38 @@ bench-cases:
 	python3 scripts/bench_cases.py --work $(CHECKS_DIR)/bench_cases --models $(CELL_MODELS) \
 	  --simulate "$(POPPY) sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) {start} -f {files} --top {top} {plusargs}" \
 	  --zero-start "--x-initial 0" tests/cases/bench_*.edit
+
+# Own checks of the changed block of release 1.4: the checks above on its folder, with the patched reset bench and the
+# spare report of a changed layout, then the reset bad case of the flag, the bench cases of the patched sources, the
+# own proofs and the check of the configuration against the change.
+R3_CHECKS = build/$(DESIGN)_r3/checks
+.PHONY: r3-own-checks r3-reset-case r3-bench-cases r3-config-check
+r3-own-checks:
+	$(R3_MAKE) CLOCK_PLACED=$(BUILD)/place.odb RESET_BENCH=$(R3_SOURCES)/tb/reset_xcheck_tb.sv \
+	  SPARE_REPORT_SCRIPT=eco/spare_report.tcl SPARE_USED=eco/spares_used.tsv SPARE_CASES="r3_spare_unlisted r3_spare_unused" \
+	  scan-check reset-check vt-mix clock-report power-ratio spare-report
+	$(MAKE) --no-print-directory r3-reset-case r3-bench-cases r3-equivalence r3-config-check
+
+r3-reset-case: $(R3_DESIGN)
+	@mkdir -p $(R3_CHECKS)/reset_flag_case
+	$(call expect_failure,tests/cases/r3_reset_flag_unreset.edit,\
+	  sed -f tests/cases/r3_reset_flag_unreset.edit $(R3)/final.v > $(R3_CHECKS)/reset_flag_case/final.v,\
+	  python3 scripts/reset_check.py --simulate "$(CHECKS_SIM)" --bench $(R3_SOURCES)/tb/reset_xcheck_tb.sv \
+	    --work $(R3_CHECKS)/reset_flag_case $(R3_CHECKS)/reset_flag_case/final.v,\
+	  $(R3_CHECKS)/reset_flag_case/check.log)
+
+r3-bench-cases: $(R3_DESIGN)
+	cd $(R3_SOURCES) && python3 $(abspath scripts/bench_cases.py) --work $(abspath $(R3_CHECKS)/bench_cases) \
+	  --models $(CELL_MODELS) \
+	  --simulate "$(POPPY) sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) {start} -f {files} --top {top} {plusargs}" \
+	  --zero-start "--x-initial 0" $(abspath $(wildcard tests/cases/r3_bench_*.edit))
+
+r3-config-check: $(R3)/final.gds
+	python3 scripts/eco_config_check.py signoff/$(DESIGN)_r3.toml --nets $(R3)/spares_used.nets \
+	  --spares eco/spares_used.tsv --crossing u_regs.error_n
+	@mkdir -p $(R3_CHECKS)/config_case
+	$(call expect_failure,tests/cases/r3_config_net_missing.sed,\
+	  sed -f tests/cases/r3_config_net_missing.sed signoff/$(DESIGN)_r3.toml > $(R3_CHECKS)/config_case/config.toml,\
+	  python3 scripts/eco_config_check.py $(R3_CHECKS)/config_case/config.toml --nets $(R3)/spares_used.nets \
+	    --spares eco/spares_used.tsv --crossing u_regs.error_n,\
+	  $(R3_CHECKS)/config_case/check.log)
