@@ -7,10 +7,16 @@ DESIGN_JSON ?= design.json
 THREADS     ?= 8
 # Lanes of the back end, passed to synthesis only when set (empty keeps the RTL's 12).
 LANES       ?=
+# the changed block of release 1.4, revision 3
+R3         ?= build/$(DESIGN)_r3
+R3_SOURCES  = $(R3)/src
+R3_DESIGN   = $(R3)/design.json
+R3_PATCHES  = $(sort $(wildcard eco/*.patch))
 
 include tools/tools.mk
 include tools/equivalence.mk
 include tools/proofs.mk
+include tools/release_1_4.mk
 
 .PHONY: all synth floorplan place equivalence early check-floorplan clean FORCE
 all: place check-floorplan equivalence
@@ -159,14 +165,16 @@ $(BUILD)/final.gds: $(BUILD)/final.stamp
 $(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.gds
 	@:
 
-# The hand-off views and their check, the whole sign-off of the final layout, then the project's own checks. The
-# sign-off and the own checks both run, and either failure fails the target.
+# Release 1.3: the hand-off views and their check, the whole sign-off of the final layout, then the project's own
+# checks. The sign-off and the own checks both run, and either failure fails the target. Release 1.4's sign-off below
+# is the make signoff of the head.
 # The sign-off command has a line of its own, without $(MAKE), so that make -n only prints it.
 SIGNOFF_ARGS ?= -j 4
 -include tools/checks.mk
-VIEWS_COMMITTED = views
+VIEWS_COMMITTED = views/release_1_3
 include tools/views.mk
-signoff: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v views
+.PHONY: signoff-1.3
+signoff-1.3: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/synth.v views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(BUILD)/own_checks.status
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "signoff: the sign-off run failed"; exit 1; }
@@ -186,3 +194,96 @@ pictures:
 	python3 scripts/unit_picture.py --spares --width 1400 $(BUILD)/final.def runs/layout_release_1_3.png
 	$(CONGESTION_MAP) --work $(BUILD)/congestion $(BUILD)/cts.def runs/layout_congestion.png
 	python3 scripts/bus_routes.py $(BUILD)/final.def
+
+# Release 1.4: release 1.3 rebuilt and held to its fingerprint, the change, the changed block's views and their check,
+# its whole sign-off, then its own checks. Its LEF must be release 1.3's, byte for byte.
+.PHONY: r3-views
+r3-views: $(R3)/final.gds
+	$(R3_MAKE) VIEWS_COMMITTED=views views
+	cmp $(R3)/views/$(DESIGN).lef views/release_1_3/$(DESIGN).lef
+	@mkdir -p $(R3)/views/lef_case
+	$(call expect_failure,tests/cases/r3_lef_changed.sed,\
+	  sed -f tests/cases/r3_lef_changed.sed $(R3)/views/$(DESIGN).lef > $(R3)/views/lef_case/moved.lef,\
+	  cmp $(R3)/views/lef_case/moved.lef views/release_1_3/$(DESIGN).lef,\
+	  $(R3)/views/lef_case/check.log)
+
+signoff: $(R3)/final.gds $(R3)/final.def r3-synth r3-views
+	signoff run signoff/$(DESIGN)_r3.toml $(SIGNOFF_ARGS); echo $$? > $(R3)/signoff.status
+	$(MAKE) --no-print-directory r3-own-checks; echo $$? > $(R3)/own_checks.status
+	@test "$$(cat $(R3)/signoff.status)" = 0 || { echo "signoff: the sign-off run of release 1.4 failed"; exit 1; }
+	@test "$$(cat $(R3)/own_checks.status)" = 0 || { echo "signoff: the own checks of release 1.4 failed"; exit 1; }
+
+# the timing of a changed block, run with BUILD set to its folder
+.PHONY: r3-stage-timing
+r3-stage-timing:
+	$(call time_stage_all,final,extracted)
+	$(call eco_paths,slow)
+	$(call eco_paths,fast)
+
+# Release 1.4, the changed block: release 1.3's RTL and testbenches with the patches in eco/. Release 1.3's sources
+# and stages stay as they are.
+ifeq ($(BUILD),build/$(DESIGN))
+
+# Copy the sources and apply the patches. The copy's design file counts from its own folder, for the bench cases,
+# and the one beside it from the project's root, for synthesis and sign-off.
+.PHONY: r3-sources
+r3-sources: $(R3_DESIGN)
+$(R3)/sources.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard tb/*.sv) $(DESIGN_JSON) $(R3_PATCHES),)
+$(R3_DESIGN): $(R3)/sources.stamp
+	rm -rf $(R3_SOURCES) && mkdir -p $(R3_SOURCES)
+	cp -r rtl tb $(DESIGN_JSON) $(R3_SOURCES)/
+	ln -s $(abspath tests) $(R3_SOURCES)/tests
+	for patch in $(R3_PATCHES); do patch -d $(R3_SOURCES) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(R3_SOURCES)/$(notdir $(DESIGN_JSON)) $(R3_SOURCES) $@
+
+# the patched RTL, synthesized as release 1.3's was: the reference of the ECO's proofs
+.PHONY: r3-synth
+r3-synth: $(R3_DESIGN)
+	$(MAKE) --no-print-directory BUILD=$(R3) DESIGN_JSON=$(R3_DESIGN) synth
+
+# Check the rebuilt base against release 1.3's fingerprint, and stop on a difference.
+BASE_FINGERPRINT = eco/release_1_3.fingerprint
+.PHONY: fingerprint-check r3-eco r3-timing
+fingerprint-check: $(BUILD)/fingerprint.passed
+$(BUILD)/fingerprint.stamp: $(BUILD)/final.gds FORCE
+	$(call stamp,$(BUILD)/final.def $(BASE_FINGERPRINT) scripts/layout_fingerprint.py,)
+$(BUILD)/fingerprint.passed: $(BUILD)/fingerprint.stamp
+	python3 scripts/layout_fingerprint.py $(BUILD)/final.def --check $(BASE_FINGERPRINT)
+	@mkdir -p $(BUILD)/fingerprint_case
+	$(call expect_failure,tests/cases/fingerprint_moved_cell.sed,\
+	  sed -f tests/cases/fingerprint_moved_cell.sed $(BUILD)/final.def > $(BUILD)/fingerprint_case/final.def,\
+	  python3 scripts/layout_fingerprint.py $(BUILD)/fingerprint_case/final.def --check $(BASE_FINGERPRINT),\
+	  $(BUILD)/fingerprint_case/check.log)
+	touch $@
+
+# the change on release 1.3's final layout, once its fingerprint has passed, then the views, the GDS and the check
+# that the spares taken are the committed list's
+ECO_INPUTS = eco/error_flag.tcl eco/eco_routines.tcl flow/eco_query.tcl scripts/eco_splice.py tools/release_1_4.mk
+r3-eco: $(R3)/final.gds
+$(R3)/eco.stamp: $(BUILD)/final.gds FORCE
+	$(call stamp,$(BUILD)/final.def $(BUILD)/final.odb $(ECO_INPUTS),THREADS=$(THREADS))
+$(R3)/final.gds: $(R3)/eco.stamp | $(BUILD)/fingerprint.passed
+	$(run_error_eco)
+	diff -u eco/spares_used.tsv $(R3)/spares_used.tsv || { rm -f $@; echo "release 1.4: the spares taken differ from eco/spares_used.tsv"; exit 1; }
+$(R3)/final.def $(R3)/final.odb $(R3)/final.v: $(R3)/final.gds
+	@:
+
+# the own proofs of the changed block: its synthesized netlist against its RTL, then its routed netlist against that
+.PHONY: r3-equivalence
+r3-equivalence: $(R3)/equivalence/synth.passed $(R3)/equivalence/final.passed
+$(R3)/equivalence/synth.passed: $(R3)/synth.v
+	$(R3_MAKE) $@
+$(R3)/equivalence/final.passed: $(R3)/final.v $(R3)/synth.v eco/spares_used.tsv scripts/map_spare_flops.py
+	$(run_r3_final_equivalence)
+
+# Time the changed block like a stage, then the paths through the used spares.
+R3_MAKE = $(MAKE) --no-print-directory BUILD=$(R3) DESIGN_JSON=$(R3_DESIGN) \
+          $(foreach file,synth.v final.odb final.gds final.def final.v,-o $(R3)/$(file))
+r3-timing: $(R3)/final.gds
+	$(R3_MAKE) r3-stage-timing
+
+endif

@@ -111,11 +111,11 @@ from = ["u_regs.u_bridge.read_data"]
 to = ["u_regs.read_data"]
 reason = "read data held in clk, taken in hclk only once the synchronized acknowledge is seen"
 
-# hand-off views, written by make views from the final database
+# release 1.3's hand-off views, written by make views from its final database
 [[rebuilt]]
-committed = "views/honshu_shd.lef"
+committed = "views/release_1_3/honshu_shd.lef"
 built = "$build/views/honshu_shd.lef"
 
 [[rebuilt]]
-committed = "views/honshu_shd_*.lib"
+committed = "views/release_1_3/honshu_shd_*.lib"
 built = "$build/views/honshu_shd_*.lib"

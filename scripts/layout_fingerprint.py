@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Fingerprint of a routed layout"""
+
+# The fingerprint holds a count and a SHA-256 digest for each part of a DEF: the floorplan (die, rows, tracks), the
+# vias, the pins, the cells with their places, the nets with their connections, the nets' wiring and the supply
+# wiring. Two layouts with equal fingerprints have the same cells in the same places and the same wires.
+
+import argparse
+import hashlib
+import re
+import sys
+
+SECTIONS = ("VIAS", "PINS", "COMPONENTS", "NETS", "SPECIALNETS")
+
+
+def fail(message):
+    print(f"layout fingerprint: FAIL {message}")
+    sys.exit(1)
+
+
+def split_def(path):
+    """Return the lines ahead of the first section, and each section's statements."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    header = []
+    sections = {}
+    current = None
+    statement = []
+    for line in text.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if current is None:
+            if words[0] in SECTIONS:
+                current = words[0]
+                sections[current] = []
+            else:
+                header.append(" ".join(words))
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == current:
+            if statement:
+                sections[current].append(" ".join(statement))
+            statement = []
+            current = None
+            continue
+        if words[0] == "-" and statement:
+            sections[current].append(" ".join(statement))
+            statement = []
+        statement.extend(words)
+    if current is not None:
+        fail(f"{path}: section {current} has no END")
+    for name in SECTIONS:
+        if name not in sections:
+            fail(f"{path} has no {name} section")
+    return header, sections
+
+
+def digest(items):
+    hasher = hashlib.sha256()
+    for item in items:
+        hasher.update(item.encode())
+        hasher.update(b"\n")
+    return hasher.hexdigest()
+
+
+def net_parts(statement):
+    """Split a net statement into its connections and its wiring."""
+    head, _, wiring = statement.partition(" + ")
+    words = head.split()
+    name = words[1]
+    pins = sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+    return name, f"{name} " + " ".join(f"{inst}/{pin}" for inst, pin in pins), f"{name} + {wiring}" if wiring else name
+
+
+def fingerprint(path):
+    header, sections = split_def(path)
+    floorplan = [line for line in header if line.split()[0] in ("DESIGN", "UNITS", "DIEAREA", "ROW", "TRACKS", "GCELLGRID")]
+    if not any(line.startswith("DIEAREA") for line in floorplan):
+        fail(f"{path} has no DIEAREA")
+    cells = sorted(sections["COMPONENTS"])
+    nets = [net_parts(statement) for statement in sections["NETS"]]
+    connections = sorted(connection for _, connection, _ in nets)
+    wiring = sorted(wire for _, _, wire in nets)
+    routed = sum(1 for statement in sections["NETS"] if " ROUTED " in f" {statement} ")
+    return [
+        ("floorplan", len(floorplan), digest(floorplan)),
+        ("vias", len(sections["VIAS"]), digest(sorted(sections["VIAS"]))),
+        ("pins", len(sections["PINS"]), digest(sorted(sections["PINS"]))),
+        ("cells", len(cells), digest(cells)),
+        ("nets", len(connections), digest(connections)),
+        ("wiring", routed, digest(wiring)),
+        ("supply", len(sections["SPECIALNETS"]), digest(sorted(sections["SPECIALNETS"]))),
+    ]
+
+
+def read_fingerprint(path):
+    parts = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    for line in lines:
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 3 or not words[1].isdigit() or not re.fullmatch(r"[0-9a-f]{64}", words[2]):
+            fail(f"{path}: unreadable line '{line}'")
+        parts[words[0]] = (int(words[1]), words[2])
+    return parts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("layout", help="routed DEF")
+    parser.add_argument("--write", help="write the fingerprint to this file")
+    parser.add_argument("--check", help="compare with this fingerprint and fail on a difference")
+    parser.add_argument("--title", default="", help="first comment line of a written fingerprint")
+    arguments = parser.parse_args()
+    if not arguments.write and not arguments.check:
+        parser.error("give --write or --check")
+
+    print(f"layout fingerprint: reading {arguments.layout}", flush=True)
+    parts = fingerprint(arguments.layout)
+    for name, count, value in parts:
+        print(f"layout fingerprint: {name:9} {count:7} {value[:16]}")
+
+    if arguments.write:
+        with open(arguments.write, "w") as output:
+            if arguments.title:
+                output.write(f"# {arguments.title}\n")
+            output.write("# part, count, SHA-256; generated by scripts/layout_fingerprint.py\n")
+            for name, count, value in parts:
+                output.write(f"{name} {count} {value}\n")
+        print(f"layout fingerprint: written to {arguments.write}")
+
+    if arguments.check:
+        expected = read_fingerprint(arguments.check)
+        names = [name for name, _, _ in parts]
+        if sorted(expected) != sorted(names):
+            fail(f"{arguments.check} holds the parts {', '.join(sorted(expected))}, not {', '.join(sorted(names))}")
+        differences = [name for name, count, value in parts if expected[name] != (count, value)]
+        for name in differences:
+            count, value = dict((part[0], part[1:]) for part in parts)[name]
+            print(f"layout fingerprint: {name} differs: {count} {value[:16]}, expected {expected[name][0]} {expected[name][1][:16]}")
+        if differences:
+            fail(f"{arguments.layout} is not the layout of {arguments.check} ({', '.join(differences)} differ)")
+        print(f"layout fingerprint: PASS {arguments.layout} matches {arguments.check}")
+
+
+if __name__ == "__main__":
+    main()
