@@ -105,10 +105,12 @@ place-checks: $(BUILD)/place_checks.passed
 $(BUILD)/place_checks.passed: $(BUILD)/place.def $(wildcard constraints/*.sdc) flow/place_checks.tcl $(wildcard tests/cases/place_checks_*)
 	$(run_place_checks)
 
-# The test command: sign-off of the sources, then the flow through placement and its checks. The proof of the
-# synthesized netlist takes most of the time, so it runs beside the other steps.
-CI_STEPS = ci-sources place place-checks check-floorplan early equivalence
-.PHONY: ci ci-sources place-checks
+# The test command: sign-off of release 1.4's patched sources, then release 1.3's flow through placement and its
+# checks. The proof of the synthesized netlist takes most of the time, so it runs beside the other steps. Release
+# 1.3's own sources are unchanged since its release, and their sign-off (make ci-sources) left the test command to
+# keep it within 20 minutes.
+CI_STEPS = r3-ci-sources place place-checks check-floorplan early equivalence
+.PHONY: ci ci-sources r3-ci-sources place-checks
 ci:
 	@passed=0; failed=0; \
 	echo "ci: synth"; \
@@ -131,6 +133,9 @@ ci:
 
 ci-sources:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
+
+r3-ci-sources: $(R3_DESIGN)
+	signoff run signoff/$(DESIGN)_r3.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_r3
 
 # clock tree, with the port budgets read again from the built tree before timing repair
 .PHONY: cts route eco final signoff
@@ -197,8 +202,12 @@ pictures:
 
 # Release 1.4: release 1.3 rebuilt and held to its fingerprint, the change, the changed block's views and their check,
 # its whole sign-off, then its own checks. Its LEF must be release 1.3's, byte for byte.
+# The sub-make takes the changed block's final files as they are, so its views are written again here after each
+# change.
 .PHONY: r3-views
-r3-views: $(R3)/final.gds
+r3-views: $(R3)/views.passed
+$(R3)/views.passed: $(R3)/final.gds
+	rm -rf $(R3)/views
 	$(R3_MAKE) VIEWS_COMMITTED=views views
 	cmp $(R3)/views/$(DESIGN).lef views/release_1_3/$(DESIGN).lef
 	@mkdir -p $(R3)/views/lef_case
@@ -206,6 +215,7 @@ r3-views: $(R3)/final.gds
 	  sed -f tests/cases/r3_lef_changed.sed $(R3)/views/$(DESIGN).lef > $(R3)/views/lef_case/moved.lef,\
 	  cmp $(R3)/views/lef_case/moved.lef views/release_1_3/$(DESIGN).lef,\
 	  $(R3)/views/lef_case/check.log)
+	touch $@
 
 signoff: $(R3)/final.gds $(R3)/final.def r3-synth r3-views
 	signoff run signoff/$(DESIGN)_r3.toml $(SIGNOFF_ARGS); echo $$? > $(R3)/signoff.status

@@ -41,6 +41,21 @@ foreach delay {max min} {
             [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
 }
+# report each used flip-flop's D and the changed read data bit, which the scan paths above may hide
+foreach cell $flop_cells {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    foreach delay {max min} {
+        set path [lindex [find_timing_paths -path_delay $delay -to $pin] 0]
+        # Hold between clk and hclk is a false path, so the synchronizer's first stage has no hold check.
+        if {$path eq "" && $delay eq "min"} {
+            puts "eco paths: [get_full_name $pin] has no hold check"
+            continue
+        }
+        if {$path eq ""} { error "eco paths: no $delay path to [get_full_name $pin]" }
+        puts [format "eco paths: %s %s slack %.1f ps from %s" [get_full_name $pin] [expr {$delay eq "max" ? "setup" : "hold"}] \
+            [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+    }
+}
 report_checks -path_delay max -through $gate_cells -group_path_count 3 -format end
 report_checks -path_delay min -to $flop_cells -group_path_count 3 -format end
 report_checks -path_delay max -through $gate_cells -fields {fanout cap slew} -digits 1

@@ -12,6 +12,10 @@ set layers $::env(ECO_LAYERS)
 # read the base layout, with the keep flags of its database
 read_db $::env(ECO_START_ODB)
 set keep [keep_flags]
+set pin_order [file rootname $out_def].pins
+set handle [open $pin_order w]
+foreach bterm [[ord::get_db_block] getBTerms] { puts $handle [$bterm getName] }
+close $handle
 odb::dbChip_destroy [[ord::get_db] getChip]
 read_def $start_def
 set block [ord::get_db_block]
@@ -55,7 +59,8 @@ set read_gate [net_driver $read_input]
 utl::info FLW 206 "read data bit 2: [$read_register getName], D on [$read_input getName] from [$read_gate getName]"
 
 # find the read strobe of the hclk registers
-# It is the input of the bit's D gate that decodes address bits 11:4 and reaches the D gates of other read data bits.
+# It is the input of the bit's D gate that decodes address bits 11:4 and hresetn and reaches the D gates of other
+# read data bits. Without hresetn in it, the select would show the flag in the read data during the hclk reset.
 set read_gates {}
 dict for {name register} $registers {
     if {[string match u_regs.read_data\\\[*\\\] $name]} { dict set read_gates [net_driver [pin_net $register D]] 1 }
@@ -65,7 +70,7 @@ foreach iterm [$read_gate getITerms] {
     if {![$iterm isInputSignal]} continue
     set net [$iterm getNet]
     set ports [fanin_ports $net 8]
-    set decoded 1
+    set decoded [dict exists $ports hresetn]
     for {set bit 4} {$bit < 12} {incr bit} {
         if {![dict exists $ports ahb_addr\[$bit\]]} { set decoded 0 }
     }
@@ -182,7 +187,8 @@ detailed_route -no_timing -output_drc $drc_report -verbose 1
 write_def $scratch_def
 
 # splice the touched nets into the base DEF
-puts [exec python3 $splice --start $start_def --routed $scratch_def --out $out_def {*}$names]
+# The block's pins keep the base database's order, so that the abstract lists them as release 1.3's does.
+puts [exec python3 $splice --start $start_def --routed $scratch_def --pin-order $pin_order --out $out_def {*}$names]
 
 # check the changed layout
 odb::dbChip_destroy [[ord::get_db] getChip]

@@ -35,11 +35,34 @@ def net_blocks(lines):
     return blocks, header, end
 
 
+def reorder_pins(lines, order_path):
+    """Put the statements of the PINS section in the order that a file lists."""
+    order = [line.strip() for line in open(order_path) if line.strip()]
+    header = next((index for index, line in enumerate(lines) if line.startswith("PINS ")), None)
+    if header is None:
+        sys.exit("eco_splice: no PINS section")
+    end = next(index for index in range(header, len(lines)) if lines[index].startswith("END PINS"))
+    statements = {}
+    name = None
+    for line in lines[header + 1:end]:
+        match = NET_START.match(line)
+        if match:
+            name = match.group(1)
+            statements[name] = []
+        if name is None:
+            sys.exit(f"eco_splice: unreadable line '{line.strip()}' in PINS")
+        statements[name].append(line)
+    if sorted(statements) != sorted(order):
+        sys.exit(f"eco_splice: the pins of {order_path} are not those of the DEF")
+    lines[header + 1:end] = [line for name in order for line in statements[name]]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="DEF whose other nets are kept")
     parser.add_argument("--routed", required=True, help="DEF that holds the changed nets, routed")
     parser.add_argument("--out", required=True, help="DEF to write")
+    parser.add_argument("--pin-order", help="file that lists the pins in the order to write them")
     parser.add_argument("nets", nargs="+", help="nets as the DEF names them")
     args = parser.parse_args()
 
@@ -71,6 +94,9 @@ def main():
     if not count:
         sys.exit(f"eco_splice: unreadable line '{start[header].strip()}'")
     start[header] = f"NETS {int(count.group(1)) + len(added)} ;\n"
+
+    if args.pin_order:
+        reorder_pins(start, args.pin_order)
 
     with open(args.out, "w") as handle:
         handle.writelines(start)
