@@ -177,7 +177,7 @@ bench-cases:
 # own proofs and the check of the configuration against the change.
 R3_CHECKS = build/$(DESIGN)_r3/checks
 .PHONY: r3-own-checks r3-reset-case r3-bench-cases r3-config-check
-r3-own-checks:
+r3-own-checks: $(R3_DESIGN)
 	$(R3_MAKE) CLOCK_PLACED=$(BUILD)/place.odb RESET_BENCH=$(R3_SOURCES)/tb/reset_xcheck_tb.sv \
 	  SPARE_REPORT_SCRIPT=eco/spare_report.tcl SPARE_USED=eco/spares_used.tsv SPARE_CASES="r3_spare_unlisted r3_spare_unused" \
 	  scan-check reset-check vt-mix clock-report power-ratio spare-report
