@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and once more later on a reading of both. The residual stores of release 1.1 (rows T1 to T8) were reviewed before their RTL by a reviewer who had only the requirements, the specification and the change, and who worked seven cases through it: a store freed and reassigned in consecutive cycles, a run that places zeros through entry 47, a format error in mid-record, a core reset while a store is being cleared, scan shift through the gated entries, idle with every gate closed, and the first record after reset. The idle flag and revision of release 1.2 (rows I1 to I8) were reviewed in the same way before the patch was made, with eleven cases: a record accepted in the cycle in which the flag is sampled, a color held by ``col_ready`` low, a load stopped halfway, residual beats with no record, each reset and both together, a ``STATUS`` read right after ``hresetn`` with records held, ``clk`` stopped and restarted, ``rst_n`` or a clk-register access while ``clk`` is stopped, scan shift through the new flip-flops, the synchronizer in capture, and the bounds, order and count width. The spare cells and the revision's tie cells of release 1.3 (rows E1 to E11) were reviewed before release 1.3's build was recorded, by a reviewer who had only the requirements, the specification with the spare plan, and the interface, with eight cases: each listed fix made from the nearest spares at SS, a fix that needs a flip-flop on a gated branch, a spare flip-flop in shift and capture, the tie cells under the grid and the router, spares beside the lanes' near-critical paths, the spares' share of power, the revision change on a near-full track, and what the checks see of unused spares. The delays in those rows are the review's estimates from the plan's figures, and each row ends with what is done and what is open. Each row below is a fault that a concrete case showed, the fix that the specification now carries, and the test or run that covers it. Runs are the testbench runs listed in the verification plan (Honshu-SHD verification, section Runs), named by their plusargs.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and once more later on a reading of both. The residual stores of release 1.1 (rows T1 to T8) were reviewed before their RTL by a reviewer who had only the requirements, the specification and the change, and who worked seven cases through it: a store freed and reassigned in consecutive cycles, a run that places zeros through entry 47, a format error in mid-record, a core reset while a store is being cleared, scan shift through the gated entries, idle with every gate closed, and the first record after reset. The idle flag and revision of release 1.2 (rows I1 to I8) were reviewed in the same way before the patch was made, with eleven cases: a record accepted in the cycle in which the flag is sampled, a color held by ``col_ready`` low, a load stopped halfway, residual beats with no record, each reset and both together, a ``STATUS`` read right after ``hresetn`` with records held, ``clk`` stopped and restarted, ``rst_n`` or a clk-register access while ``clk`` is stopped, scan shift through the new flip-flops, the synchronizer in capture, and the bounds, order and count width. The spare cells and the revision's tie cells of release 1.3 (rows E1 to E11) were reviewed before release 1.3's build was recorded, by a reviewer who had only the requirements, the specification with the spare plan, and the interface, with eight cases: each listed fix made from the nearest spares at SS, a fix that needs a flip-flop on a gated branch, a spare flip-flop in shift and capture, the tie cells under the grid and the router, spares beside the lanes' near-critical paths, the spares' share of power, the revision change on a near-full track, and what the checks see of unused spares. The delays in those rows are the review's estimates from the plan's figures, and each row ends with what is done and what is open. ``STATUS.ERROR`` and revision 0x03 of release 1.4 (rows F1 to F12) were reviewed before the change was scripted, by a reviewer who had only the requirements, the specification, the interface, the RTL patch and the planned netlist of the change, with fifteen cases: an error and a ``CLEAR`` in the same clk cycle, both events in one cycle, reads of unused addresses with ``ERROR`` at 1, an error in the first clk cycle after reset, ``hresetn`` alone, a ``STATUS`` read in the hclk cycle in which the synchronizer changes and while ``clk`` is stopped, the pairing of registers in the proofs, the used spare flip-flops in shift and capture, hold at FF on the new short paths, setup at SS on the event nets, the read data path against the AHB budget, routing near full tracks, what the checks see of used spares, the bounds of the flag, and the order of a ``CLEAR`` write and a ``STATUS`` read. The reviewer also simulated the patched register unit beside a cycle model of the planned spare netlist. Row E12 is a finding of the reading of release 1.3 for the next base. Each row below is a fault that a concrete case showed, the fix that the specification now carries, and the test or run that covers it. Runs are the testbench runs listed in the verification plan (Honshu-SHD verification, section Runs), named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,74 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - Prove the whole netlist with ``scan_en`` and ``test_mode`` held at 0, under which the spare flip-flops reach no compared point, and give the pairing check exactly the spare report's list as its expected unpaired registers. Keep the spare flip-flops out of the Vt swap, or drop the LVT claim for them. Done in part: the sign-off's own equivalence and rtl checks judge the whole routed netlist with its spares, and both passed in release 1.3's sign-off run. The project's own proofs take the spare flip-flops out by prefix, and a spare flip-flop under another name fails the placed proof, as its bad case shows. The spare report fails a module's gate or tie of another Vt. The spare flip-flops are now kept once the clock tree reaches them, so repair leaves them LVT, and the spare report fails a spare flip-flop that is not LVT (bad case ``spare_flop_rvt``) or, on a routed layout, not kept (bad case ``spare_flop_free``). Open: the project's own proofs still cover an edited netlist.
      - The sign-off's equivalence on the routed netlist with spares, the pairing check's unpaired list compared with the spare report's count, and the Vt check's list of spare cells
+   * - E12
+     - ``constraints/reserve.sdc`` restates the clock's setup uncertainty as 28 ps when it raises the decoder control registers' uncertainty by 60 ps. If the clock constraints change the clock's uncertainty, the reserve drifts from them and no longer gives the 60 ps above the clock's that the specification asks for.
+     - low
+     - Take the clock's uncertainty from the clock constraints when the reserve is set. Open: the reserve is a file of the base, whose content release 1.4 keeps as it is, so the fix waits for the next base.
+     - None yet; the next base's reserve report
+   * - F1
+     - The RTL patch wrote the flag's synchronizer as two bare registers in the register unit, because ``shd_sync`` holds both stages true while the spare pair holds the second stage inverted. The requirements put every synchronizer behind a wrapper, and a crossing check may not take two bare registers as a synchronizer.
+     - medium
+     - Done: the patch adds ``shd_sync_inverted``, a two-stage synchronizer whose second stage holds the first stage's complement, and the register unit takes the flag through it (``u_regs.u_error_sync``).
+     - The sign-off's crossings check on the changed block, with the new crossing listed from the flag's spare flip-flop
+   * - F2
+     - The own proofs take every ``spare_`` flip-flop out of the routed netlist before the proof. On the changed block that leaves the flag's three registers without a partner and read data bit 2 fed by an open net, so the proof fails or ends without an answer, although the polarity of each pair is right.
+     - high
+     - Done: for the changed block, the used spare flip-flops take the names that synthesis gives their registers, from the committed list of used spares, and only the unused ones are taken out. A copy of the list with the two synchronizer stages swapped must fail the proof.
+     - The own proof of the changed block's routed netlist against its synthesized netlist, with its bad case, and the sign-off's equivalence and rtl checks, which pair the renamed registers unaided
+   * - F3
+     - The spare report fails every used spare: its inputs are off the tie nets, its output drives a load, the ``hclk`` module's ``TIEHIx1`` drives the read multiplexer, and the flip-flops' D are no longer tied.
+     - high
+     - Done: the spare report of a changed layout reads the committed list of used spares, prints each with what it stands for, and holds it to every rule but the tie and open-output rules. A used spare must drive a load and take at least one input off the tie nets. Every spare that the list does not name keeps every rule.
+     - The spare report of the changed layout, with bad cases ``r3_spare_unlisted`` (a spare gate that the list does not name taken off its tie) and ``r3_spare_unused`` (a listed gate without its load)
+   * - F4
+     - If the tapped read strobe lacks ``hresetn``, the select is high during the hclk reset whenever the bus holds 0x008, and the read data gate is open in reset, so ``ahb_rdata[2]`` would show the flag during and right after ``hresetn``.
+     - medium
+     - Done: the change script takes as the strobe only an input of read data bit 2's D gate whose fan-in holds ``hresetn`` and address bits 11:4 and which reaches the D gates of other read data bits. The release 1.3 layout's strobe holds ``hresetn`` through ``transfer``.
+     - Equivalence of the changed block against the patched RTL, and the testbench's ``hresetn`` case of the error test
+   * - F5
+     - The select needs four nets of the base: the inverted read strobe, the inverted address bit 3, address bit 2 and ``CLK_RESET`` true. If the base held some of them in the other polarity only, one ``hclk`` module would lack inverters, and a net found by its name alone could hold another function.
+     - medium
+     - Done: the change script finds each net by what drives or reads it, and stops if a net is missing or has more than one inverter. The release 1.3 layout holds all four, so the select takes the module's ``OR4x1`` and one ``INVx2``. Equivalence against the patched RTL proves each tapped net's function.
+     - Equivalence of the changed block against the patched RTL
+   * - F6
+     - Hold at FF on the new short paths: the link between the synchronizer's stages, the flag's own loop, and the paths into read data bit 2, which sits below the read data clock gate, from the second stage through the ``AO22x1`` and from ``ahb_addr[2]`` through three spare gates. No buffer can be added.
+     - medium
+     - Measured on the changed layout by the flow's timing at FF with extracted wires: 15.1 ps from the first stage to the second, 32.9 ps on the flag's loop, and 19.0 ps into read data bit 2 (from ``ahb_addr[2]``). The first stage's D has no hold check, since clk and hclk are asynchronous.
+     - The sign-off's hold check at FF and TT on the changed block, and the path report of the used spares (run record Release 1.4)
+   * - F7
+     - The change taps both error events at their registers' inverted outputs. A long branch from the color queue's side would load the paths from those registers into the counters' clock gate enable, which keep no reserve.
+     - low
+     - Measured: the set gate lies 8 um from the color error register and 25 um from the load framing error register (along x plus y), and the flow's worst setup slack at SS stays 31.5 ps against 31.9 ps before the change. The worst setup path through the used gates keeps 579.8 ps at SS.
+     - The sign-off's setup check at SS on the changed block
+   * - F8
+     - The ``AO22x1`` lies on every path into read data bit 2, the clk to hclk path from the bridge's read data (held to one clk period) and the address paths among them, and the ``OR4x1`` loads the inverted strobe.
+     - low
+     - Measured: read data bit 2 keeps 724.5 ps of setup slack at SS, from the bridge's read data.
+     - The sign-off's setup check and maximum delay check at SS on the changed block
+   * - F9
+     - Every touched net of the base is routed again whole, the event nets and the address bit among them, and nothing would keep the router out of M1, off the full M6 strip under the codebook row, or from changing more masks than needed.
+     - medium
+     - Done: the touched nets are routed on M2 to M5 only, with every other net held as it is, so M1, M6 and M7 keep their wires. The frozen exceptions of the configuration must equal the nets that the change script wrote, each with its purpose in the reason.
+     - The sign-off's frozen check with base_layers and every layer, the router's check of the changed layout (0 violations), and the own check of the configuration against the change, with bad case ``r3_config_net_missing``
+   * - F10
+     - The interface called the order of a ``STATUS`` read right behind a ``CLEAR`` write free, and asked firmware to wait. The flag and the bridge's acknowledge change at the same clk edge, and the acknowledge passes two stages and the ready register before the write completes, while the flag needs two stages within one hclk cycle of it, so the order is fixed while one clk period plus the clock skew is shorter than one hclk period.
+     - low
+     - Done: the interface states the order in section Error flag and in Where requests meet, and the integration notes' per-tile check relies on it.
+     - The testbench's error test reads ``STATUS`` right behind each ``CLEAR`` write
+   * - F11
+     - The specification said that the reset check sees the spare flip-flops load 0 from their tied D. A used spare flip-flop loads what its new D gives (the flag's register loads 1), and the locked reset bench makes no AHB transfer, so it could not see the flag.
+     - medium
+     - Done: the reset check of the changed block runs a patched copy of the reset bench that reads ``STATUS`` and ``ID`` over AHB after each reset and after both, and fails on an unknown bit. Its bad case takes the clear off the flag's gate, so that the flag has no reset.
+     - The reset check of the changed block on its synthesized and routed netlists, with bad case ``r3_reset_flag_unreset``
+   * - F12
+     - The Revision section said that a revision change stops unless the layout's revision is the current RTL's. For release 1.4 the layout holds the base's revision and the patched RTL the new one.
+     - low
+     - Done: the section names the base RTL's revision (0x02) as what the layout must hold and the patched RTL's (0x03) as the target. The change script stops unless ID bit 0 is on its low tie with a high spare beside it.
+     - The change script's run, and the testbench's ``ID`` read
 
 The reviewer found no fault in a store freed and reassigned in consecutive cycles, in scan shift through the gated entries (every gate is open through its ``SE`` pin while ``scan_en`` is high), or in the first record after reset. The scan check shifts through every chain of the routed netlist, the gated entries included, and the power ratio script measures idle with every gate closed (Honshu-SHD own checks).
 
 For the idle flag the reviewer found no fault in a color held by ``col_ready`` low, a load stopped halfway, residual beats with no record, the resets, a ``STATUS`` read right after ``hresetn``, a stop and restart of ``clk``, a clk-register access while ``clk`` is stopped (it waits, and the sequence rules it out), or scan shift and capture through the new flip-flops, which behave like the three synchronizers before them. The count cannot wrap: the block holds at most 19 records.
+
+For the error flag the reviewer found no fault in an error and a ``CLEAR`` in the same clk cycle (the clear wins), both events in one cycle (the flag sets once), reads of 0x038, 0x108, 0x048 and 0x808 with ``ERROR`` at 1 (they read 0, and ``CONFIG`` keeps its bit 2 of 1 at 12 lanes), an error in the first clk cycle after reset (it is counted and sets the flag), ``hresetn`` alone, a read in the cycle in which the synchronizer changes or while ``clk`` is stopped, the used spare flip-flops in shift and capture (shift and the chain order do not change), the bounds of the flag's table, the read data clock gate, and the polarity of the ``OAI21x1`` and the ``AO22x1``. The clear decode that the flag's inverter taps joins the bridge's held registers in an AND gate whose other input is the clk domain's serve term, so the hclk-side registers cannot make it glitch while no request is served, and the sign-off's crossings check takes it as qualified, as it does for the counters.

@@ -3,7 +3,7 @@ Honshu-SHD integration notes
 
 Honshu-SHD is delivered as a hard macro, ``honshu_shd``, placed twice on the chip, once per eye. This page gives what you need to place, supply, clock, time and test it. The behaviour at its ports is specified in the interface document (Honshu-SHD interface), and the plan of the block in the specification (Honshu-SHD specification).
 
-Release 1.3 is the tapeout base. It is built again from the RTL with release 1.2's function, and it adds spare cells for fixes in metal after tapeout (section Spare cells). Release 1.1 has release 1.0's outline, pins, SRAM places and supply pins, and releases 1.2 and 1.3 keep them, so each release replaces the one before it without a change to the chip's floorplan. Release 1.3's layout is new, and the figures on this page are its own, from its release run (run record Release 1.3, second build), unless they name another release.
+Release 1.4 is release 1.3's layout with ``STATUS.ERROR`` and revision 0x03 made from its spare cells, in metal and vias only. Every cell, fill included, is where release 1.3 has it, so release 1.4's base layers are release 1.3's, and its LEF is release 1.3's byte for byte. Release 1.3 is the tapeout base. It is built again from the RTL with release 1.2's function, and it adds spare cells for fixes in metal after tapeout (section Spare cells). Release 1.1 has release 1.0's outline, pins, SRAM places and supply pins, and releases 1.2 to 1.4 keep them, so each release replaces the one before it without a change to the chip's floorplan. The figures on this page are release 1.3's, from its release run (run record Release 1.3, second build), unless they name another release. Release 1.4 changes them as its run record gives (run record Release 1.4).
 
 Views
 -----
@@ -155,7 +155,7 @@ The AHB-Lite slave decodes ``ahb_addr[11:0]`` and takes word transfers only. Reg
      - Domain
      - Access
    * - 0x000
-     - ``ID``: 0x53484402 in releases 1.2 and 1.3 and 0x53484401 in releases 1.0 and 1.1, with the revision in bits 7:0
+     - ``ID``: 0x53484403 in release 1.4, 0x53484402 in releases 1.2 and 1.3 and 0x53484401 in releases 1.0 and 1.1, with the revision in bits 7:0
      - hclk
      - RO
    * - 0x004
@@ -163,7 +163,7 @@ The AHB-Lite slave decodes ``ahb_addr[11:0]`` and takes word transfers only. Reg
      - hclk
      - RO
    * - 0x008
-     - ``STATUS``: bit 0 ``CLK_RESET``, bit 1 ``IDLE`` (from release 1.2)
+     - ``STATUS``: bit 0 ``CLK_RESET``, bit 1 ``IDLE`` (from release 1.2), bit 2 ``ERROR`` (from release 1.4)
      - hclk
      - RO
    * - 0x00C
@@ -191,6 +191,18 @@ From release 1.2 you can stop ``clk`` at the chip's clock gate between view tile
 5. Start ``clk`` again. The block resumes with the state that it held, so the next records, loads and residual beats can follow on the first ``clk`` edge.
 
 The sources of the record and stream ports and the sink of the color port must either take the same gated clock or hold valid low while the clock is stopped, since a source on a free-running clock would see ``rec_ready``, ``cb_tready`` or ``res_tready`` frozen high and take a transfer that the block never saw. Residual beats written ahead of the next tile's records stay in the ring while the clock is stopped, and ``IDLE`` does not wait for them. A codebook load that has started holds ``IDLE`` at 0 until its 768th beat.
+
+Checking a view tile
+--------------------
+
+From release 1.4 firmware checks a view tile for errors with one zero-wait read of ``STATUS``, in place of reads of ``FORMAT_ERRORS`` and ``LOAD_ERRORS``, which cross to the clk domain with wait states each and cannot be made while ``clk`` is stopped. ``STATUS.ERROR`` is 1 once an error has been counted since the last ``CLEAR`` or clk reset (Honshu-SHD interface, section Error flag). Use it only from revision 0x03. A tile is checked in this order:
+
+1. Before the tile, write 1 to ``CLEAR`` bit 0. This also clears the six counters. A ``STATUS`` read after the write has completed returns ``ERROR`` = 0 unless an error of the new tile has been counted.
+2. Send the tile, and wait for its end as in Stopping the clock: two ``STATUS`` reads at least 4 ``clk`` cycles plus 4 ``hclk`` cycles apart that both return ``IDLE`` = 1.
+3. Take ``ERROR`` from the second of those reads. A color error is counted one ``clk`` cycle after its color is taken and a load error with its beat, so every error of the tile has been counted by the time the first read returns ``IDLE`` = 1, and the second read, at least 4 ``clk`` cycles plus 4 ``hclk`` cycles later, is past the flag's bound of 2 ``clk`` cycles plus 4 ``hclk`` cycles. The same read tells you whether ``clk`` can be stopped.
+4. Only if ``ERROR`` reads 1, read ``FORMAT_ERRORS`` and ``LOAD_ERRORS`` (with ``clk`` running) to tell the two kinds apart.
+
+``ERROR`` reads 0 while ``CLK_RESET`` reads 1, and a clk reset clears it. ``hresetn`` alone does not change it.
 
 Scan
 ----

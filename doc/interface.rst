@@ -372,7 +372,7 @@ The flag is formed in the clk domain on the ungated ``clk`` and crosses to hclk 
      - 2 ``clk`` cycles plus 4 ``hclk`` cycles later
      - 1 ``hclk`` cycle later
 
-Between the bounds a read can return either value. A ``STATUS`` read right behind the ``CLEAR`` write can therefore still return ``ERROR`` = 1, because the write completes once the clk domain's acknowledge has crossed to hclk, which is about as long as the flag's crossing. Firmware that clears and then tests the flag waits 2 ``clk`` cycles plus 4 ``hclk`` cycles after the write completes, which covers both crossings.
+Between the bounds a read can return either value. A ``STATUS`` read behind a ``CLEAR`` write is ordered, though: the flag and the bridge's acknowledge change at the same ``clk`` edge, and the acknowledge then passes two synchronizer stages and the ready register before the write completes, while the flag passes its two stages within one ``hclk`` cycle of the acknowledge. A ``STATUS`` read whose address phase is at or after the end of the ``CLEAR`` write therefore returns ``ERROR`` = 0 unless an error is counted after the clear. The order holds while one ``clk`` period, the crossing's bound, plus the skew between the two clock trees is shorter than one ``hclk`` period.
 
 After the clk domain leaves reset, ``ERROR`` reads 0 until an error is counted. The flag is 0 from the first ``clk`` edge in reset, so the minimum ``rst_n`` of 8 ``hclk`` cycles has flushed its synchronizer before ``CLK_RESET`` falls. An error in the first ``clk`` cycle after reset is counted and sets the flag like any other.
 
@@ -419,6 +419,8 @@ Where requests meet
      - The clear wins and the event is not counted.
    * - An error and a ``CLEAR`` write in the same clk cycle (from release 1.4)
      - The clear wins: the error is not counted and ``STATUS.ERROR`` is 0.
+   * - A ``STATUS`` read right behind a ``CLEAR`` write (from release 1.4)
+     - The read returns ``ERROR`` = 0 unless an error is counted after the clear (see Error flag).
    * - A format error and a load framing error in the same clk cycle (from release 1.4)
      - Each counter counts its own event, and ``STATUS.ERROR`` is set once.
    * - A counter read and a counter event in the same clk cycle

@@ -358,16 +358,16 @@ The spares are made in the hook after the main global placement (``flow/spares.t
    * - Revision ties
      - eight spare ties, each of the opposite value to its revision tie, within 3 um of it, and both kept
 
-Each spare counts as a placed cell in the utilization and the threshold voltage mix, each spare flip-flop as a flip-flop of its chain in the scan check, and the spare flip-flops' clock pins in the clock report. The reset check sees them as ordinary flip-flops, which load 0 from their tied D on the first clock edge in reset. Equivalence takes the spare flip-flops, found by their prefix, out of the placed and routed netlists before the proof, since they have no partner in the synthesized netlist. Their output only reaches the next scan input, which ``scan_en`` = 0 ignores. Every other register must still find its partner, and a spare flip-flop under another name fails the placed proof.
+Each spare counts as a placed cell in the utilization and the threshold voltage mix, each spare flip-flop as a flip-flop of its chain in the scan check, and the spare flip-flops' clock pins in the clock report. The reset check sees them as ordinary flip-flops, which load 0 from their tied D on the first clock edge in reset. A spare flip-flop that a change has taken loads what its new D gives, so the reset check of a changed block reads the new register over AHB after each reset (section Release 1.4). Equivalence takes the spare flip-flops, found by their prefix, out of the placed and routed netlists before the proof, since they have no partner in the synthesized netlist. Their output only reaches the next scan input, which ``scan_en`` = 0 ignores. Every other register must still find its partner, and a spare flip-flop under another name fails the placed proof.
 
 Revision
 --------
 
 ``ID`` bits 7:0 come from eight tie cells in ``shd_revision``, one for each bit, with the value that the parameter ``REVISION`` gives. The register unit sets ``REVISION`` from the low byte of its ``IDENTIFIER``, so a revision's RTL change is a new low byte there. Synthesis keeps the cells and their nets (dont-touch), and the floorplan stage sets them dont-touch in the database before it removes dead logic and repairs tie fanout, which would otherwise remove or rename them. The spare hook puts a kept tie cell of the other value and the same threshold voltage (RVT), ``spare_revision_B``, at the place of each one, with its output open, and detailed placement leaves it beside its tie. The RTL holds the tie cells themselves, so equivalence still proves ``ID`` against the RTL.
 
-A later revision changes the nets of the differing bits and nothing else. The change reads the revision from the layout, in which each bit is driven by exactly one of its two ties, and stops unless that revision is the current RTL's. It moves the net of each differing bit to the bit's other tie, holds every other net in place, routes the moved nets again on M2 and M3 only, and fails on open wiring or a routing violation. Cells, fill included, stay where they are, and the change lies within M1 to M3 and their vias. The spare report checks a revision tie's value, distance and keep flag but not its output, so it passes on either state of a bit.
+A later revision changes the nets of the differing bits and nothing else. The change reads the revision from the layout, in which each bit is driven by exactly one of its two ties, and stops unless that revision is the base RTL's (0x02 for release 1.4, whose patched RTL gives 0x03). It moves the net of each differing bit to the bit's other tie, holds every other net in place, routes the moved nets again on M2 and M3 only, and fails on open wiring or a routing violation. Cells, fill included, stay where they are, and the change lies within M1 to M3 and their vias. The spare report checks a revision tie's value, distance and keep flag but not its output, so it passes on either state of a bit.
 
-Revision 0x03 is the trial of such a change on the release 1.3 layout. It moves bit 0 to its spare high tie, and a partial sign-off then runs the frozen check, which holds every layer except that bit's net, and equivalence against the patched RTL. The run record Release 1.3 gives its result.
+Release 1.3 carried a trial of such a change, which moved bit 0 to its spare high tie and passed the frozen check and equivalence against a patched RTL (run record Release 1.3). Release 1.4 makes the same move as part of its change (section Release 1.4), and the trial's make target is gone.
 
 Releases
 --------
