@@ -31,6 +31,8 @@ PATTERNS = [re.compile(pattern) for _, _, pattern in GROUPS]
 SRAM_FILL = 0xF0F0F0
 INK = 0x202020
 SPARE_INK = 0xFF00FF
+USED_FILL = 0xFFD000
+ROUTE_INK = 0x000000
 SPARE_MODULE = re.compile(r"spare_(\d+)_")
 
 # Clock and scan pins are not followed, and neither are nets with more sinks than this (resets, enables, scan
@@ -159,7 +161,27 @@ def spare_rings(design, masters, spares):
     return [box.enlarged(1.5, 1.5) for box in boxes.values()]
 
 
-def draw(design, masters, cells, units, srams, image, width, caption, spares=()):
+def read_used(path):
+    """The spare cells named in the first column of a list of used spares (lines with # are comments)."""
+    if not os.path.isfile(path):
+        nl.fail(f"missing file {path}")
+    names = []
+    with open(path) as stream:
+        for line in stream:
+            if line.strip() and not line.startswith("#"):
+                names.append(line.split("\t")[0].strip())
+    if not names:
+        nl.fail(f"{path} names no spare cell")
+    return names
+
+
+def touched_nets(design, used_names):
+    """Signal nets with a pin on a used spare."""
+    used = set(used_names)
+    return sorted(net for net, pins in design.connections.items() if any(instance in used for instance, _ in pins))
+
+
+def draw(design, masters, cells, units, srams, image, width, caption, spares=(), used=(), zoom=False):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -172,6 +194,8 @@ def draw(design, masters, cells, units, srams, image, width, caption, spares=())
     text_layer = layout.layer(102, 0)
     text_shapes = top.shapes(text_layer)
     spare_layer = layout.layer(103, 0)
+    used_layer = layout.layer(104, 0)
+    route_layer = layout.layer(105, 0)
 
     # cells, SRAMs and the die
     for component, group in zip(cells, units):
@@ -188,39 +212,76 @@ def draw(design, masters, cells, units, srams, image, width, caption, spares=())
     for ring in rings:
         top.shapes(spare_layer).insert(db.DPath([ring.p1, db.DPoint(ring.left, ring.top), ring.p2,
                                                  db.DPoint(ring.right, ring.bottom), ring.p1], 0.5))
+    # used spares, their names when zoomed in, and the routed segments of their nets
+    used_box = db.DBox()
+    rings = []
+    for component in used:
+        box = db.DBox(*component.box(masters, design.dbu))
+        ring = box.enlarged(1.2, 1.2)
+        top.shapes(used_layer).insert(box)
+        top.shapes(used_layer).insert(db.DPath([ring.p1, db.DPoint(ring.left, ring.top), ring.p2,
+                                                db.DPoint(ring.right, ring.bottom), ring.p1], 0.6))
+        used_box += ring
+        rings.append((ring, component.name))
+    if zoom and rings:
+        # the names in a column east of the used cells, north to south, each with a leader to its cell
+        cells_box = db.DBox()
+        for ring, _ in rings:
+            cells_box += ring
+        column = cells_box.right + 10.0
+        step = 1.8
+        top_y = (cells_box.top + cells_box.bottom) / 2 + step * len(rings) / 2
+        for number, (ring, name) in enumerate(sorted(rings, key=lambda item: -item[0].center().y)):
+            y = top_y - number * step
+            top.shapes(route_layer).insert(db.DPath([db.DPoint(ring.right, ring.center().y),
+                                                     db.DPoint(column - 0.3, y + 0.45)], 0.05))
+            label(text_shapes, name.replace("spare_", ""), column, y, 0.9)
+    for net in design.wires:
+        for layer, x0, y0, x1, y1 in design.wires[net]["segments"]:
+            path = db.DPath([db.DPoint(x0 / design.dbu, y0 / design.dbu), db.DPoint(x1 / design.dbu, y1 / design.dbu)], 0.12)
+            top.shapes(route_layer).insert(path)
+            used_box += path.bbox()
     die = db.DBox(*(value / design.dbu for value in design.die))
     top.shapes(frame_layer).insert(db.DPath([db.DPoint(die.left, die.bottom), db.DPoint(die.left, die.top),
                                              db.DPoint(die.right, die.top), db.DPoint(die.right, die.bottom),
                                              db.DPoint(die.left, die.bottom)], 0.4))
 
-    # Lay out the legend below the die in rows of three, west to east first.
+    # Lay out the legend below the die in rows of three, west to east first (none when zoomed in).
     counts = collections.Counter(units)
     columns = 3
     step_x = die.width() / columns
     step_y = 5.5
-    for number, (name, _, _) in enumerate(GROUPS):
+    for number, (name, _, _) in enumerate(GROUPS if not zoom else ()):
         x = die.left + (number % columns) * step_x
         y = die.bottom - 7.0 - (number // columns) * step_y
         top.shapes(layers[number]).insert(db.DBox(x, y, x + 3.5, y + 3.5))
         label(text_shapes, f"{name} ({counts[number]})", x + 5.0, y + 0.4, 2.8)
     entries = len(GROUPS)
-    if spares:
+    if spares and not zoom:
         x = die.left + (entries % columns) * step_x
         y = die.bottom - 7.0 - (entries // columns) * step_y
         top.shapes(spare_layer).insert(db.DBox(x, y, x + 3.5, y + 3.5))
         label(text_shapes, f"spare cells ({len(spares)}, {len(rings)} groups ringed)", x + 5.0, y + 0.4, 2.8)
         entries += 1
+    if used and not zoom:
+        x = die.left + (entries % columns) * step_x
+        y = die.bottom - 7.0 - (entries // columns) * step_y
+        top.shapes(used_layer).insert(db.DBox(x, y, x + 3.5, y + 3.5))
+        label(text_shapes, f"spares used ({len(used)}), their nets' routes in black", x + 5.0, y + 0.4, 2.8)
+        entries += 1
     rows = (entries + columns - 1) // columns
-    label(text_shapes, caption, die.left, die.bottom - 7.0 - rows * step_y, 2.8)
+    if not zoom:
+        label(text_shapes, caption, die.left, die.bottom - 7.0 - rows * step_y, 2.8)
     bottom = die.bottom - 9.0 - rows * step_y
 
     view = lay.LayoutView()
     view.show_layout(layout, False)
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
+    # The last layers of the list are drawn on top: the used spares and their routes, then the text.
     styles = [(layer, color, color) for layer, (_, color, _) in zip(layers, GROUPS)]
-    styles += [(sram_layer, SRAM_FILL, INK), (frame_layer, INK, INK), (text_layer, INK, INK),
-               (spare_layer, SPARE_INK, SPARE_INK)]
+    styles += [(sram_layer, SRAM_FILL, INK), (frame_layer, INK, INK), (spare_layer, SPARE_INK, SPARE_INK),
+               (route_layer, ROUTE_INK, ROUTE_INK), (used_layer, USED_FILL, INK), (text_layer, INK, INK)]
     for layer, fill, frame in styles:
         info = layout.get_info(layer)
         node = lay.LayerPropertiesNode()
@@ -233,6 +294,12 @@ def draw(design, masters, cells, units, srams, image, width, caption, spares=())
 
     margin = 2.0
     area = db.DBox(die.left - margin, bottom, die.right + margin, die.top + margin)
+    if zoom:
+        # the used spares and their routes, with the caption written below them
+        area = used_box.enlarged(4.0, 4.0)
+        size = text_size(caption, area.width(), 1.2)
+        label(text_shapes, caption, area.left + 0.5, area.bottom - 1.5 * size, size)
+        area = db.DBox(area.left, area.bottom - 2.5 * size, area.right, area.top)
     height = round(width * area.height() / area.width())
     view.zoom_box(area)
     view.save_image(image, width, height)
@@ -275,13 +342,24 @@ def main():
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--crossings", action="store_true", help="also print the nets between units")
     parser.add_argument("--spares", action="store_true", help="mark the spare cells (prefix spare_) and ring their groups")
+    parser.add_argument("--used", help="list of used spares (first column), marked apart, with their nets' routes")
+    parser.add_argument("--zoom", action="store_true", help="show only the used spares and their routes")
     arguments = parser.parse_args()
+    if arguments.zoom and not arguments.used:
+        nl.fail("--zoom needs --used")
 
     print(f"unit picture: reading {arguments.def_file}", flush=True)
     if not os.path.isfile(arguments.def_file):
         nl.fail(f"missing file {arguments.def_file}")
     masters = layout_def.read_lefs(kit.lefs())
+    used_names = read_used(arguments.used) if arguments.used else []
     design = layout_def.read_def(arguments.def_file)
+    if used_names:
+        nets = touched_nets(design, used_names)
+        design = layout_def.read_def(arguments.def_file, wire_nets=set(nets))
+        print(f"unit picture: {len(nets)} nets on the used spares, {len(design.wires)} of them routed", flush=True)
+        if len(design.wires) != len(nets):
+            nl.fail(f"{len(nets) - len(design.wires)} nets on the used spares have no routing")
     cells = []
     srams = []
     for component in design.components:
@@ -294,12 +372,19 @@ def main():
         nl.fail(f"expected 8 SRAMs, found {len(srams)}")
 
     spares = []
-    if arguments.spares:
+    if arguments.spares or arguments.used:
         spares = [component for component in cells if component.name.startswith("spare_")]
         cells = [component for component in cells if not component.name.startswith("spare_")]
         print(f"unit picture: {len(spares)} spare cells marked", flush=True)
         if not spares:
             nl.fail("no spare cells (prefix spare_) in the layout")
+
+    by_name = {component.name: component for component in spares}
+    missing = [name for name in used_names if name not in by_name]
+    if missing:
+        nl.fail(f"used spares not in the layout's spare cells: {' '.join(missing)}")
+    used = [by_name[name] for name in used_names]
+    spares = [component for component in spares if component.name not in set(used_names)] if arguments.spares else []
 
     units = trace_units(design, masters, cells)
     counts = collections.Counter(units)
@@ -315,7 +400,10 @@ def main():
     caption = f"{os.path.basename(arguments.def_file)}: standard cells by unit, SRAMs labelled, fill and taps left out"
     if spares:
         caption += ", spares in magenta"
-    height = draw(design, masters, cells, units, srams, arguments.image, arguments.width, caption, spares)
+    if used:
+        caption += ", used spares in yellow, their nets' routes in black"
+    height = draw(design, masters, cells, units, srams, arguments.image, arguments.width, caption, spares, used,
+                  arguments.zoom)
     size = os.path.getsize(arguments.image)
     print(f"unit picture: wrote {arguments.image}, {arguments.width} x {height} px, {size // 1024} kB")
 
