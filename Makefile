@@ -202,9 +202,11 @@ pictures:
 
 # pictures of release 1.4's layout: the whole block with the used spares and their routes, and the change alone
 .PHONY: r3-pictures
-r3-pictures: $(R3)/final.def
-	python3 scripts/unit_picture.py --spares --used eco/spares_used.tsv --width 1400 $(R3)/final.def runs/layout_release_1_4.png
-	python3 scripts/unit_picture.py --used eco/spares_used.tsv --zoom --width 1400 $(R3)/final.def runs/layout_release_1_4_change.png
+r3-pictures: $(R3)/final.def $(R3)/final.gds
+	python3 scripts/unit_picture.py --spares --used eco/spares_used.tsv --nets $(R3)/spares_used.nets --width 1400 \
+	  $(R3)/final.def runs/layout_release_1_4.png
+	python3 scripts/unit_picture.py --used eco/spares_used.tsv --nets $(R3)/spares_used.nets --zoom --width 1400 \
+	  $(R3)/final.def runs/layout_release_1_4_change.png
 
 # Release 1.4: release 1.3 rebuilt and held to its fingerprint, the change, the changed block's views and their check,
 # its whole sign-off, then its own checks. Its LEF must be release 1.3's, byte for byte.

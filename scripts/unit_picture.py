@@ -175,10 +175,19 @@ def read_used(path):
     return names
 
 
-def touched_nets(design, used_names):
-    """Signal nets with a pin on a used spare."""
+def touched_nets(design, used_names, path=None):
+    """The nets of a list (one a line), or else the signal nets on a used spare's pins, clock and scan pins left out."""
+    if path:
+        if not os.path.isfile(path):
+            nl.fail(f"missing file {path}")
+        names = sorted({line.strip().replace("\\", "") for line in open(path) if line.strip()})
+        missing = [name for name in names if name not in design.connections]
+        if not names or missing:
+            nl.fail(f"{path} names no net, or nets not in the layout: {' '.join(missing)}")
+        return names
     used = set(used_names)
-    return sorted(net for net, pins in design.connections.items() if any(instance in used for instance, _ in pins))
+    return sorted(net for net, pins in design.connections.items()
+                  if any(instance in used and pin not in SKIPPED_PINS for instance, pin in pins))
 
 
 def draw(design, masters, cells, units, srams, image, width, caption, spares=(), used=(), zoom=False):
@@ -214,28 +223,31 @@ def draw(design, masters, cells, units, srams, image, width, caption, spares=(),
                                                  db.DPoint(ring.right, ring.bottom), ring.p1], 0.5))
     # used spares, their names when zoomed in, and the routed segments of their nets
     used_box = db.DBox()
-    rings = []
+    used_rings = []
     for component in used:
         box = db.DBox(*component.box(masters, design.dbu))
-        ring = box.enlarged(1.2, 1.2)
+        # a wide ring on the whole block, a thin one when zoomed in
+        ring = box.enlarged(0.3, 0.3) if zoom else box.enlarged(1.2, 1.2)
         top.shapes(used_layer).insert(box)
         top.shapes(used_layer).insert(db.DPath([ring.p1, db.DPoint(ring.left, ring.top), ring.p2,
-                                                db.DPoint(ring.right, ring.bottom), ring.p1], 0.6))
+                                                db.DPoint(ring.right, ring.bottom), ring.p1], 0.12 if zoom else 0.6))
         used_box += ring
-        rings.append((ring, component.name))
-    if zoom and rings:
+        used_rings.append((ring, component.name))
+    if zoom and used_rings:
         # the names in a column east of the used cells, north to south, each with a leader to its cell
         cells_box = db.DBox()
-        for ring, _ in rings:
+        for ring, _ in used_rings:
             cells_box += ring
-        column = cells_box.right + 10.0
+        column = max(cells_box.right, used_box.right) + 4.0
         step = 1.8
-        top_y = (cells_box.top + cells_box.bottom) / 2 + step * len(rings) / 2
-        for number, (ring, name) in enumerate(sorted(rings, key=lambda item: -item[0].center().y)):
+        top_y = (cells_box.top + cells_box.bottom) / 2 + step * len(used_rings) / 2
+        for number, (ring, name) in enumerate(sorted(used_rings, key=lambda item: -item[0].center().y)):
             y = top_y - number * step
             top.shapes(route_layer).insert(db.DPath([db.DPoint(ring.right, ring.center().y),
-                                                     db.DPoint(column - 0.3, y + 0.45)], 0.05))
-            label(text_shapes, name.replace("spare_", ""), column, y, 0.9)
+                                                     db.DPoint(column - 0.3, y + 0.45)], 0.04))
+            text = name.replace("spare_", "")
+            label(text_shapes, text, column, y, 0.9)
+            used_box += db.DBox(column, y, column + 0.8 * 0.9 * len(text), y + 0.9)
     for net in design.wires:
         for layer, x0, y0, x1, y1 in design.wires[net]["segments"]:
             path = db.DPath([db.DPoint(x0 / design.dbu, y0 / design.dbu), db.DPoint(x1 / design.dbu, y1 / design.dbu)], 0.12)
@@ -271,7 +283,7 @@ def draw(design, masters, cells, units, srams, image, width, caption, spares=(),
         entries += 1
     rows = (entries + columns - 1) // columns
     if not zoom:
-        label(text_shapes, caption, die.left, die.bottom - 7.0 - rows * step_y, 2.8)
+        label(text_shapes, caption, die.left, die.bottom - 7.0 - rows * step_y, text_size(caption, die.width(), 2.8))
     bottom = die.bottom - 9.0 - rows * step_y
 
     view = lay.LayoutView()
@@ -343,6 +355,8 @@ def main():
     parser.add_argument("--crossings", action="store_true", help="also print the nets between units")
     parser.add_argument("--spares", action="store_true", help="mark the spare cells (prefix spare_) and ring their groups")
     parser.add_argument("--used", help="list of used spares (first column), marked apart, with their nets' routes")
+    parser.add_argument("--nets", help="with --used, the nets whose routes are drawn, one a line (default: the nets on "
+                        "the used spares' pins, clock and scan pins left out)")
     parser.add_argument("--zoom", action="store_true", help="show only the used spares and their routes")
     arguments = parser.parse_args()
     if arguments.zoom and not arguments.used:
@@ -355,7 +369,7 @@ def main():
     used_names = read_used(arguments.used) if arguments.used else []
     design = layout_def.read_def(arguments.def_file)
     if used_names:
-        nets = touched_nets(design, used_names)
+        nets = touched_nets(design, used_names, arguments.nets)
         design = layout_def.read_def(arguments.def_file, wire_nets=set(nets))
         print(f"unit picture: {len(nets)} nets on the used spares, {len(design.wires)} of them routed", flush=True)
         if len(design.wires) != len(nets):
