@@ -35,7 +35,8 @@ endef
 
 # The changed block's routed netlist against its synthesized one, on eqcheck. The used spare flip-flops take the
 # names of the registers that they stand for, and only the unused ones are taken out. The bad case swaps the two
-# synchronizer stages in a copy of the list, which the proof must reject.
+# synchronizer stages in a copy of the list, which the proof must reject. eqcheck's points of difference are written
+# as "differs at NAME" lines, which the case's expected message names.
 define run_r3_final_equivalence
 	rm -rf $(R3)/equivalence/final $@ && mkdir -p $(R3)/equivalence/final/inputs
 	$(drop_scan_out) $(R3)/synth.v > $(R3)/equivalence/final/inputs/golden.v
@@ -51,10 +52,12 @@ define run_r3_final_equivalence
 	@expected=$$(sed -n 's/^# expect: //p' tests/cases/r3_equivalence_stages_swapped.sed); \
 	if ( $(call prove,$(R3)/equivalence/final_case,) ) > $(R3)/equivalence/final_case/prove.log 2>&1; then \
 	  echo "FAIL: tests/cases/r3_equivalence_stages_swapped.sed passed the proof"; exit 1; \
-	elif grep -q -- "$$expected" $(R3)/equivalence/final_case/run.log; then \
+	elif sed -n 's/.*Found difference for PO: \([^:]*\):.*/differs at \1/p' $(R3)/equivalence/final_case/run.log \
+	       > $(R3)/equivalence/final_case/differences.txt && grep -q -- "$$expected" $(R3)/equivalence/final_case/differences.txt; then \
 	  echo "ok: tests/cases/r3_equivalence_stages_swapped.sed fails the proof with '$$expected'"; \
 	else \
-	  echo "FAIL: tests/cases/r3_equivalence_stages_swapped.sed did not fail with '$$expected'"; tail -5 $(R3)/equivalence/final_case/run.log; exit 1; \
+	  echo "FAIL: tests/cases/r3_equivalence_stages_swapped.sed did not fail with '$$expected'"; tail -5 $(R3)/equivalence/final_case/run.log; \
+	  cat $(R3)/equivalence/final_case/differences.txt; exit 1; \
 	fi
 	touch $@
 endef
