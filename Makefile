@@ -78,10 +78,10 @@ $(BUILD)/equivalence/place.passed: $(BUILD)/equivalence/place.stamp $(BUILD)/equ
 early: $(BUILD)/place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
 
-# floorplan rules on the placed design, then on each bad case, which must fail
+# floorplan rules on the placed design, then on each of its bad cases (floorplan_*.sed), which must fail
 check-floorplan: $(BUILD)/place.def
 	python3 scripts/check_floorplan.py $(BUILD)/place.def flow/config.mk
-	@for case in tests/cases/*.sed; do \
+	@for case in tests/cases/floorplan_*.sed; do \
 	  expected=$$(sed -n 's/^# expect: //p' $$case); \
 	  sed -f $$case $(BUILD)/place.def > $(BUILD)/bad_case.def; \
 	  if python3 scripts/check_floorplan.py $(BUILD)/bad_case.def flow/config.mk > $(BUILD)/bad_case.log 2>&1; then \
