@@ -33,3 +33,20 @@ honshu_shd_r2,setup_slack_ns,0.034479
 honshu_shd_r2,synth_cells,56597
 honshu_shd_r2,timed_endpoints,53737
 honshu_shd_r2,wire_length_um,508198
+honshu_shd_r3,bench_lanes,12
+honshu_shd_r3,bench_stream_cycles,3956
+honshu_shd_r3,bench_stream_gaussians,989
+honshu_shd_r3,cell_area_um2,11323.9
+honshu_shd_r3,core_area_um2,36627.3
+honshu_shd_r3,die_area_um2,38288
+honshu_shd_r3,excepted_endpoints,4788
+honshu_shd_r3,exceptions,10
+honshu_shd_r3,hold_slack_ns,0.011209
+honshu_shd_r3,lane_cycles_per_gaussian,48
+honshu_shd_r3,max_delays_ns,5.941
+honshu_shd_r3,period_ns,0.941
+honshu_shd_r3,power_mw,63.402
+honshu_shd_r3,setup_slack_ns,0.037741
+honshu_shd_r3,synth_cells,56913
+honshu_shd_r3,timed_endpoints,53869
+honshu_shd_r3,wire_length_um,505768
