@@ -176,12 +176,21 @@ bench-cases:
 # spare report of a changed layout, then the reset bad case of the flag, the bench cases of the patched sources, the
 # own proofs and the check of the configuration against the change.
 R3_CHECKS = build/$(DESIGN)_r3/checks
-.PHONY: r3-own-checks r3-reset-case r3-bench-cases r3-config-check
+.PHONY: r3-own-checks r3-reset-case r3-bench-cases r3-config-check r3-power-against
 r3-own-checks: $(R3_DESIGN)
 	$(R3_MAKE) CLOCK_PLACED=$(BUILD)/place.odb RESET_BENCH=$(R3_SOURCES)/tb/reset_xcheck_tb.sv \
 	  SPARE_REPORT_SCRIPT=eco/spare_report.tcl SPARE_USED=eco/spares_used.tsv SPARE_CASES="r3_spare_unlisted r3_spare_unused" \
 	  scan-check reset-check vt-mix clock-report power-ratio spare-report
-	$(MAKE) --no-print-directory r3-reset-case r3-bench-cases r3-equivalence r3-config-check
+	$(MAKE) --no-print-directory r3-power-against r3-reset-case r3-bench-cases r3-equivalence r3-config-check
+
+# the changed block's standard-cell power in both windows against release 1.3's, from the power ratio's log
+r3-power-against:
+	python3 scripts/power_against.py $(R3_CHECKS)/power/power.log $(R3_POWER_BASE)
+	@mkdir -p $(R3_CHECKS)/power_against_case
+	$(call expect_failure,tests/cases/r3_power_drift.sed,\
+	  sed -f tests/cases/r3_power_drift.sed $(R3_CHECKS)/power/power.log > $(R3_CHECKS)/power_against_case/power.log,\
+	  python3 scripts/power_against.py $(R3_CHECKS)/power_against_case/power.log $(R3_POWER_BASE),\
+	  $(R3_CHECKS)/power_against_case/check.log)
 
 r3-reset-case: $(R3_DESIGN)
 	@mkdir -p $(R3_CHECKS)/reset_flag_case
