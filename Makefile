@@ -12,6 +12,9 @@ R3         ?= build/$(DESIGN)_r3
 R3_SOURCES  = $(R3)/src
 R3_DESIGN   = $(R3)/design.json
 R3_PATCHES  = $(sort $(wildcard eco/*.patch))
+# Release 1.3's standard-cell power in the power ratio's windows (run record Release 1.3, second build), and the band
+# of 1% that release 1.4 holds to
+R3_POWER_BASE = --workload 27.233 --idle 2.139 --within 1
 
 include tools/tools.mk
 include tools/equivalence.mk

@@ -28,6 +28,14 @@ except = ["eco_error_set", "eco_error_clear_n", "eco_error_next", "eco_error_sel
           "spare_05_low_0", "spare_05_low_1", "spare_02_low_0", "spare_02_low_1", "u_regs.revision[0]"]
 reason = "release 1.4 changes metal and vias alone, and only the nets that it touches are routed again: the new nets eco_error_set (the flag's set from the two error events), eco_error_clear_n (its active-low clear), eco_error_next (its next state), eco_error_select_n and eco_error_select (the STATUS select), eco_error_tie_high (the read multiplexer's constant 1) and eco_error_read_data (the new D of read data bit 2); _012554_ and _012556_ (the inverted color and load framing error events), _036708_ (the counters' clear), spare_05_flop_clk_0_scan_QN (the flag, to its own gate and the synchronizer), spare_02_flop_hclk_0_scan_QN (the first stage to the second), spare_02_flop_hclk_1_scan_QN (the synchronized flag to the read multiplexer), _036043_ (the inverted read strobe), _016583_ (address bit 3 inverted), net225 (address bit 2), _016390_ (CLK_RESET) and _045840_ (the old D of read data bit 2), which gain a load; the tie nets spare_02_low_0, spare_02_low_1, spare_05_low_0, spare_05_low_1, spare_41_low_1, spare_46_low_0 and spare_46_low_1, which lose the used inputs; and u_regs.revision[0], which moves from its low tie to the spare high tie"
 
+# Release 1.4's own target: a change in metal from the spares holds the sign-off power of the sustained workload
+# window within 1% of release 1.3's 63.402 mW (run record Release 1.3, second build). The own checks hold the
+# standard-cell power of the power ratio's two windows to the same band.
+[[goal]]
+figure = "power_mw"
+min = 62.768
+max = 64.036
+
 # functional mode
 [[mode]]
 name = "func"
