@@ -132,3 +132,21 @@ Each row is one run of the flow. WNS and TNS are setup at SS in the functional m
      - 0
      - 0 router, 0 DRC deck markers
      - 21,155 (cells and SRAMs)
+   * - Release 1.3, fingerprint build (release_1_4.rst)
+     - 77d9a4f, clean checkout
+     - every stage of release 1.3 again, whole sign-off: 29 passed, record failed on that commit's older recorded wire length; figures equal c6e0116's rows; own checks pass
+     - +37.7 (sign-off, SS)
+     - 0
+     - +11.2 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC deck markers
+     - 21,155 (cells and SRAMs)
+   * - Release 1.4 (release_1_4.rst)
+     - f6b88ee, clean checkout
+     - release 1.3 rebuilt and held to its fingerprint, metal-only change from 11 spares, views, whole sign-off of the changed block, SIGNOFF PASS, own checks pass
+     - +37.7 (sign-off, SS)
+     - 0
+     - +11.2 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC deck markers
+     - 21,155 (cells and SRAMs, unchanged)
