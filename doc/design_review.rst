@@ -231,7 +231,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The plan does not say where the eight ``shd_revision`` ties and their ``spare_revision_B`` partners are placed, or what a revision change may reroute. If a tie lands under the strip below the SRAM row, where M6 gcells are full and M4 carries the codebook words, moving an ID bit's net to the spare tie needs a V1 drop and free M2 and M3 tracks at the spare's pin plus a path out of the strip, and that can force other nets to move, including the near-critical codebook-to-lane wires. After the change, the spare report's open-output check also fails on the used ``spare_revision_B`` and on the original tie, which is now open.
      - medium
      - Place the sixteen revision ties as fixed cells beside the register unit's read multiplexer, clear of congested gcells. State that a metal-only change touches M2 to M7 and vias V1 to V6 only (no M1, cell, M8 or M9 shapes) and reroutes only the changed nets, and have the spare report accept a revision tie in either state. Done: the specification states that a change moves only the nets of the differing bits, holds every other net in place and routes the moved nets on M2 and M3 only, which is what the change script does, and the spare report checks a revision tie's value, distance and keep flag but not its output, so it accepts either state. Open: the revision ties are placed by the placer beside their loads, each spare tie within 3 um of its tie, and not as fixed cells beside the read multiplexer. Done: the trial runs as ``make revision-trial`` and passed on both builds of release 1.3, frozen 26 of 26 with ``base_layers`` held and equivalence 6 of 6 against the RTL with 0x03. The moved net's old and new wiring lie on M1 (the landing pads of the V1 vias on the tie pins), V1, M2, V2 and M3, so a change does touch M1 shapes at the pins, as the specification now says (run record Release 1.3).
-     - ``make revision-trial``, which moves bit 0 to its spare tie (revision 0x02 to 0x03) on the release 1.3 routed database, checks the wiring and the router's rule check, streams the GDS, and runs the sign-off's frozen check (every layer held but that bit's net) and equivalence against the patched RTL. DRC, LVS and timing of the changed layout are not in it.
+     - ``make revision-trial``, which moves bit 0 to its spare tie (revision 0x02 to 0x03) on the release 1.3 routed database, checks the wiring and the router's rule check, streams the GDS, and runs the sign-off's frozen check (every layer held but that bit's net) and equivalence against the patched RTL. DRC, LVS and timing of the changed layout are not in it. Release 1.4's change makes the same move as part of its whole sign-off, DRC, LVS and timing included, and the trial's target is gone (run record Release 1.4).
    * - E11
      - Equivalence is planned on netlists from which the spare flip-flops have been removed by their ``spare_`` prefix. The proof therefore covers an edited netlist rather than the handed-off one, a register wrongly given that prefix would drop out unseen, and the edit is a wrapper around a sign-off check, which the requirements rule out. The RTL check that pairs each RTL register with a netlist register is not addressed and will report every ``spare_NN_flop_clk`` and ``spare_NN_flop_hclk`` unpaired, and the spare flip-flops are left free, so the threshold-voltage recovery can swap them to RVT because of their large slack, against the plan's statement that every spare is LVT, with no check to show it.
      - medium

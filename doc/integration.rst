@@ -33,7 +33,7 @@ Views
      - ``build/honshu_shd/views/honshu_shd.func.sdc``, ``.shift.sdc``
      - The block's constraints of each mode, with the port budgets resolved to the built clock tree
 
-The timing models carry the functional mode only. The SRAM views in the kit are typical only, so every arc through an SRAM is an estimate. The abstract and timing models committed in ``views/`` are release 1.3's, and the sign-off holds them equal to a fresh build. The abstract is byte for byte release 1.2's.
+The timing models carry the functional mode only. The SRAM views in the kit are typical only, so every arc through an SRAM is an estimate. The abstract and timing models committed in ``views/`` are release 1.4's, and its sign-off holds them equal to a fresh build of the changed layout. The abstract is byte for byte release 1.3's and release 1.2's. The timing models differ from release 1.3's where the change loads or lengthens a path: ``ahb_addr[2]`` and ``ahb_addr[3]`` now also reach read data bit 2 through the ``STATUS`` select. Release 1.3's own views stay in ``views/release_1_3/``.
 
 Outline and pins
 ----------------
@@ -278,7 +278,7 @@ Beside each of the eight revision tie cells stands ``spare_revision_B``, a tie o
 
 ``make spare-report`` checks the spares of the built layout and prints the count of each spare cell type, the modules of each clock, the farthest control flip-flop of each unit and each revision bit with its spare tie (Honshu-SHD own checks, section Spare report).
 
-A fix after tapeout may change metal and vias only. No cell may be moved, added or removed, and the base layers stay as they are. The fix may change only the spare cells that it takes and the nets that it changes, and every other net keeps its wiring. To take a spare gate, cut the inputs that the fix uses from the module's tie net and connect them to the fix's nets, and leave the other inputs on the tie so that none floats. The scan chains keep their order unless the fix says otherwise, so a spare flip-flop that a fix takes stays on its chain and the chain lengths do not change. A fix that changes what firmware can see also sets a new revision, by moving each changed ``ID`` bit's net from its tie cell to the ``spare_revision_B`` beside it (Honshu-SHD interface, section Revision). A trial of such a change on a copy of release 1.3's layout is described in the verification plan (Honshu-SHD verification, section Release 1.3).
+A fix after tapeout may change metal and vias only. No cell may be moved, added or removed, and the base layers stay as they are. The fix may change only the spare cells that it takes and the nets that it changes, and every other net keeps its wiring. To take a spare gate, cut the inputs that the fix uses from the module's tie net and connect them to the fix's nets, and leave the other inputs on the tie so that none floats. The scan chains keep their order unless the fix says otherwise, so a spare flip-flop that a fix takes stays on its chain and the chain lengths do not change. A fix that changes what firmware can see also sets a new revision, by moving each changed ``ID`` bit's net from its tie cell to the ``spare_revision_B`` beside it (Honshu-SHD interface, section Revision). Release 1.4 is such a change: it takes eleven spares, listed in ``eco/spares_used.tsv`` with what each stands for, and moves ``ID`` bit 0 to its spare tie (run record Release 1.4). A chip that uses release 1.4 finds the used spares by that list; the other spares stay free for the next fix.
 
 Host rules
 ----------

@@ -186,6 +186,36 @@ Bad inputs
 
 The ``.edit`` cases are sed scripts applied to a copy of the netlist. The ``.tcl`` cases edit a copy of the database. The spare cases change a connection, a name, a cell, a flag or one net's wiring, and lift a kept cell's flag only for their edit, so their copies are not routed again. On a placed database the last two cases are not run, and the target says so.
 
+Release 1.4, the changed block
+------------------------------
+
+Release 1.4 is release 1.3's layout with eleven spares taken for ``STATUS.ERROR`` and revision 0x03 (specification, section Release 1.4). ``make r3-own-checks`` runs the checks on the changed block's folder, ``build/honshu_shd_r3/``, and ``make signoff`` runs it after the changed block's sign-off. Each check sees the used spares as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Used spares
+   * - Scan shift
+     - The change connects the three used spare flip-flops' ``D`` and adds loads to their ``QN``, which still drives the next scan input. Their ``SI``, ``SE`` and clock stay as they were, the ``clk`` flip-flop on its ``clk`` chain and the ``hclk`` pair on chain 15. Each is a flip-flop of its chain, as before, and every chain must shift end to end with them.
+   * - Reset from all-X
+     - The patched copy of the reset bench (``eco/reset_xcheck_tb.patch``) also reads ``STATUS`` and ``ID`` over AHB after ``hresetn`` alone, after ``rst_n`` alone and after both, and fails on an unknown bit of either, since the locked bench makes no transfer and cannot see the flag. It runs on the patched synthesized netlist and on the changed routed netlist. Its bad case ``r3_reset_flag_unreset.edit`` ties the flag gate's active-low clear high in a copy of the routed netlist, so that neither reset defines the flag, and must fail with ``STATUS.ERROR after both resets reads x``.
+   * - Idle power ratio, Vt mix, clock report
+     - As before. Each used spare is a placed cell, and the used flip-flops' clock pins count among their clock's flip-flops. The used gates now switch with their nets.
+   * - Power against release 1.3
+     - ``make r3-power-against`` (``scripts/power_against.py``) reads the power ratio's log of the changed block, takes each window's standard-cell power as the ratio does, and fails when the workload's or idle's differs from release 1.3's (27.233 and 2.139 mW, run record Release 1.3, second build) by more than 1%, release 1.4's own target. Its bad case ``r3_power_drift.sed`` adds 100 mW to the workload window's total in a copy of the log and must fail with ``workload .* differs from the base's 27.233 mW by``. The sign-off's configuration of the changed block holds its own power figure within 1% of release 1.3's 63.402 mW as a goal.
+   * - Spare report
+     - ``eco/spare_report.tcl`` reads the committed list of used spares (``eco/spares_used.tsv``) and prints each used spare with what it stands for. A used spare is exempt from the tie and open-output rules only: it must take at least one input off its module's tie nets and drive a load, and every other rule (module, threshold voltage, keep flag, clock, chain place) still holds. Every spare that the list does not name keeps every rule. The seven bad cases of release 1.3 run as before, and two more: ``r3_spare_unlisted.tcl`` moves an input of a spare NAND2 that the list does not name onto a signal net and must fail with ``spare_10_nand2_0/A is not tied low``, and ``r3_spare_unused.tcl`` takes the load off the listed set gate and must fail with ``spare_46_nand2_0 is listed as used but drives no load``.
+   * - Testbench bad cases
+     - ``make r3-bench-cases`` runs the fourteen ``tests/cases/r3_bench_*.edit`` cases on the patched sources (Honshu-SHD verification, section Release 1.4).
+   * - Own proofs
+     - ``make r3-equivalence`` proves the patched synthesized netlist against the patched RTL, then the changed routed netlist against the patched synthesized netlist. In the routed netlist each used spare flip-flop takes the name of the register that it stands for, from the committed list (``scripts/map_spare_flops.py``), and only the unused spare flip-flops are taken out. The bad case ``r3_equivalence_stages_swapped.sed`` swaps the two synchronizer stages in a copy of the list, and the proof must then fail.
+   * - Configuration
+     - ``make r3-config-check`` (``scripts/eco_config_check.py``) holds the frozen exceptions of ``signoff/honshu_shd_r3.toml`` equal to the nets that the change script wrote, each with a reason, and the new crossing's launch to the spare flip-flop that the list gives ``u_regs.error_n``. Its bad case ``r3_config_net_missing.sed`` drops the net of address bit 2 from the exceptions and must fail with ``is touched but not excepted``.
+   * - Base fingerprint and abstract
+     - ``make fingerprint-check`` holds the rebuilt release 1.3 layout to ``eco/release_1_3.fingerprint`` (``scripts/layout_fingerprint.py``, bad case ``fingerprint_moved_cell.sed``, which moves one spare tie and must fail with ``cells differ``), and ``make r3-views`` holds the changed block's LEF equal to release 1.3's (bad case ``r3_lef_changed.sed``).
+
 What is not checked
 -------------------
 
@@ -196,4 +226,4 @@ What is not checked
 * The SRAMs' own power, which the ratio leaves out as the specification does.
 * The threshold voltage of the revision's spare ties, which the spare report does not check.
 * Whether the wiring of a spare tie net reaches every pin. The report only checks that the net has wiring, and leaves open connections to the router's check and sign-off's.
-* A fix that takes spare cells. No check runs on a layout with a spare in use.
+* A fix other than release 1.4's. The checks above run on release 1.4's changed layout only.

@@ -428,3 +428,5 @@ The RTL patch (``eco/error_flag_rtl.patch``) writes each new register as its spa
      - ``QN`` of ``u_regs.u_error_sync.stage1``
 
 The ECO script finds every net that it joins by query on the base layout: the two events by the registers that drive them (``u_back_end.u_color_queue.color_error`` and ``u_back_end.u_codebook.load_framing_error``, whose ``QN`` nets carry them inverted), the counters' clear as the OR gate that joins the reset with the ``CLEAR`` decode of the bridge's held registers, the D of ``u_regs.read_data[2]``, the read strobe of the hclk registers, the address bits and ``CLK_RESET`` by what drives them. It takes each spare gate from the nearest module that still has one, and the flip-flops from the nearest module of their domain, and writes which spare stands for which register or gate in ``eco/spares_used.tsv``. It moves ``ID`` bit 0 to its spare high tie. It takes each used input off its tie net, connects the new nets, and leaves the unused inputs of a used gate on their tie. Only the touched nets are routed again, with every other wire held in place.
+
+Release 1.4's targets are release 1.3's limits, which its configuration includes, and three of its own: the frozen check passes with the base layers, ports, pins, pin order, outline and clock tree kept and every layer held but the touched nets; the standard-cell power of the power ratio's workload and idle windows stays within 1% of release 1.3's (27.233 and 2.139 mW); and the sign-off power of the workload window stays within 1% of release 1.3's 63.402 mW, a goal of the configuration.

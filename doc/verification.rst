@@ -360,9 +360,78 @@ The spare cells have no partner in the synthesized netlist, and each check treat
    * - Spare report (``make spare-report``)
      - Checks the spares themselves, with seven bad cases.
 
-``make revision-trial`` sets revision 0x03 on a copy of the routed layout, to show that a revision is a change of metal and vias. It applies the RTL change (``IDENTIFIER`` 0x53484403) to a copy of the sources and synthesizes it as the reference. On a copy of the final DEF it moves the net of ``ID`` bit 0 from its low tie to the spare high tie beside it, routes that net alone on M2 and M3, with V1 vias down to the tie pins, while every other net is held as an obstacle, and splices the new wiring into the DEF. The copy must have no wiring faults and no routing violations, and it is streamed to GDS. Two checks of the sign-off then judge it, and both must pass. The frozen check compares it with release 1.3's final DEF, keeps the base layers and holds every layer except that one net. Equivalence proves it against the synthesized RTL with 0x03. The trial is not a release. Neither the sign-off nor CI runs it. The testbench, which expects 0x02, is not run on the copy, and the trial runs no timing, DRC, LVS or spare report. The run record Release 1.3 gives its result.
+Release 1.3 carried ``make revision-trial``, which set revision 0x03 on a copy of the routed layout, to show that a revision is a change of metal and vias. It applied the RTL change (``IDENTIFIER`` 0x53484403) to a copy of the sources and synthesized it as the reference. On a copy of the final DEF it moved the net of ``ID`` bit 0 from its low tie to the spare high tie beside it, routed that net alone on M2 and M3 while every other net was held as an obstacle, and spliced the new wiring into the DEF. The frozen check with the base layers kept and equivalence against the synthesized RTL with 0x03 both passed on the copy, which was not timed or simulated (run record Release 1.3). Release 1.4's change makes the same move, and the trial's target is gone.
 
 ``make mutant-30-proof`` tries to settle mutant 30 (section Equivalent mutants) with the equivalence tool. It maps one decoder and its clock gate to gates, with and without the change, each inside a wrapper that holds dispatch, take and free to the front end's order and leaves the line data free. The two are compared from reset, with free registers and ``scan_en`` held at 0. A bad case, the same change at bit 0 of the staged record, must differ first, and it fails at the wrapper's output ``form_residuals[0]``, as it should. The mutant itself must then be proved equal, under a budget of 1,200 s and then 3,600 s. Every run so far ended undecided with no difference found. The search for relations between the two sides' registers stopped at about the same time whatever the budget, and later, still without an answer, when it was given more time (the run record Release 1.3 gives the times). Mutant 30 therefore stays a survivor in the sign-off's pending list, and the argument of section Equivalent mutants stands without a proof.
+
+Release 1.4
+-----------
+
+Release 1.4 adds ``STATUS.ERROR`` and revision 0x03 in metal only (specification, section Release 1.4). The testbench in ``tb/`` stays release 1.3's, and the changed block is judged by a patched copy that make writes into ``build/honshu_shd_r3/src/`` (``eco/honshu_shd_tb.patch`` and ``eco/design.json.patch``). The copy changes the expected ``ID`` to 0x53484403, notes each counted error for the new test, and adds the test ``error``. No expected value of release 1.3's ``STATUS`` reads needed a change: every released run passes unchanged on the patched RTL and netlists, as the sign-off's bench and gatesim checks show. The sign-off takes at most twelve runs, so the error test runs inside the ``idle`` entry, as ``+test=idle +seed=10 +also=error``, once the idle test has passed. The bench check runs every entry on the patched RTL, and the netlist runs repeat every entry on the patched synthesized netlist and on the changed routed netlist, in which the used spares carry the flag.
+
+The error test keeps a list of the changes of the flag, each with the earliest and the latest ``clk`` edge at which it can act, and judges every ``STATUS`` read at its address phase: it must return the old value when it comes less than one ``hclk`` cycle after the earliest edge, the new one from 2 ``clk`` plus 4 ``hclk`` cycles after the latest edge, and may return either in between, the interface's bounds. ``ERROR`` must read 0 whenever ``CLK_RESET`` reads 1. Each phase counts the reads that it held to a bound and fails when too few were. The phases are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Phase
+     - What it does
+   * - Both resets
+     - ``ID`` reads 0x53484403 and ``STATUS`` bit 2 reads 0.
+   * - Each event alone
+     - A color with the format error bit (``color_error``) sets the flag, with ``STATUS`` polled on every ``hclk`` edge. After a ``CLEAR``, a codebook beat with a wrong ``cb_tlast`` (``load_framing_error``) sets it again. More errors of both kinds with the flag at 1 keep it at 1 in every read.
+   * - ``CLEAR``
+     - A write of 1 to ``CLEAR`` bit 0 clears the flag, polled on every edge.
+   * - Other registers
+     - Twelve unused addresses (0x038, 0x108, 0x030, 0x034, 0x03C, 0x048, 0x088, 0x0F8, 0x208, 0x408, 0x808, 0xFF8) read 0, and ``ID``, ``CONFIG``, ``SCRATCH``, ``CLEAR``, ``BANKS`` and the six counters read as in release 1.3, with the flag at 1.
+   * - ``clk`` stopped
+     - ``clk`` held low for 40 ``hclk`` cycles with the flag at 1, ``STATUS`` read on every edge.
+   * - ``hresetn`` alone
+     - With the flag at 1 and at 0, ``STATUS`` read on the first ``hclk`` edge after the reset and four times more; the flag keeps its value.
+   * - Both events close together
+     - A format error and a load error taken 3 to 0 ``clk`` cycles apart in each order, one pair in the same cycle. The flag sets once in each.
+   * - ``CLEAR`` against an error
+     - A ``CLEAR`` and an error color on edges 2 to 9 after its address phase, one edge later in each trial. The flag is 1 exactly when ``FORMAT_ERRORS`` counted the color, and the trial whose error falls on the ``CLEAR``'s serve edge must leave the flag at 0 with the count at 0 (clear over set).
+   * - ``STATUS`` behind ``CLEAR``
+     - ``STATUS``, ``CLEAR`` and ``STATUS`` back to back with the flag at 1, the ``CLEAR``'s address phase in each eighth of the ``clk`` cycle. The read right behind the ``CLEAR`` must return 0 (interface, section Error flag).
+   * - ``rst_n``
+     - ``rst_n`` with the flag set, ``STATUS`` read on the ``hclk`` edges right after the clk domain enters reset (where ``CLK_RESET`` can rise before the synchronizer has taken the reset), and, from the fifth round on, a load error in the first ``clk`` cycle after the reset, which must be counted and set the flag.
+
+Each new check has a bad case in ``tests/cases/r3_bench_NAME.edit``, an edit of the patched RTL. ``make r3-bench-cases`` runs the fourteen on the patched sources, each from a zero start, and each must fail with the message on its ``# expect:`` line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Fault
+   * - ``r3_bench_error_format_only``, ``r3_bench_error_load_only``
+     - The flag is set by one of the two events only.
+   * - ``r3_bench_error_clear_ignored``
+     - ``CLEAR`` does not clear the flag.
+   * - ``r3_bench_error_fabric_reset``
+     - ``hresetn`` clears the flag.
+   * - ``r3_bench_error_set_wins``
+     - An error in the cycle of a ``CLEAR`` sets the flag (set over clear).
+   * - ``r3_bench_error_same_cycle_lost``
+     - The two events in one cycle cancel.
+   * - ``r3_bench_error_in_reset``
+     - ``STATUS`` shows the flag without the ``CLK_RESET`` term.
+   * - ``r3_bench_error_aliased``
+     - Every ``hclk`` address whose bits 3:2 are 2 shows the flag.
+   * - ``r3_bench_error_unsynchronized``, ``r3_bench_error_late``
+     - The flag reaches ``STATUS`` without its synchronizer, or four ``hclk`` stages late.
+   * - ``r3_bench_error_read_behind_clear``
+     - Two more stages keep the flag inside its bounds, but the read right behind a ``CLEAR`` sees 1.
+   * - ``r3_bench_status_early``
+     - ``STATUS.CLK_RESET`` falls before the flag that ends clk-register accesses.
+   * - ``r3_bench_revision_02``, ``r3_bench_revision_tied_low``
+     - The revision stays 0x02, in the RTL constant or on the tie cell of bit 0.
+
+Equivalence and the rtl check of the sign-off prove the new registers, clear over set included, against the patched RTL: the configuration's ``files.synth`` is the synthesized patched RTL, and its routed netlist holds the used spare flip-flops under their own names. The own proofs pair each used spare flip-flop with its register by the committed list (Honshu-SHD own checks, section Release 1.4).
+
+Mutants and coverage run on the patched copy in the changed block's sign-off and in CI. The run record Release 1.4 gives their figures and whether a new mutant survived.
 
 What is not checked
 -------------------
@@ -377,7 +446,8 @@ These are left out of every run, beyond the items in the table:
 * Scan shift and ``scan_out``.
 * Traffic that breaks the host's rules (records beyond the chunk rule, codes that overlap the previous record's, starts a ring or more apart).
 * Clock ratios other than the nominal ones, outside the last part of ``reset_edge``, unless you give ``+period_ns`` and ``+hclk_ns`` yourself.
-* A fix that takes spare cells. No run simulates a netlist with a spare in use, and the revision trial's copy is not simulated.
+* A fix other than release 1.4's. The netlist runs of release 1.4 simulate its changed routed netlist, with its used spares; no other netlist with a spare in use is simulated.
+* The exact ``clk`` edge on which a ``CLEAR`` is served against an error of the same cycle, beyond the order that the ``CLEAR`` against an error phase checks.
 
 Running the testbench
 ---------------------
