@@ -98,7 +98,8 @@ Not run or not judged:
 - The bench has no run slot of its own for the idle test: the sign-off takes twelve runs, so the idle run takes the wake run's place and starts with the wake sequence (verification plan, section Release 1.2). The bench runs without delays, so it does not show how close the layout comes to the idle flag's bounds, and no run writes `CLEAR` while records are in flight or follows the firmware's stop sequence.
 - The standard-cell power at full load reads 26.7 mW in sign-off's power check and 27.2 mW in the ratio script over the same window, for the reasons given in run record "Release 1.1" (section The two standard-cell figures of release 1.1). Budget sign-off's figure; the release target and the idle ratio are stated on the ratio script's.
 - The error test of the patched bench runs inside the idle entry, since the sign-off takes twelve runs (verification plan, section Release 1.4). The bench runs without delays, so it does not show how close the layout comes to the error flag's bounds. No power run makes an error, so the used gates do not switch in the power windows.
-- CI does not run the whole sign-off: it runs release 1.4's sign-off of the sources (lock, design, bench, coverage and mutants on the patched copy) and release 1.3's flow through placement with its checks. Release 1.3's own sign-off of the sources, unchanged since its release, left CI to keep it within 20 minutes. A clean-clone run of commit `f6b88ee` with an empty HOME passed all six steps in 15 minutes (914 s), beside the release run on the same machine.
+- CI does not run the whole sign-off: it runs release 1.4's sign-off of the sources (lock, design, bench, coverage and mutants on the patched copy) and release 1.3's flow through placement with its checks. Release 1.3's own sign-off of the sources, unchanged since its release, left CI to keep it within 20 minutes. A clean-clone run of commit `f6b88ee` with an empty HOME passed all six steps in 15 minutes (914 s), beside the release run on the same machine, and one of `f7e4baa`, whose later commits change this README only, in 907 s.
+- `make signoff-1.3` on the head was not run for this release. Release 1.3 was built and signed off again in a clean clone of `77d9a4f`, whose sign-off failed only `record` against that commit's older recorded figures (see Status).
 
 ## Using the repository
 
