@@ -20,6 +20,7 @@
     "rtl/shd_sram_256x128.sv",
     "rtl/shd_sram_256x64.sv",
     "rtl/shd_sync.sv",
+    "rtl/shd_sync_inverted.sv",
     "rtl/honshu_shd.sv"
   ],
   "inc": [],
@@ -68,7 +69,7 @@
       "+test=bridge_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_edge +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=registers +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=idle +seed=10",
+      "+test=idle +seed=10 +also=error",
       "+test=decode +seed=12"
     ]
   },
