@@ -58,6 +58,11 @@ reset-check: $(call unstaged,$(RESET_NETLISTS))
 	  sed -f tests/cases/reset_open_output.edit $(firstword $(RESET_NETLISTS)) > $(CHECKS_DIR)/reset_case/synth.v,\
 	  $(RESET_CHECK) --work $(CHECKS_DIR)/reset_case $(CHECKS_DIR)/reset_case/synth.v,\
 	  $(CHECKS_DIR)/reset_case/check.log)
+	@mkdir -p $(CHECKS_DIR)/reset_flag_case
+	$(call expect_failure,tests/cases/reset_flag_unreset.edit,\
+	  sed -f tests/cases/reset_flag_unreset.edit $(firstword $(RESET_NETLISTS)) > $(CHECKS_DIR)/reset_flag_case/synth.v,\
+	  $(RESET_CHECK) --work $(CHECKS_DIR)/reset_flag_case $(CHECKS_DIR)/reset_flag_case/synth.v,\
+	  $(CHECKS_DIR)/reset_flag_case/check.log)
 
 # idle against workload standard-cell power at TT
 POWER_RATIO = python3 scripts/power_ratio.py --simulate "$(CHECKS_SIM)" --timer "$(CHECKS_TIMER)" $(ROUTED_FLAG)
@@ -171,47 +176,3 @@ bench-cases:
 	python3 scripts/bench_cases.py --work $(CHECKS_DIR)/bench_cases --models $(CELL_MODELS) \
 	  --simulate "$(POPPY) sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) {start} -f {files} --top {top} {plusargs}" \
 	  --zero-start "--x-initial 0" tests/cases/bench_*.edit
-
-# Own checks of the changed block of release 1.4: the checks above on its folder, with the patched reset bench and the
-# spare report of a changed layout, then the reset bad case of the flag, the bench cases of the patched sources, the
-# own proofs and the check of the configuration against the change.
-R3_CHECKS = build/$(DESIGN)_r3/checks
-.PHONY: r3-own-checks r3-reset-case r3-bench-cases r3-config-check r3-power-against
-r3-own-checks: $(R3_DESIGN)
-	$(R3_MAKE) CLOCK_PLACED=$(BUILD)/place.odb RESET_BENCH=$(R3_SOURCES)/tb/reset_xcheck_tb.sv \
-	  SPARE_REPORT_SCRIPT=eco/spare_report.tcl SPARE_USED=eco/spares_used.tsv SPARE_CASES="r3_spare_unlisted r3_spare_unused" \
-	  scan-check reset-check vt-mix clock-report power-ratio spare-report
-	$(MAKE) --no-print-directory r3-power-against r3-reset-case r3-bench-cases r3-equivalence r3-config-check
-
-# the changed block's standard-cell power in both windows against release 1.3's, from the power ratio's log
-r3-power-against:
-	python3 scripts/power_against.py $(R3_CHECKS)/power/power.log $(R3_POWER_BASE)
-	@mkdir -p $(R3_CHECKS)/power_against_case
-	$(call expect_failure,tests/cases/r3_power_drift.sed,\
-	  sed -f tests/cases/r3_power_drift.sed $(R3_CHECKS)/power/power.log > $(R3_CHECKS)/power_against_case/power.log,\
-	  python3 scripts/power_against.py $(R3_CHECKS)/power_against_case/power.log $(R3_POWER_BASE),\
-	  $(R3_CHECKS)/power_against_case/check.log)
-
-r3-reset-case: $(R3_DESIGN)
-	@mkdir -p $(R3_CHECKS)/reset_flag_case
-	$(call expect_failure,tests/cases/r3_reset_flag_unreset.edit,\
-	  sed -f tests/cases/r3_reset_flag_unreset.edit $(R3)/final.v > $(R3_CHECKS)/reset_flag_case/final.v,\
-	  python3 scripts/reset_check.py --simulate "$(CHECKS_SIM)" --bench $(R3_SOURCES)/tb/reset_xcheck_tb.sv \
-	    --work $(R3_CHECKS)/reset_flag_case $(R3_CHECKS)/reset_flag_case/final.v,\
-	  $(R3_CHECKS)/reset_flag_case/check.log)
-
-r3-bench-cases: $(R3_DESIGN)
-	cd $(R3_SOURCES) && python3 $(abspath scripts/bench_cases.py) --work $(abspath $(R3_CHECKS)/bench_cases) \
-	  --models $(CELL_MODELS) \
-	  --simulate "$(POPPY) sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) {start} -f {files} --top {top} {plusargs}" \
-	  --zero-start "--x-initial 0" $(abspath $(wildcard tests/cases/r3_bench_*.edit))
-
-r3-config-check: $(R3)/final.gds
-	python3 scripts/eco_config_check.py signoff/$(DESIGN)_r3.toml --nets $(R3)/spares_used.nets \
-	  --spares eco/spares_used.tsv --crossing u_regs.error_n
-	@mkdir -p $(R3_CHECKS)/config_case
-	$(call expect_failure,tests/cases/r3_config_net_missing.sed,\
-	  sed -f tests/cases/r3_config_net_missing.sed signoff/$(DESIGN)_r3.toml > $(R3_CHECKS)/config_case/config.toml,\
-	  python3 scripts/eco_config_check.py $(R3_CHECKS)/config_case/config.toml --nets $(R3)/spares_used.nets \
-	    --spares eco/spares_used.tsv --crossing u_regs.error_n,\
-	  $(R3_CHECKS)/config_case/check.log)

@@ -47,15 +47,21 @@ views: $(VIEW_FILES)
 	  $(CHECK_VIEWS) --sdc $(VIEWS_DIR)/$(DESIGN).func.sdc --lef $(VIEW_LEF) \
 	    --liberty SS=$(VIEWS_DIR)/$(DESIGN)_SS.lib FF=$(VIEWS_DIR)/cases/fast_as_slow.lib,\
 	  $(VIEWS_DIR)/cases/fast_as_slow.log)
+	cmp $(VIEW_LEF) $(VIEWS_COMMITTED)/$(DESIGN).lef
+	$(call expect_failure,tests/cases/views_lef_changed.sed,\
+	  sed -f tests/cases/views_lef_changed.sed $(VIEW_LEF) > $(VIEWS_DIR)/cases/lef_changed.lef,\
+	  cmp $(VIEWS_DIR)/cases/lef_changed.lef $(VIEWS_COMMITTED)/$(DESIGN).lef,\
+	  $(VIEWS_DIR)/cases/lef_changed.log)
 
 CHECK_VIEWS = python3 scripts/check_views.py --design $(DESIGN_JSON) --config flow/config.mk \
-  --platform $(FLOW_HOME)/platforms/asap7/config.mk --grid flow/pdn.tcl --signoff signoff/$(DESIGN).toml
+  --platform $(FLOW_HOME)/platforms/asap7/config.mk --grid flow/pdn.tcl --signoff $(SIGNOFF_CONFIG)
 
-# Copy the checked LEF and Liberty into the committed folder, views/ unless the Makefile names another. The whole
-# sign-off then holds them to the build.
+# Copy the checked Liberty into the committed folder, views/ unless the Makefile names another. The whole sign-off
+# then holds them to the build. The committed LEF is the abstract that the chip's slot takes, so the built one must
+# equal it byte for byte and is never copied over it.
 VIEWS_COMMITTED ?= views
 views-update: views
-	cp $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEWS_COMMITTED)/
+	cp $(VIEW_LIBERTY) $(VIEWS_COMMITTED)/
 
 # abstract: outline, pins, supply straps and obstructions
 $(VIEW_LEF): $(VIEW_INPUTS)
