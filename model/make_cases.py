@@ -641,7 +641,7 @@ BENCH_FAULTS = [
     ("bench_status_early", "ended with ERROR after STATUS read CLK_RESET 0",
      "STATUS.CLK_RESET falls with the clk reset itself, before the flag that ends clk-register accesses",
      "rtl/shd_regs.sv", "+test=reset_edge +seed=8", "zero",
-     [r"s/2'd2:    local_value = {30'd0, idle_status, clk_reset_seen};/2'd2:    local_value = {30'd0, idle_status, clk_reset_seen \& reset};/"]),
+     [r"s/2'd2:    local_value = {29'd0, error_status, idle_status, clk_reset_seen};/2'd2:    local_value = {29'd0, error_status, idle_status, clk_reset_seen \& reset};/"]),
     ("bench_store_not_cleared", "case workload_l12 record 8: expected",
      "A residual store is cleared only in reset and not when it is freed, so a record reads the previous record's residuals in the entries that it does not write",
      "rtl/shd_decoder.sv", "+test=workload", "zero",

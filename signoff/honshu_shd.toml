@@ -90,6 +90,11 @@ from = ["u_regs.idle"]
 reason = "the idle flag is a level from one clk flip-flop, through a two-flop synchronizer into hclk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.error_n"]
+reason = "the error flag is a level from one clk flip-flop, which holds its complement, through a two-flop synchronizer into hclk"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_reset_sync.stage2"]
 reason = "the clk domain's reset state reaches hclk only through the bridge's third synchronizer"
@@ -111,11 +116,11 @@ from = ["u_regs.u_bridge.read_data"]
 to = ["u_regs.read_data"]
 reason = "read data held in clk, taken in hclk only once the synchronized acknowledge is seen"
 
-# release 1.3's hand-off views, written by make views from its final database
+# hand-off views, written by make views from the final database
 [[rebuilt]]
-committed = "views/release_1_3/honshu_shd.lef"
+committed = "views/honshu_shd.lef"
 built = "$build/views/honshu_shd.lef"
 
 [[rebuilt]]
-committed = "views/release_1_3/honshu_shd_*.lib"
+committed = "views/honshu_shd_*.lib"
 built = "$build/views/honshu_shd_*.lib"
