@@ -64,7 +64,7 @@ def run_case(path, arguments):
     if fields["start"] not in starts:
         nl.fail(f"{path}: unknown start '{fields['start']}'")
     template = arguments.simulate.replace("{start}", starts[fields["start"]])
-    plusargs = f"{fields['run']} +period_ns=0.941"
+    plusargs = f"{fields['run']} +period_ns={simulation.clock_period_ns()}"
     here = os.getcwd()
     os.chdir(work)
     try:

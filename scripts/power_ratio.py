@@ -72,12 +72,14 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
     models = kit.cell_models() + ["tb/fakeram_models.sv"]
 
-    # simulate the workload, then an idle window of the same length
+    # simulate the workload, then an idle window of the same length, both at the design's clk period
+    period = simulation.clock_period_ns()
+    print(f"power ratio: clk period {period} ns", flush=True)
     listing = simulation.prepare(arguments.netlist, arguments.work, "power_workload", models,
                                  ["tb/honshu_shd_tb.sv", "tb/power_workload_tb.sv"])
     workload_vcd = os.path.join(arguments.work, "workload_nets.vcd")
     status, verdict, lines = simulation.run(arguments.simulate, listing, "power_workload_tb",
-                                            f"+test=workload +vcd={workload_vcd}",
+                                            f"+test=workload +vcd={workload_vcd} +period_ns={period}",
                                             os.path.join(arguments.work, "power_workload.log"), arguments.timeout,
                                             echo=("power:", "BENCH", "FIGURE"))
     cycles = window_cycles(lines)
@@ -87,7 +89,7 @@ def main():
     listing = simulation.prepare(arguments.netlist, arguments.work, "power_idle", models, ["tb/power_idle_tb.sv"])
     idle_vcd = os.path.join(arguments.work, "idle_nets.vcd")
     status, verdict, lines = simulation.run(arguments.simulate, listing, "power_idle_tb",
-                                            f"+vcd={idle_vcd} +cycles={cycles}",
+                                            f"+vcd={idle_vcd} +cycles={cycles} +period_ns={period}",
                                             os.path.join(arguments.work, "power_idle.log"), arguments.timeout,
                                             echo=("power:", "BENCH"))
     if status != 0 or verdict != "BENCH PASS" or window_cycles(lines) != cycles:

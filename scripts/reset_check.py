@@ -22,6 +22,8 @@ def main():
 
     os.makedirs(arguments.work, exist_ok=True)
     models = kit.cell_models() + kit.sram_models()
+    period = simulation.clock_period_ns()
+    print(f"reset check: clk period {period} ns", flush=True)
     results = []
     for path in arguments.netlists:
         name = os.path.splitext(os.path.basename(path))[0]
@@ -32,7 +34,7 @@ def main():
             continue
         listing = simulation.prepare(path, arguments.work, f"reset_{name}", models, [arguments.bench])
         log_path = os.path.join(arguments.work, f"reset_{name}.log")
-        status, verdict, lines = simulation.run(arguments.simulate, listing, "reset_xcheck_tb", "", log_path,
+        status, verdict, lines = simulation.run(arguments.simulate, listing, "reset_xcheck_tb", f"+period_ns={period}", log_path,
                                                 arguments.timeout, echo=("reset:", "BENCH"))
         passed = status == 0 and verdict == "BENCH PASS"
         if verdict is None:

@@ -1,5 +1,6 @@
 # Netlist simulation runs
 
+import json
 import os
 import shlex
 import subprocess
@@ -7,6 +8,18 @@ import threading
 import time
 
 import netlist as nl
+
+
+def clock_period_ns(design_path="design.json"):
+    """Return the clk period of the design description, which every run takes as +period_ns."""
+    try:
+        clocks = json.load(open(design_path))["clocks"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        nl.fail(f"no clocks in {design_path}: {error}")
+    for clock in clocks:
+        if clock.get("port") == "clk" and clock.get("period_ns"):
+            return float(clock["period_ns"])
+    nl.fail(f"{design_path} gives no period for clk")
 
 
 def prepare(source, work, name, models, benches):

@@ -4,7 +4,16 @@
 
 module power_idle_tb;
 
-  localparam real CLK_PERIOD  = 0.941;
+  // take the clk period from the run, as the main testbench does
+  function automatic real period_from_run();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      $fatal(1, "the run gives no +period_ns for clk");
+    end
+    return period;
+  endfunction
+
+  real CLK_PERIOD = period_from_run();
   localparam real HCLK_PERIOD = 2.5;
   localparam int  SETTLE_CYCLES = 200;
 
