@@ -149,3 +149,17 @@ define run_final
 	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
 endef
+
+# Setup slack at SS by class of path, in the functional mode, on stage $(1) with parasitics $(2) (placement or
+# extracted), behind its built tree when $(3) is 1. Endpoints below CLASS_BOUND ps are sorted into the classes.
+CLASS_BOUND ?= 250
+define path_classes
+	@mkdir -p $(BUILD)/classes
+	cd $(BUILD) && CLASS_DB=$(1).odb CLASS_LIBS="$(STAGE_LIBS_slow)" CLASS_SDC=$(abspath constraints/func.sdc) \
+	  CLASS_CORNER=SS CLASS_PARASITICS=$(2) CLASS_TREE_BUILT=$(3) CLASS_BOUND=$(CLASS_BOUND) \
+	  CLASS_WORK=$(abspath $(BUILD)/classes) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  LAYER_PARASITICS_FILE=$(abspath flow/setrc.tcl) \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) $(abspath flow/path_classes.tcl) > $(1).classes.rpt 2>&1 \
+	  || { tail $(1).classes.rpt; exit 1; }
+	@grep "^path classes" $(BUILD)/$(1).classes.rpt
+endef
