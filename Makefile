@@ -68,6 +68,13 @@ $(BUILD)/equivalence/place.stamp: $(BUILD)/place.def FORCE
 $(BUILD)/equivalence/place.passed: $(BUILD)/equivalence/place.stamp $(BUILD)/equivalence/synth.passed
 	$(run_place_equivalence)
 
+# setup slack at SS by class of path: the placed design, or the final one with extracted wires behind its tree
+.PHONY: path-classes path-classes-final
+path-classes: $(BUILD)/place.def
+	$(call path_classes,place,placement,0)
+path-classes-final: $(BUILD)/final.def
+	$(call path_classes,final,extracted,1)
+
 # constraints and taps of the placed design at sign-off's early level
 early: $(BUILD)/place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
