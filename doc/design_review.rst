@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and once more later on a reading of both. The residual stores of release 1.1 (rows T1 to T8) were reviewed before their RTL by a reviewer who had only the requirements, the specification and the change, and who worked seven cases through it: a store freed and reassigned in consecutive cycles, a run that places zeros through entry 47, a format error in mid-record, a core reset while a store is being cleared, scan shift through the gated entries, idle with every gate closed, and the first record after reset. The idle flag and revision of release 1.2 (rows I1 to I8) were reviewed in the same way before the patch was made, with eleven cases: a record accepted in the cycle in which the flag is sampled, a color held by ``col_ready`` low, a load stopped halfway, residual beats with no record, each reset and both together, a ``STATUS`` read right after ``hresetn`` with records held, ``clk`` stopped and restarted, ``rst_n`` or a clk-register access while ``clk`` is stopped, scan shift through the new flip-flops, the synchronizer in capture, and the bounds, order and count width. The spare cells and the revision's tie cells of release 1.3 (rows E1 to E11) were reviewed before release 1.3's build was recorded, by a reviewer who had only the requirements, the specification with the spare plan, and the interface, with eight cases: each listed fix made from the nearest spares at SS, a fix that needs a flip-flop on a gated branch, a spare flip-flop in shift and capture, the tie cells under the grid and the router, spares beside the lanes' near-critical paths, the spares' share of power, the revision change on a near-full track, and what the checks see of unused spares. The delays in those rows are the review's estimates from the plan's figures, and each row ends with what is done and what is open. ``STATUS.ERROR`` and revision 0x03 of release 1.4 (rows F1 to F12) were reviewed before the change was scripted, by a reviewer who had only the requirements, the specification, the interface, the RTL patch and the planned netlist of the change, with fifteen cases: an error and a ``CLEAR`` in the same clk cycle, both events in one cycle, reads of unused addresses with ``ERROR`` at 1, an error in the first clk cycle after reset, ``hresetn`` alone, a ``STATUS`` read in the hclk cycle in which the synchronizer changes and while ``clk`` is stopped, the pairing of registers in the proofs, the used spare flip-flops in shift and capture, hold at FF on the new short paths, setup at SS on the event nets, the read data path against the AHB budget, routing near full tracks, what the checks see of used spares, the bounds of the flag, and the order of a ``CLEAR`` write and a ``STATUS`` read. The reviewer also simulated the patched register unit beside a cycle model of the planned spare netlist. Row E12 is a finding of the reading of release 1.3 for the next base. Each row below is a fault that a concrete case showed, the fix that the specification now carries, and the test or run that covers it. Runs are the testbench runs listed in the verification plan (Honshu-SHD verification, section Runs), named by their plusargs.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and once more later on a reading of both. The residual stores of release 1.1 (rows T1 to T8) were reviewed before their RTL by a reviewer who had only the requirements, the specification and the change, and who worked seven cases through it: a store freed and reassigned in consecutive cycles, a run that places zeros through entry 47, a format error in mid-record, a core reset while a store is being cleared, scan shift through the gated entries, idle with every gate closed, and the first record after reset. The idle flag and revision of release 1.2 (rows I1 to I8) were reviewed in the same way before the patch was made, with eleven cases: a record accepted in the cycle in which the flag is sampled, a color held by ``col_ready`` low, a load stopped halfway, residual beats with no record, each reset and both together, a ``STATUS`` read right after ``hresetn`` with records held, ``clk`` stopped and restarted, ``rst_n`` or a clk-register access while ``clk`` is stopped, scan shift through the new flip-flops, the synchronizer in capture, and the bounds, order and count width. The spare cells and the revision's tie cells of release 1.3 (rows E1 to E11) were reviewed before release 1.3's build was recorded, by a reviewer who had only the requirements, the specification with the spare plan, and the interface, with eight cases: each listed fix made from the nearest spares at SS, a fix that needs a flip-flop on a gated branch, a spare flip-flop in shift and capture, the tie cells under the grid and the router, spares beside the lanes' near-critical paths, the spares' share of power, the revision change on a near-full track, and what the checks see of unused spares. The delays in those rows are the review's estimates from the plan's figures, and each row ends with what is done and what is open. ``STATUS.ERROR`` and revision 0x03 of release 1.4 (rows F1 to F12) were reviewed before the change was scripted, by a reviewer who had only the requirements, the specification, the interface, the RTL patch and the planned netlist of the change, with fifteen cases: an error and a ``CLEAR`` in the same clk cycle, both events in one cycle, reads of unused addresses with ``ERROR`` at 1, an error in the first clk cycle after reset, ``hresetn`` alone, a ``STATUS`` read in the hclk cycle in which the synchronizer changes and while ``clk`` is stopped, the pairing of registers in the proofs, the used spare flip-flops in shift and capture, hold at FF on the new short paths, setup at SS on the event nets, the read data path against the AHB budget, routing near full tracks, what the checks see of used spares, the bounds of the flag, and the order of a ``CLEAR`` write and a ``STATUS`` read. The reviewer also simulated the patched register unit beside a cycle model of the planned spare netlist. Row E12 is a finding of the reading of release 1.3 for the next base. The plan of release 2.0, the 1.2 GHz grade (rows G1 to G8), was reviewed before its RTL was changed, by a reviewer who had only the requirements, the specification with the grade's plan, the interface and the trial's timing reports, with twelve cases: the record port with ``rec_valid`` toggling in every cycle and ``rec_ready`` falling with a record in the port register, the color port with ``col_ready`` falling as a new color arrives, toggling and after a long stall, the ``IDLE`` and ``ERROR`` bounds, the clock gates of the new registers, the reset and its minimum length, the crossings and a ``STATUS`` read behind ``CLEAR`` at 833 ps, hold at FF, scan, the power window, IR drop and energy, the reserve table, the budget arithmetic, and the runs with ``hclk`` at 2.6 ns. Each row below is a fault that a concrete case showed, the fix that the specification now carries, and the test or run that covers it. Runs are the testbench runs listed in the verification plan (Honshu-SHD verification, section Runs), named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +240,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - E12
      - ``constraints/reserve.sdc`` restates the clock's setup uncertainty as 28 ps when it raises the decoder control registers' uncertainty by 60 ps. If the clock constraints change the clock's uncertainty, the reserve drifts from them and no longer gives the 60 ps above the clock's that the specification asks for.
      - low
-     - Take the clock's uncertainty from the clock constraints when the reserve is set. Open: the reserve is a file of the base, whose content release 1.4 keeps as it is, so the fix waits for the next base.
-     - None yet; the next base's reserve report
+     - Take the clock's uncertainty from the clock constraints when the reserve is set. Done in release 2.0: the clock constraints set ``clk_setup_uncertainty``, and the reserve adds its 60 ps to that variable.
+     - The reserve report on release 2.0's routed layout
    * - F1
      - The RTL patch wrote the flag's synchronizer as two bare registers in the register unit, because ``shd_sync`` holds both stages true while the spare pair holds the second stage inverted. The requirements put every synchronizer behind a wrapper, and a crossing check may not take two bare registers as a synchronizer.
      - medium
@@ -303,8 +303,51 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Done: the section names the base RTL's revision (0x02) as what the layout must hold and the patched RTL's (0x03) as the target. The change script stops unless ID bit 0 is on its low tie with a high spare beside it.
      - The change script's run, and the testbench's ``ID`` read
 
+   * - G1
+     - The plan changed the record and color ports only, but the streams' port paths lose as much from placement to routing. At 941 ps routed the residual stream kept +50.9 ps (``res_tvalid`` into the 128-bit load enable of ``beats``) and the codebook stream +89.4 ps (``cb_tvalid`` into ``beat_data``), so 108 ps tighter they miss by about 57 and 19 ps. The trial's ``res_tvalid`` path into the ready flip-flop kept only +27.2 ps before the tree and hold repair.
+     - high
+     - Done: both streams take the record port's change. The port register (``beat_data``, or the free entry of ``beats``) loads whenever the registered ready is high, and the ready flip-flop's two next values, with and without a beat taken, come from registers, so the valid only selects one of them. In the second placement at 833 ps the residual stream keeps +112.1 ps and the codebook stream +146.2 ps.
+     - ``make path-classes`` on the placed and routed grade, and the testbench's ``ring``, ``chunks`` and ``codes`` runs, which pause both streams
+   * - G2
+     - The reserve table compared the reserves with placed figures. The handshake registers kept +189.5 ps at placement against a reserve of 200 ps, and decoder control, which lost 77 ps from placement to routing at 941 ps, would keep about 25 ps against 60 ps. A swap back to RVT that stops at 30 ps of slack could spend the reserve unseen.
+     - medium
+     - Done in part: the reserve stays a target of repair, and the reserve report judges each class on the routed layout. A class that keeps less is recorded with its figure, and a fix in it acts on a registered field a cycle later. Any swap to RVT is timed with the reserve constraints loaded, so it keeps each class's reserve. Open: the figures of the routed grade (run record Release 2.0).
+     - ``make reserve-report`` on the routed grade
+   * - G3
+     - The plan let a fix on the pointer loop gate the loop's registers a cycle later. At that edge the loop has already consumed the code, so such a fix can only block that code's write or stall the decoder, and a gate on the loop's own enable would sit on a path that keeps 53.6 ps.
+     - low
+     - Done: the specification states that the loop takes no spare fix beyond a registered stall and a blocked write, both outside the loop.
+     - None needed; the reserve report lists the loop's registers apart from decoder control
+   * - G4
+     - ``col_valid`` is low in the cycle after each transfer, so the port serves half of the cycles in which ``col_ready`` is high. With ``col_ready`` in the pattern 1, 1, 0, 0, 0, release 1.4 sends 2 colors in 5 cycles and release 2.0 sends 1, below the 1 in 4 that L = 12 needs.
+     - low
+     - Done: the interface and the integration notes state the gap after each color and the condition under which L = 12 keeps its rate (``col_ready`` high in at least one cycle of every four that does not follow a transfer). The design keeps one output register, because a second one behind a select would put a multiplexer after the port registers.
+     - The testbench's ``backpressure`` runs, which stall ``col_ready`` and check every color. No run measures the rate under a fixed ``col_ready`` pattern.
+   * - G5
+     - The plan did not say how the record port's handshake behaves in reset. ``ready_flop`` is set in reset and the port register loads there, so a valid or ``record_accepted`` formed from ``ready_flop`` without a reset of its own would count a record in the first cycle after reset, and ``IDLE`` would never read 1 again.
+     - low
+     - Holds: every handshake is formed from the ready output after its reset gate, and the valid flip-flops and ``record_accepted`` have a synchronous reset. The specification now says so.
+     - The testbench's ``core_reset`` and ``reset_edge`` runs, with the first cycle after each reset
+   * - G6
+     - The plan put the pointer loop at 620 to 680 ps, while its worst placed path, from ``reload_fetch`` into ``extra_count[2]``, takes 728 ps.
+     - low
+     - Done: the specification quotes both paths.
+     - ``make path-classes``
+   * - G7
+     - In release 1.4 the ``ERROR`` synchronizer was a spare pair, which the stitch puts first stage before second. Built from the RTL, its stages are ordinary flip-flops, and the interface gave an order rule for the ``IDLE`` synchronizer only.
+     - low
+     - No change to the stitch: it ends no chain on a flip-flop that samples the other domain within two gates, which covers the first stage of every synchronizer, and the order of the two stages along a chain changes neither shift nor capture. The interface now says that the order of both synchronizers' stages follows placement.
+     - The sign-off's crossings check and the own scan check on the routed grade
+   * - G8
+     - The interface gave ``clk`` as 1.0625 GHz (941 ps), and the specification's port section still said that ``col_ready`` drives the load enables of the color queue's output and count registers, and its clock table and crossing bound said 941 ps.
+     - low
+     - Done: both documents give 833 ps for release 2.0 and 941 ps up to release 1.4, and the port section describes the new paths.
+     - None needed
+
 The reviewer found no fault in a store freed and reassigned in consecutive cycles, in scan shift through the gated entries (every gate is open through its ``SE`` pin while ``scan_en`` is high), or in the first record after reset. The scan check shifts through every chain of the routed netlist, the gated entries included, and the power ratio script measures idle with every gate closed (Honshu-SHD own checks).
 
 For the idle flag the reviewer found no fault in a color held by ``col_ready`` low, a load stopped halfway, residual beats with no record, the resets, a ``STATUS`` read right after ``hresetn``, a stop and restart of ``clk``, a clk-register access while ``clk`` is stopped (it waits, and the sequence rules it out), or scan shift and capture through the new flip-flops, which behave like the three synchronizers before them. The count cannot wrap: the block holds at most 19 records.
 
 For the error flag the reviewer found no fault in an error and a ``CLEAR`` in the same clk cycle (the clear wins), both events in one cycle (the flag sets once), reads of 0x038, 0x108, 0x048 and 0x808 with ``ERROR`` at 1 (they read 0, and ``CONFIG`` keeps its bit 2 of 1 at 12 lanes), an error in the first clk cycle after reset (it is counted and sets the flag), ``hresetn`` alone, a read in the cycle in which the synchronizer changes or while ``clk`` is stopped, the used spare flip-flops in shift and capture (shift and the chain order do not change), the bounds of the flag's table, the read data clock gate, and the polarity of the ``OAI21x1`` and the ``AO22x1``. The clear decode that the flag's inverter taps joins the bridge's held registers in an AND gate whose other input is the clk domain's serve term, so the hclk-side registers cannot make it glitch while no request is served, and the sign-off's crossings check takes it as qualified, as it does for the counters.
+
+For the grade the reviewer found no fault in the record port with ``rec_valid`` toggling in every cycle or with ``rec_ready`` falling while a record waits in the port register, in the color port with ``col_ready`` falling as a new color arrives or after a long stall (valid and data stay until the transfer, and ``col_data`` holds the last color sent), in the ``IDLE`` and ``ERROR`` bounds (``color_sent`` and ``color_error`` keep release 1.4's timing), in the clock gates of the new registers, in the reset and its minimum length (32 ``clk`` cycles at 833 ps are 26.7 ns, more than 8 ``hclk`` cycles of 2.6 ns), in the crossings at 833 ps and the order of a ``STATUS`` read behind ``CLEAR``, in hold at FF, in scan (about 48 new flip-flops), in the energy and SRAM figures, in the budget arithmetic, or in the runs with ``hclk`` at 2.6 ns, which are slower than 400 MHz and whose phase moves by 101 ps in each ``hclk`` cycle. It left the IR drop and the closure of the basis evaluator and lanes to the routed grade.

@@ -1,7 +1,7 @@
 Honshu-SHD specification
 ========================
 
-Honshu-SHD decodes the view-dependent color of each visible Gaussian for the splatting headset. It is a flat hard macro, ``honshu_shd``, in the ASAP7 kit, closed at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C with 5% on-chip variation, and placed twice on the chip, once per eye. What is seen at the ports and registers is specified in the interface document (Honshu-SHD interface). This page is the plan of the block: its units, sizing, pipeline, clocks, floorplan, power and margins.
+Honshu-SHD decodes the view-dependent color of each visible Gaussian for the splatting headset. It is a flat hard macro, ``honshu_shd``, in the ASAP7 kit, closed at 833 ps (1.2 GHz) from release 2.0 and at 941 ps (1.0625 GHz) up to release 1.4, at SS, 0.63 V, 100 C with 5% on-chip variation, and placed twice on the chip, once per eye. What is seen at the ports and registers is specified in the interface document (Honshu-SHD interface). This page is the plan of the block: its units, sizing, pipeline, clocks, floorplan, power and margins.
 
 Data flow
 ---------
@@ -107,7 +107,7 @@ Clocks and modes
      - Hold uncertainty
    * - ``clk``
      - ``clk``
-     - 941 ps
+     - 833 ps (941 ps up to release 1.4)
      - 5.0 ns
      - 28 ps
      - 8 ps
@@ -118,7 +118,7 @@ Clocks and modes
      - 75 ps
      - 8 ps
 
-The clocks are asynchronous. Every crossing between them goes through the register bridge: a request and an acknowledge level, each through a two-flop synchronizer, qualify held address and data words, and the clk domain's reset state reaches hclk through a third synchronizer. A fourth two-flop synchronizer in the register unit takes the idle flag from one clk flip-flop to hclk. Every path between the clocks is bounded by a maximum delay of one ``clk`` period without clock latency (941 ps in ``func``), and their hold checks are false. The constraints set the bound from clock to clock, so the idle flag's crossing needed no new constraint.
+The clocks are asynchronous. Every crossing between them goes through the register bridge: a request and an acknowledge level, each through a two-flop synchronizer, qualify held address and data words, and the clk domain's reset state reaches hclk through a third synchronizer. A fourth two-flop synchronizer in the register unit takes the idle flag from one clk flip-flop to hclk. Every path between the clocks is bounded by a maximum delay of one ``clk`` period without clock latency (833 ps in ``func``), and their hold checks are false. The constraints set the bound from clock to clock, so the idle flag's crossing needed no new constraint.
 
 ``rst_n`` is sampled on both edges by two flip-flops in the clk domain, and only that registered reset drives the synchronous resets and the gating of the ready outputs. An asynchronous assertion would let ``rec_ready`` or ``col_valid`` change inside the neighbours' setup window. ``hresetn`` is synchronous to ``hclk`` and resets the hclk domain directly, so an AHB-Lite master and this slave leave reset on the same edge. No flip-flop has an asynchronous reset, because no ASAP7 scan flip-flop has one. Every clock gate of the clk domain is held open while the domain is in reset, so an idle unit is cleared too.
 
@@ -159,7 +159,7 @@ Port budgets count from the mean clock arrival at the registers. Every data inpu
 
 In ``shift`` every port has 2.0 ns of the 5 ns period. ``rst_n`` is asynchronous, so its wire to the reset synchronizer is bounded to one ``clk`` period and has no hold check. With a 470 ps input budget, about 440 ps remain inside the block for the input buffer, the wire to the port register and its setup, and with the 380 ps output budget for colors, about 530 ps remain for clock-to-output and the output wire.
 
-Each ready port takes the budget of its interface. The three ready outputs leave their flip-flops through the gate that holds them low in reset, and ``col_ready`` drives the load enables of the color queue's output registers, so these paths hold more than a buffer and a wire.
+Each ready port takes the budget of its interface. The three ready outputs leave their flip-flops through the gate that holds them low in reset. Up to release 1.4, ``col_ready`` drove the load enables of the color queue's output and count registers. From release 2.0 it drives only two flip-flops, and each valid input drives only the flip-flops of its handshake (section Release 2.0). The table gives the figures at 941 ps.
 
 .. list-table:: Ready ports at 941 ps
    :header-rows: 1
@@ -188,7 +188,7 @@ Each ready port takes the budget of its interface. The three ready outputs leave
      - input
      - 380 ps
      - about 530 ps, less the register's setup
-     - input buffer, wire, and the enable logic of the color queue's output and count registers
+     - input buffer, wire, and up to release 1.4 the enable logic of the color queue's output and count registers
 
 Floorplan
 ---------
@@ -393,6 +393,9 @@ Releases
    * - 1.4
      - ``STATUS.ERROR`` and revision 0x03
      - metal-only ECO on release 1.3's routed layout, from its spare cells
+   * - 2.0
+     - the 1.2 GHz grade (833 ps) of release 1.4's function and abstract
+     - from the RTL, with the port registers and lanes pipelined for 833 ps
 
 Release 1.3 is the tapeout base. Its RTL holds release 1.2's function: the idle count, flag and synchronizer in the register unit, and the revision 0x02. Its floorplan, pins, SRAM places, power grid and clock plan are release 1.1's, and its layout adds the spare modules and the revision's spare ties (sections Spare cells and Revision). A revision after tapeout is a metal-only change of this layout.
 
@@ -430,3 +433,163 @@ The RTL patch (``eco/error_flag_rtl.patch``) writes each new register as its spa
 The ECO script finds every net that it joins by query on the base layout: the two events by the registers that drive them (``u_back_end.u_color_queue.color_error`` and ``u_back_end.u_codebook.load_framing_error``, whose ``QN`` nets carry them inverted), the counters' clear as the OR gate that joins the reset with the ``CLEAR`` decode of the bridge's held registers, the D of ``u_regs.read_data[2]``, the read strobe of the hclk registers, the address bits and ``CLK_RESET`` by what drives them. It takes each spare gate from the nearest module that still has one, and the flip-flops from the nearest module of their domain, and writes which spare stands for which register or gate in ``eco/spares_used.tsv``. It moves ``ID`` bit 0 to its spare high tie. It takes each used input off its tie net, connects the new nets, and leaves the unused inputs of a used gate on their tie. Only the touched nets are routed again, with every other wire held in place.
 
 Release 1.4's targets are release 1.3's limits, which its configuration includes, and three of its own: the frozen check passes with the base layers, ports, pins, pin order, outline and clock tree kept and every layer held but the touched nets; the standard-cell power of the power ratio's workload and idle windows stays within 1% of release 1.3's (27.233 and 2.139 mW); and the sign-off power of the workload window stays within 1% of release 1.3's 63.402 mW, a goal of the configuration.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade of the block for the chip's faster product. It holds release 1.4's function and registers (``STATUS.ERROR``, revision 0x03) and release 1.4's abstract, so it drops into the chip's slot for release 1.4, and it is closed with ``clk`` at 833 ps in ``func``. Every other target stays as it was: the uncertainties, 5% OCV, the corners, ``hclk`` at 2.5 ns, scan shift at 5 ns, the port budgets in ps, IR drop, the Vt mix, the idle ratio, the outline, pins and supply pins. Its limits are the grade's locked limits, which differ from release 1.4's only in the ``clk`` period and in the SRAM power for IR analysis at full rate at 1.2 GHz (3.4 mW per 256x128 and 1.7 mW per 256x64 SRAM). Its sign-off configuration is ``signoff/honshu_shd_1200.toml``. Release 1.4 stays the 1.0625 GHz product and is built from its commit.
+
+Budget. At 833 ps with 28 ps of setup uncertainty, 5% late derating on a path of about 760 ps and a setup time of about 25 ps, about 740 ps remain for clock-to-output and logic, 100 ps less than at 941 ps. The port budgets are flight times to the sorter, the DMA and the blender, which do not shrink with the clock, so inside the block each ``clk`` port keeps 108 ps less than at 941 ps.
+
+Trial. Release 1.4's RTL with the release 1.4 flow, at 833 ps, was taken to detailed placement with the scan flip-flops, the clock gates, OCV and the uncertainties in. Its setup slack at SS in the functional mode, with placement parasitics and ideal clocks, is given by class of path below (``make path-classes``), beside the same report on release 1.4's own layout at 941 ps after placement and after routing, with extracted wires behind the built tree (run record Release 2.0).
+
+.. list-table:: Worst setup slack by class at SS, ``func`` (ps)
+   :header-rows: 1
+
+   * - Class
+     - 941 ps, placed
+     - 941 ps, routed
+     - 833 ps trial, placed
+     - Failing endpoints in the trial
+   * - Color port (``col_ready`` into the color queue)
+     - -19.2
+     - +49.3
+     - -74.7
+     - 27
+   * - Basis evaluator
+     - -59.6
+     - +31.5
+     - -39.0
+     - 88
+   * - Lanes
+     - -5.7
+     - +33.4
+     - -34.6
+     - 33
+   * - Scan ports
+     - +151.3
+     - +184.5
+     - +25.6
+     - 0
+   * - Residual stream
+     - +178.6
+     - +50.9
+     - +27.2
+     - 0
+   * - Paths into the SRAMs
+     - +41.0
+     - +35.7
+     - +41.3
+     - 0
+   * - Record queue
+     - +107.5
+     - +94.5
+     - +48.0
+     - 0
+   * - Decoders' pointer loop
+     - +108.9
+     - +124.3
+     - +53.6
+     - 0
+   * - Codebook stream
+     - +137.7
+     - +89.4
+     - +66.9
+     - 0
+   * - Residual buffer
+     - +74.3
+     - +37.2
+     - +69.0
+     - 0
+   * - Decoders' data and stores
+     - +103.0
+     - +64.9
+     - +72.8
+     - 0
+   * - Decoders' other control
+     - +139.0
+     - +62.0
+     - +102.1
+     - 0
+   * - Record port (``rec_*``)
+     - +187.7
+     - +40.7
+     - +126.5
+     - 0
+   * - Crossings (one ``clk`` period)
+     - +214.5
+     - +305.1
+     - +210.7
+     - 0
+   * - Paths from the SRAMs, AHB side
+     - above +350
+     - above +350
+     - above +250
+     - 0
+
+The placed figures hide what the clock tree does to the port paths. A port's budget counts from the mean arrival, its register can sit on an earlier branch, and hold repair puts delay cells on its input paths, so the record port lost 147 ps from placement to routing at 941 ps, where the color port gained 69 ps from repair. At 941 ps the record port's worst path ran from ``rec_valid`` through the handshake into the load enable of the 96-bit port register (two buffers with 59 and 58 loads), and the color port's from ``col_ready`` through the output load into the pointers, the counts and the 54-bit output register. Taken 108 ps tighter, these paths miss by about 67 and 59 ps after routing.
+
+RTL changes. Each change names the path that calls for it. The trial's worst paths and each change's figures are in the run record Release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Path that calls for it
+   * - ``shd_record_queue``
+     - The port register loads whenever the registered ready is high, and its valid takes the handshake. ``rec_valid`` then drives three flip-flops: the port register's valid, ``record_accepted`` and the select of the ready flip-flop's next value.
+     - ``rec_valid`` to ``hold_data``, +40.7 ps at 941 ps routed
+   * - ``shd_codebook``, ``shd_residual_buffer``
+     - The stream's port register (``beat_data``, or the free entry of ``beats``) loads whenever the registered ready is high, and the ready flip-flop's two next values, with and without a beat taken, come from registers, so that the valid only selects one of them.
+     - ``res_tvalid`` and ``cb_tvalid`` into the ready flip-flops (+27.2 and +66.9 ps in the trial) and into the 128-bit load enables, which at 941 ps routed kept +50.9 and +89.4 ps and would miss by about 57 and 19 ps at 833 ps
+   * - ``shd_color_queue``
+     - The handshake is registered (``color_sent``), and the queue's read index, counts and output register act on it one cycle later. ``col_valid`` is the output register's valid with ``color_sent`` and the reset gated after it, so a color leaves at most every second cycle. ``col_ready`` then drives two flip-flops, ``color_sent`` and ``color_error``.
+     - ``col_ready`` to ``ready_count``, -74.7 ps in the trial
+   * - ``shd_lane``
+     - Each lane holds its own one-hot select of the basis value for the multiply cycle, loaded from ``form_cycle`` with its coefficient, in place of the array's shared ``coefficient_cycle``.
+     - ``coefficient_cycle`` through about 290 ps of select decoding and buffering into the multiplier, -34.6 ps in the trial
+
+A color every second cycle is twice the rate that the back end produces at L = 12 (one every 4 cycles), so the sustained throughput stays 48 lane cycles per Gaussian, and the interface leaves the latency and the gaps between colors free. After a ``col_ready`` stall the queue drains at one color every second cycle. The cycle after each transfer is lost to the blender, so with ``col_ready`` in a pattern such as 1, 1, 0, 0, 0 the port sends one color in 5 cycles where release 1.4 sent two. The rate of L = 12 holds as long as ``col_ready`` is high in at least one cycle of every four that does not follow a transfer (Honshu-SHD integration notes). A second output register behind a select would keep every cycle, but it puts a multiplexer after the port registers. The record port and both streams keep their rate of one transfer per cycle.
+
+The handshakes are formed from the ready outputs after their reset gates, and every valid flip-flop of a port register and ``record_accepted`` have a synchronous reset. A port register loads in reset, since its ready flip-flop is set there, but nothing counts or enters the queues until a handshake after the reset.
+
+The basis evaluator and the decoders are not changed. The basis evaluator's worst path, the square of ``y`` in its first stage, is within the 42 ps bound at placement, and at 941 ps the repair after the clock tree took it from -59.6 ps placed to +31.5 ps routed. The decoders' pointer loop keeps +53.6 ps at placement without any change.
+
+Decoder loop. Each decoder still decodes one code per cycle, and its bit pointer advances within that cycle. At 833 ps the loop's worst path runs from the reload flag ``reload_fetch`` through the fetch position and the extra-bit select into ``extra_count``, 728 ps at placement, and the window count's own loop (``window_count`` through the leading-zero count and the length select) takes 677 ps. It kept +53.6 ps at placement in the trial with 9.7% SLVT cells over the whole block, so it closes under the SLVT cap without a change. The window and loop flip-flops stay LVT.
+
+Slack reserve. The grade keeps the reserve for spare fixes that the trial allows, and ``constraints/reserve.sdc`` stays a target of repair at 833 ps with these values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Reserve at 941 ps
+     - Reserve at 833 ps
+     - Trial, placed
+   * - Paths into decoder control registers, except the pointer loop
+     - 60 ps
+     - 60 ps
+     - +102.1 ps
+   * - Paths into the pointer loop's registers (``window``, ``window_count``, ``ahead``, ``extra``, ``extra_count``, ``position``, ``fetch_position``, ``expect_level``, ``residuals_left``)
+     - 60 ps
+     - none
+     - +53.6 ps
+   * - Paths from registers into the queues' handshake registers
+     - 200 ps
+     - 200 ps
+     - +189.5 ps (the record queue's ready flip-flop)
+   * - Paths from the ports into the handshake registers
+     - none
+     - none
+     - the port budgets
+
+The loop's registers keep no reserve, because the loop can't be split and 60 ps there would cost SLVT for a margin kept only for later fixes. A spare fix that must act on the loop acts a cycle later on a registered value: a spare flip-flop registers the condition, and in the next cycle the fix blocks the write of the code just decoded or stalls the decoder from that flip-flop, on the store's write enable or the decoder's stall, which lie outside the loop. No fix can take back a code that the loop has already consumed, so the loop takes no spare fix beyond a registered stall and a blocked write. The placed reserves of the table are the trial's. The reserve report judges them on the routed layout, and a class that keeps less is recorded there with its figure, and a fix in it then acts on a registered field a cycle later, as the port paths do. The reserve's clock uncertainty is now taken from the clock constraints, so it follows them. Repair spends no SLVT beyond the cap on the reserve: if the Vt mix misses with the reserve as a target, the reserve is reduced in the class that holds the SLVT cells, and the reserve report says so.
+
+Threshold voltage. At 941 ps, 6.8% of the placed cells were SLVT and 8.4% of the final ones, with 56.1% RVT. The trial's placed design has 9.7% SLVT and 41.4% RVT, because synthesis at 833 ps takes more LVT and SLVT cells. The grade needs SLVT only where repair puts it, on the lanes, the basis evaluator and the ports, and the clock tree and hold buffers stay RVT, which raises the RVT share from placement to the final layout as at 941 ps. If the final mix misses, cells with setup slack are swapped to RVT in order of their slack, largest first, and never on a path left with less than the routed repair's 30 ps margin with the reserve constraints loaded, until SLVT is at most 32% and RVT at least 35%.
+
+IR drop. The SRAMs' load for the drop rises from 21.0 to 23.8 mW and the standard cells' by up to about 24%, on the same grid. Release 1.4's worst rail dropped 0.84%, so the grade's figure is expected near 1%, against 3%.
+
+Power. The headset budgets energy per color. Release 1.4 takes 27.233 mW of standard-cell power in the sustained workload at 941 ps, one Gaussian every 4 cycles, which is 102.5 pJ per Gaussian. The grade may take at most 10% more, 112.8 pJ per Gaussian, which is 33.8 mW at 833 ps (the own ratio script, sustained window, TT, routed, extracted). The clock alone gives 30.8 mW at the same energy, and the rest covers the new registers (about 1.5 uW each at 833 ps), upsizing, SLVT and hold buffers. Idle stays at most 15% of full load. Sign-off power and the IR drop are reported with the grade's SRAM figures.
+
+Simulation. Every simulation of the grade runs at design.json's ``clk`` period of 833 ps: the testbench takes it from ``+period_ns``, and the idle bench, the reset bench, the power ratio's runs and the bench cases take the same value. The sign-off configuration's power window is taken from the workload run at 833 ps, which prints it. At 833 ps, ``hclk``'s 2.5 ns is three ``clk`` periods and 1 ps, so its phase against ``clk`` barely moves within a run. Some runs therefore take ``hclk`` at 2.6 ns (``+hclk_ns``), whose phase moves by 100 ps in each ``hclk`` cycle, and the others keep 2.5 ns.
