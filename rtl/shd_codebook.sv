@@ -28,6 +28,8 @@ module shd_codebook (
   localparam logic [1:0] READY   = 2'd2;
 
   logic         ready_flop;
+  logic         ready_taken;
+  logic         ready_held;
   logic         ready_next;
   logic         beat_accept;
   logic         beat_valid;
@@ -63,8 +65,10 @@ module shd_codebook (
     end
   end
 
+  // The port register loads on the registered ready alone, so that cb_tvalid reaches only the flip-flops of the
+  // handshake and not the load enable of all 129 bits.
   always_ff @(posedge clk) begin
-    if (beat_accept) begin
+    if (ready_flop) begin
       beat_data <= cb_tdata;
       beat_last <= cb_tlast;
     end
@@ -77,17 +81,28 @@ module shd_codebook (
 
   // Count the beat in the port register and the one being accepted, so that
   // cb_tready falls right after the 768th beat when the next bank is busy.
+  // Both next values come from registers, and the accept only selects one on its way to the ready flop.
   always_comb begin
     if (write_final && beat_valid) begin
-      ready_next = beat_accept || bank_state[~write_load[0]] == FREE;
-    end else if ((write_final || (write_before_final && beat_valid)) && beat_accept) begin
-      ready_next = bank_state[~write_load[0]] == FREE;
-    end else if (write_first && !beat_valid && !beat_accept) begin
-      ready_next = bank_state[write_load[0]] == FREE;
+      ready_taken = 1'b1;
+    end else if (write_final || (write_before_final && beat_valid)) begin
+      ready_taken = bank_state[~write_load[0]] == FREE;
     end else begin
-      ready_next = 1'b1;
+      ready_taken = 1'b1;
     end
   end
+
+  always_comb begin
+    if (write_final && beat_valid) begin
+      ready_held = bank_state[~write_load[0]] == FREE;
+    end else if (write_first && !beat_valid) begin
+      ready_held = bank_state[write_load[0]] == FREE;
+    end else begin
+      ready_held = 1'b1;
+    end
+  end
+
+  assign ready_next = beat_accept ? ready_taken : ready_held;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -120,16 +120,18 @@ module shd_color_queue #(
   end
 
   // load the output register
+  // The queue acts on the registered handshake (color_sent) a cycle after the transfer, so that col_ready drives
+  // only two flip-flops. col_valid is low in that cycle, and a color leaves at most every second cycle.
   assign head_ready  = ready_count != '0;
   assign handshake   = col_valid & col_ready;
-  assign output_load = head_ready & (~output_valid | col_ready);
+  assign output_load = head_ready & (~output_valid | color_sent);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       output_valid <= 1'b0;
     end else if (output_load) begin
       output_valid <= 1'b1;
-    end else if (handshake) begin
+    end else if (color_sent) begin
       output_valid <= 1'b0;
     end
   end
@@ -159,7 +161,7 @@ module shd_color_queue #(
     end
   end
 
-  assign col_valid = output_valid & ~reset;
+  assign col_valid = output_valid & ~color_sent & ~reset;
   assign col_data  = {10'd0, output_data};
 
   // pulse color events

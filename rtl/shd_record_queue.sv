@@ -67,8 +67,10 @@ module shd_record_queue (
     end
   end
 
+  // The port register loads on the registered ready alone, so that rec_valid reaches only the flip-flops of the
+  // handshake and not the load enable of all 96 bits.
   always_ff @(posedge clk) begin
-    if (handshake) begin
+    if (ready_flop) begin
       hold_data <= rec_data;
     end
   end

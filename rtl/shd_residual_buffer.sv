@@ -59,8 +59,10 @@ module shd_residual_buffer (
   assign res_tready = ready_flop & ~reset;
   assign handshake = res_tvalid & res_tready;
 
+  // The free entry loads on the registered ready alone, so that res_tvalid reaches only the flip-flops of the
+  // handshake and not the load enable of all 128 bits. With the ready high, the entry at the write index is free.
   always_ff @(posedge clk) begin
-    if (handshake) begin
+    if (ready_flop) begin
       beats[beat_write_index] <= res_tdata;
     end
   end
