@@ -7,7 +7,6 @@ module shd_lane #(
   input  logic [1:0]               form_cycle,
   input  logic [CYCLES-1:0][7:0]   words,
   input  logic [11:0]              residual,
-  input  logic [1:0]               multiply_cycle,
   input  logic [CYCLES-1:0][15:0]  terms,
   output logic [27:0]              product
 );
@@ -16,6 +15,7 @@ module shd_lane #(
   logic        [12:0] raw;
   logic        [11:0] coefficient_next;
   logic        [11:0] coefficient;
+  logic [CYCLES-1:0]  multiply_select;
   logic signed [15:0] term;
   logic signed [21:0] high_next;
   logic signed [21:0] low_next;
@@ -47,13 +47,24 @@ module shd_lane #(
     coefficient <= coefficient_next;
   end
 
+  // select the basis value of the next product
+  // Each lane keeps its own select, loaded with its coefficient, so that no shared cycle register fans out to every
+  // lane's multiplier. Value 0 is taken when no other cycle matches, as a priority select would.
+  always_ff @(posedge clk) begin
+    multiply_select[0] <= 1'b1;
+    for (int cycle = 1; cycle < CYCLES; cycle++) begin
+      multiply_select[cycle] <= form_cycle == 2'(cycle);
+      if (form_cycle == 2'(cycle)) begin
+        multiply_select[0] <= 1'b0;
+      end
+    end
+  end
+
   // pick the basis value of this product
   always_comb begin
-    term = terms[0];
-    for (int cycle = 1; cycle < CYCLES; cycle++) begin
-      if (multiply_cycle == 2'(cycle)) begin
-        term = terms[cycle];
-      end
+    term = '0;
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      term = term | (terms[cycle] & {16{multiply_select[cycle]}});
     end
   end
 

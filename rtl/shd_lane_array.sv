@@ -115,7 +115,6 @@ module shd_lane_array #(
       .form_cycle     (form_cycle),
       .words          (lane_words),
       .residual       (form_residuals[12*lane +: 12]),
-      .multiply_cycle (coefficient_cycle),
       .terms          (lane_terms),
       .product        (product[lane])
     );
