@@ -7,7 +7,7 @@ DESIGN_JSON ?= design.json
 THREADS     ?= 8
 # Lanes of the back end, passed to synthesis only when set (empty keeps the RTL's 12).
 LANES       ?=
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN)_1200.toml
 
 include tools/tools.mk
 include tools/equivalence.mk

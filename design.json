@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "hclk",
@@ -66,9 +66,9 @@
       "+test=chunks +seed=4",
       "+test=ring +seed=5",
       "+test=core_reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=bridge_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=bridge_reset +seed=7 +hclk_ns=2.6 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_edge +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=registers +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=registers +seed=9 +hclk_ns=2.6 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=idle +seed=10 +also=error",
       "+test=decode +seed=12"
     ]

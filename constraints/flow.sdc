@@ -1,6 +1,6 @@
 # Honshu-SHD layout constraints
 
-set clk_period 941
+set clk_period 833
 set hclk_period 2500
 set crossing_bound $clk_period
 # port budgets in ps from the mean clock arrival

@@ -1,6 +1,6 @@
-# Honshu-SHD sign-off
+# Honshu-SHD sign-off, 1.2 GHz grade
 
-include = "signoff/honshu_shd.limits.toml"
+include = "signoff/honshu_shd_1200.limits.toml"
 design = "design.json"
 patience = 3
 
@@ -59,12 +59,13 @@ output_ns = [0.0, 2.0]
 
 # No sources are given, because the chip's bumps are not placed yet: each supply is fed over its M9 pins.
 # Power is taken over the sustained window of the workload run, from its first color to its last, which a chip
-# budgets as full load. The whole run adds reset, the first codebook load and the drain.
+# budgets as full load. The whole run adds reset, the first codebook load and the drain. The window is the one that
+# the workload run prints at 833 ps: clk cycles 850 to 4806.
 [power]
 mode = "func"
 workload = "test=workload"
-from_ns = 796.086
-to_ns = 4518.682
+from_ns = 708.050
+to_ns = 4003.398
 
 # ports that the interface fixes
 [[allow]]
