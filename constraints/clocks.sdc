@@ -1,8 +1,9 @@
 # Clocks and crossings
 
 # core clock
+set clk_setup_uncertainty 28
 create_clock -name clk -period $clk_period [get_ports clk]
-set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -setup $clk_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # fabric clock
