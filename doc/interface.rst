@@ -18,7 +18,7 @@ All data ports are synchronous to ``clk`` except the AHB-Lite port, which is syn
    * - ``clk``
      - in
      - 1
-     - Core clock, 1.0625 GHz (941 ps)
+     - Core clock, 1.2 GHz (833 ps) in release 2.0, 1.0625 GHz (941 ps) in releases 1.0 to 1.4
    * - ``rst_n``
      - in
      - 1
@@ -228,6 +228,8 @@ While ``col_valid`` is low, ``col_data`` holds the last color sent, or 0 after r
 
 Throughput. With every port at full rate, no stall on ``col_ready`` and at most 12 residual codes in 128 bits per record, the block accepts a record and sends a color every 48/L cycles (3 cycles at L = 16). ``CONFIG`` gives L. Latency is not specified.
 
+From release 2.0, ``col_valid`` is low for at least one cycle after each transfer on the color port, so colors leave at most every second cycle. That is faster than the block produces them at L = 12 and L = 16, and it only shows as a gap between colors that a stall on ``col_ready`` has held back. Releases 1.0 to 1.4 can send a color in every cycle.
+
 Registers
 ---------
 
@@ -402,8 +404,11 @@ Revision
    * - 1.4
      - 0x53484403
      - ``STATUS.ERROR``, made in metal and vias on release 1.3's layout
+   * - 2.0
+     - 0x53484403
+     - Nothing new in the registers: release 1.4's function at 1.2 GHz, with the gap after each color above
 
-Release 1.3 has nothing new at the ports or registers, and ``ID`` reads 0x53484402 as in release 1.2. Firmware that uses ``IDLE`` therefore checks for a revision of 0x02 or more, and firmware that uses ``ERROR`` for 0x03 or more.
+Release 1.3 has nothing new at the ports or registers, and ``ID`` reads 0x53484402 as in release 1.2. Release 2.0 reads 0x53484403 as release 1.4 does, because its registers are the same, so firmware tells the two grades apart by the chip's own identification, not by ``ID``. Firmware that uses ``IDLE`` therefore checks for a revision of 0x02 or more, and firmware that uses ``ERROR`` for 0x03 or more.
 
 Each revision bit is driven by a tie cell of its own, with a spare tie of the other value beside it. A later fix made in metal and vias only can therefore set a new revision, and it does so when it changes what firmware can see.
 
@@ -472,4 +477,4 @@ While ``hresetn`` is low, the slave ignores every transfer and drives ``ahb_read
 Scan
 ----
 
-Scan is full: every flip-flop is on one of 16 chains, each in one clock domain, except the two stages of the ``rst_n`` synchronizer, which ``test_mode`` bypasses. From release 1.2 the count and flag behind ``IDLE`` are on clk chains and its two synchronizer stages on the hclk chain, the first stage ahead of the second and neither at the end of the chain. From release 1.3 the spare flip-flops are on the chains of their clock domain too, so the chain lengths differ from release 1.2's. With ``scan_en`` high every clock gate is open and the chains shift on the rising edge of their clock. The chains invert, because the library's scan flip-flop has only an inverted output. Chain lengths and order are listed in the hand-off's scan report.
+Scan is full: every flip-flop is on one of 16 chains, each in one clock domain, except the two stages of the ``rst_n`` synchronizer, which ``test_mode`` bypasses. From release 1.2 the count and flag behind ``IDLE`` are on clk chains and its two synchronizer stages on the hclk chain, and from release 1.4 the same holds for ``ERROR``. No chain ends on a synchronizer's first stage, and the order of the two stages along the chain follows placement. From release 1.3 the spare flip-flops are on the chains of their clock domain too, so the chain lengths differ from release 1.2's. With ``scan_en`` high every clock gate is open and the chains shift on the rising edge of their clock. The chains invert, because the library's scan flip-flop has only an inverted output. Chain lengths and order are listed in the hand-off's scan report.
