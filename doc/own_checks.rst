@@ -68,11 +68,11 @@ The spare flip-flops are scan flip-flops like the others, so each is a flip-flop
 Reset from all-X
 ----------------
 
-``scripts/reset_check.py`` runs ``tb/reset_xcheck_tb.sv`` on each netlist it is given. All inputs are held at idle values from time zero: no valid, no transfer on AHB-Lite (``ahb_ready`` high, ``ahb_trans`` IDLE), ``col_ready`` high, ``scan_en`` and ``test_mode`` low and all data 0. ``clk`` runs at 0.941 ns and ``hclk`` at 2.5 ns.
+``scripts/reset_check.py`` runs ``tb/reset_xcheck_tb.sv`` on each netlist it is given. All inputs are held at idle values from time zero: no valid, no transfer on AHB-Lite (``ahb_ready`` high, ``ahb_trans`` IDLE), ``col_ready`` high, ``scan_en`` and ``test_mode`` low and all data 0. ``clk`` runs at the period of ``design.json`` (833 ps), which the script passes as ``+period_ns``, and ``hclk`` at 2.5 ns. The bench stops without that argument.
 
-Both resets are held for their minimum lengths only. ``rst_n`` is low for 32 rising ``clk`` edges (30.1 ns, more than 8 ``hclk`` cycles) and rises a quarter cycle after a falling edge. ``hresetn`` is low for 4 rising ``hclk`` edges and rises just after the fourth, as from a flip-flop on ``hclk``.
+Both resets are held for their minimum lengths only. ``rst_n`` is low for 32 rising ``clk`` edges (26.7 ns, more than 8 ``hclk`` cycles) and rises a quarter cycle after a falling edge. ``hresetn`` is low for 4 rising ``hclk`` edges and rises just after the fourth, as from a flip-flop on ``hclk``.
 
-From the third ``clk`` edge after ``rst_n`` rises, the testbench samples the outputs in the middle of each cycle for 200 ``clk`` cycles and the matching number of ``hclk`` cycles. The check fails on any X or Z bit of ``rec_ready``, ``cb_tready``, ``res_tready``, ``col_valid`` or ``col_data`` (on ``clk``), or of ``ahb_readyout``, ``ahb_resp`` or ``ahb_rdata`` (on ``hclk``), and on a netlist that is missing. It names the first unknown sample of each output.
+From the third ``clk`` edge after ``rst_n`` rises, the testbench samples the outputs in the middle of each cycle for 200 ``clk`` cycles and the matching number of ``hclk`` cycles. The check fails on any X or Z bit of ``rec_ready``, ``cb_tready``, ``res_tready``, ``col_valid`` or ``col_data`` (on ``clk``), or of ``ahb_readyout``, ``ahb_resp`` or ``ahb_rdata`` (on ``hclk``), and on a netlist that is missing. It names the first unknown sample of each output. It also reads ``STATUS`` and ``ID`` over AHB after ``hresetn`` alone, after ``rst_n`` alone and after both, and fails on an unknown bit of either, since the flags behind ``STATUS`` reach no port without a read.
 
 The synthesized netlist has no spare cells. In the routed netlist the spare flip-flops are ordinary flip-flops, which start unknown like every other register. Their ``D`` is tied low and their output reaches only the next scan input, so they reach no output that the check samples.
 
@@ -153,6 +153,9 @@ Bad inputs
    * - ``reset_open_output.edit``
      - ``col_valid`` cut from its driver in the synthesized netlist
      - ``col_valid`` is Z after reset
+   * - ``reset_flag_unreset.edit``
+     - The error flag's register takes its own inverted output as its D in the synthesized netlist, so that no reset defines it
+     - ``STATUS.ERROR after both resets reads x``
    * - ``power_gates_open.edit``
      - The unit clock gates of the basis evaluator, the lane array and the four decoders enabled for good, with the gates below them left alone
      - idle power above 15% of the workload
@@ -186,35 +189,12 @@ Bad inputs
 
 The ``.edit`` cases are sed scripts applied to a copy of the netlist. The ``.tcl`` cases edit a copy of the database. The spare cases change a connection, a name, a cell, a flag or one net's wiring, and lift a kept cell's flag only for their edit, so their copies are not routed again. On a placed database the last two cases are not run, and the target says so.
 
-Release 1.4, the changed block
-------------------------------
+Release 2.0
+-----------
 
-Release 1.4 is release 1.3's layout with eleven spares taken for ``STATUS.ERROR`` and revision 0x03 (specification, section Release 1.4). ``make r3-own-checks`` runs the checks on the changed block's folder, ``build/honshu_shd_r3/``, and ``make signoff`` runs it after the changed block's sign-off. Each check sees the used spares as below.
+Release 2.0 is built from the RTL, so the checks run on its own layout as on release 1.3's, with three changes. Every simulation runs at the period of ``design.json``, 833 ps. The reset bench is release 1.4's, which reads ``STATUS`` and ``ID`` after each reset, and its bad case for the error flag is now an edit of the synthesized netlist. ``make views`` holds the built LEF equal to the committed one, release 1.4's abstract, byte for byte, and its bad case ``views_lef_changed.sed`` moves a pin and must fail with ``differ``. Release 1.4's own checks of its changed block (the fingerprint of the base, the list of used spares, the power against release 1.3, the proofs with renamed spares and the check of its configuration) left with its patched copy, and release 1.4 is built from its commit.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Check
-     - Used spares
-   * - Scan shift
-     - The change connects the three used spare flip-flops' ``D`` and adds loads to their ``QN``, which still drives the next scan input. Their ``SI``, ``SE`` and clock stay as they were, the ``clk`` flip-flop on its ``clk`` chain and the ``hclk`` pair on chain 15. Each is a flip-flop of its chain, as before, and every chain must shift end to end with them.
-   * - Reset from all-X
-     - The patched copy of the reset bench (``eco/reset_xcheck_tb.patch``) also reads ``STATUS`` and ``ID`` over AHB after ``hresetn`` alone, after ``rst_n`` alone and after both, and fails on an unknown bit of either, since the locked bench makes no transfer and cannot see the flag. It runs on the patched synthesized netlist and on the changed routed netlist. Its bad case ``r3_reset_flag_unreset.edit`` ties the flag gate's active-low clear high in a copy of the routed netlist, so that neither reset defines the flag, and must fail with ``STATUS.ERROR after both resets reads x``.
-   * - Idle power ratio, Vt mix, clock report
-     - As before. Each used spare is a placed cell, and the used flip-flops' clock pins count among their clock's flip-flops. The used gates now switch with their nets.
-   * - Power against release 1.3
-     - ``make r3-power-against`` (``scripts/power_against.py``) reads the power ratio's log of the changed block, takes each window's standard-cell power as the ratio does, and fails when the workload's or idle's differs from release 1.3's (27.233 and 2.139 mW, run record Release 1.3, second build) by more than 1%, release 1.4's own target. Its bad case ``r3_power_drift.sed`` adds 100 mW to the workload window's total in a copy of the log and must fail with ``workload .* differs from the base's 27.233 mW by``. The sign-off's configuration of the changed block holds its own power figure within 1% of release 1.3's 63.402 mW as a goal.
-   * - Spare report
-     - ``eco/spare_report.tcl`` reads the committed list of used spares (``eco/spares_used.tsv``) and prints each used spare with what it stands for. A used spare is exempt from the tie and open-output rules only: it must take at least one input off its module's tie nets and drive a load, and every other rule (module, threshold voltage, keep flag, clock, chain place) still holds. Every spare that the list does not name keeps every rule. The seven bad cases of release 1.3 run as before, and two more: ``r3_spare_unlisted.tcl`` moves an input of a spare NAND2 that the list does not name onto a signal net and must fail with ``spare_10_nand2_0/A is not tied low``, and ``r3_spare_unused.tcl`` takes the load off the listed set gate and must fail with ``spare_46_nand2_0 is listed as used but drives no load``.
-   * - Testbench bad cases
-     - ``make r3-bench-cases`` runs the fourteen ``tests/cases/r3_bench_*.edit`` cases on the patched sources (Honshu-SHD verification, section Release 1.4).
-   * - Own proofs
-     - ``make r3-equivalence`` proves the patched synthesized netlist against the patched RTL, then the changed routed netlist against the patched synthesized netlist. In the routed netlist each used spare flip-flop takes the name of the register that it stands for, from the committed list (``scripts/map_spare_flops.py``), and only the unused spare flip-flops are taken out. The bad case ``r3_equivalence_stages_swapped.sed`` swaps the two synchronizer stages in a copy of the list, and the proof must then fail.
-   * - Configuration
-     - ``make r3-config-check`` (``scripts/eco_config_check.py``) holds the frozen exceptions of ``signoff/honshu_shd_r3.toml`` equal to the nets that the change script wrote, each with a reason, and the new crossing's launch to the spare flip-flop that the list gives ``u_regs.error_n``. Its bad case ``r3_config_net_missing.sed`` drops the net of address bit 2 from the exceptions and must fail with ``is touched but not excepted``.
-   * - Base fingerprint and abstract
-     - ``make fingerprint-check`` holds the rebuilt release 1.3 layout to ``eco/release_1_3.fingerprint`` (``scripts/layout_fingerprint.py``, bad case ``fingerprint_moved_cell.sed``, which moves one spare tie and must fail with ``cells differ``), and ``make r3-views`` holds the changed block's LEF equal to release 1.3's (bad case ``r3_lef_changed.sed``).
+``make path-classes`` and ``make path-classes-final`` report setup slack by class of path at SS in the functional mode, on the placed design and on the routed one with extracted wires. They set no bar and are not part of ``make own-checks``.
 
 What is not checked
 -------------------
@@ -226,4 +206,4 @@ What is not checked
 * The SRAMs' own power, which the ratio leaves out as the specification does.
 * The threshold voltage of the revision's spare ties, which the spare report does not check.
 * Whether the wiring of a spare tie net reaches every pin. The report only checks that the net has wiring, and leaves open connections to the router's check and sign-off's.
-* A fix other than release 1.4's. The checks above run on release 1.4's changed layout only.
+* A fix from the spares. The grade's layout has every spare free.

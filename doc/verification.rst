@@ -367,7 +367,7 @@ Release 1.3 carried ``make revision-trial``, which set revision 0x03 on a copy o
 Release 1.4
 -----------
 
-Release 1.4 adds ``STATUS.ERROR`` and revision 0x03 in metal only (specification, section Release 1.4). The testbench in ``tb/`` stays release 1.3's, and the changed block is judged by a patched copy that make writes into ``build/honshu_shd_r3/src/`` (``eco/honshu_shd_tb.patch`` and ``eco/design.json.patch``). The copy changes the expected ``ID`` to 0x53484403, notes each counted error for the new test, and adds the test ``error``. No expected value of release 1.3's ``STATUS`` reads needed a change: every released run passes unchanged on the patched RTL and netlists, as the sign-off's bench and gatesim checks show. The sign-off takes at most twelve runs, so the error test runs inside the ``idle`` entry, as ``+test=idle +seed=10 +also=error``, once the idle test has passed. The bench check runs every entry on the patched RTL, and the netlist runs repeat every entry on the patched synthesized netlist and on the changed routed netlist, in which the used spares carry the flag.
+Release 1.4 adds ``STATUS.ERROR`` and revision 0x03 in metal only (specification, section Release 1.4). Release 1.4 judged its changed block with a patched copy of release 1.3's testbench, and that patched testbench is now ``tb/honshu_shd_tb.sv`` itself, as the lock holds it. The patch changes the expected ``ID`` to 0x53484403, notes each counted error for the new test, and adds the test ``error``. No expected value of release 1.3's ``STATUS`` reads needed a change: every released run passes unchanged on the patched RTL and netlists, as the sign-off's bench and gatesim checks show. The sign-off takes at most twelve runs, so the error test runs inside the ``idle`` entry, as ``+test=idle +seed=10 +also=error``, once the idle test has passed. The bench check runs every entry on the RTL, and the netlist runs repeat every entry on the synthesized and the routed netlist. In release 1.4 the routed netlist was the changed one, in which the used spares carry the flag.
 
 The error test keeps a list of the changes of the flag, each with the earliest and the latest ``clk`` edge at which it can act, and judges every ``STATUS`` read at its address phase: it must return the old value when it comes less than one ``hclk`` cycle after the earliest edge, the new one from 2 ``clk`` plus 4 ``hclk`` cycles after the latest edge, and may return either in between, the interface's bounds. ``ERROR`` must read 0 whenever ``CLK_RESET`` reads 1. Each phase counts the reads that it held to a bound and fails when too few were. The phases are:
 
@@ -398,7 +398,7 @@ The error test keeps a list of the changes of the flag, each with the earliest a
    * - ``rst_n``
      - ``rst_n`` with the flag set, ``STATUS`` read on the ``hclk`` edges right after the clk domain enters reset (where ``CLK_RESET`` can rise before the synchronizer has taken the reset), and, from the fifth round on, a load error in the first ``clk`` cycle after the reset, which must be counted and set the flag.
 
-Each new check has a bad case in ``tests/cases/r3_bench_NAME.edit``, an edit of the patched RTL. ``make r3-bench-cases`` runs the fourteen on the patched sources, each from a zero start, and each must fail with the message on its ``# expect:`` line.
+Each new check has a bad case in ``tests/cases/bench_NAME.edit``, an edit of the RTL. ``make bench-cases`` runs them with the older cases, each from a zero start, and each must fail with the message on its ``# expect:`` line.
 
 .. list-table::
    :header-rows: 1
@@ -406,32 +406,39 @@ Each new check has a bad case in ``tests/cases/r3_bench_NAME.edit``, an edit of 
 
    * - Case
      - Fault
-   * - ``r3_bench_error_format_only``, ``r3_bench_error_load_only``
+   * - ``bench_error_format_only``, ``bench_error_load_only``
      - The flag is set by one of the two events only.
-   * - ``r3_bench_error_clear_ignored``
+   * - ``bench_error_clear_ignored``
      - ``CLEAR`` does not clear the flag.
-   * - ``r3_bench_error_fabric_reset``
+   * - ``bench_error_fabric_reset``
      - ``hresetn`` clears the flag.
-   * - ``r3_bench_error_set_wins``
+   * - ``bench_error_set_wins``
      - An error in the cycle of a ``CLEAR`` sets the flag (set over clear).
-   * - ``r3_bench_error_same_cycle_lost``
+   * - ``bench_error_same_cycle_lost``
      - The two events in one cycle cancel.
-   * - ``r3_bench_error_in_reset``
+   * - ``bench_error_in_reset``
      - ``STATUS`` shows the flag without the ``CLK_RESET`` term.
-   * - ``r3_bench_error_aliased``
+   * - ``bench_error_aliased``
      - Every ``hclk`` address whose bits 3:2 are 2 shows the flag.
-   * - ``r3_bench_error_unsynchronized``, ``r3_bench_error_late``
+   * - ``bench_error_unsynchronized``, ``bench_error_late``
      - The flag reaches ``STATUS`` without its synchronizer, or four ``hclk`` stages late.
-   * - ``r3_bench_error_read_behind_clear``
+   * - ``bench_error_read_behind_clear``
      - Two more stages keep the flag inside its bounds, but the read right behind a ``CLEAR`` sees 1.
-   * - ``r3_bench_status_early``
+   * - ``bench_status_early``
      - ``STATUS.CLK_RESET`` falls before the flag that ends clk-register accesses.
-   * - ``r3_bench_revision_02``, ``r3_bench_revision_tied_low``
+   * - ``bench_revision_02``, ``bench_revision_tied_low``
      - The revision stays 0x02, in the RTL constant or on the tie cell of bit 0.
 
-Equivalence and the rtl check of the sign-off prove the new registers, clear over set included, against the patched RTL: the configuration's ``files.synth`` is the synthesized patched RTL, and its routed netlist holds the used spare flip-flops under their own names. The own proofs pair each used spare flip-flop with its register by the committed list (Honshu-SHD own checks, section Release 1.4).
+In release 1.4, equivalence and the rtl check of the sign-off proved the new registers, clear over set included, against the patched RTL, with the used spare flip-flops under their own names in the routed netlist. From release 2.0 the flag's registers are ordinary registers of the RTL and are proved as every other register is.
 
-Mutants and coverage run on the patched copy in the changed block's sign-off and in CI. The run record Release 1.4 gives their figures and whether a new mutant survived.
+Release 2.0
+-----------
+
+Release 2.0 runs every entry at 833 ps: the sign-off adds ``+period_ns`` from ``design.json``, and the idle bench, the reset bench, the power ratio's runs and the bench cases take the same value from it. The testbench is release 1.4's, unchanged, and the lock holds it. It already checks the color port against the handshake rule, so the gap after each color that the grade's color port adds needs no change, and the workload's throughput figure stays 3,956 cycles for 989 colors, 48 lane cycles per Gaussian.
+
+At 833 ps, 2.5 ns is three ``clk`` periods and 1 ps, so the phase of ``hclk`` against ``clk`` barely moves in a run. The entries ``bridge_reset`` and ``registers`` therefore take ``+hclk_ns=2.6``, whose phase moves by 101 ps in each ``hclk`` cycle, and the others keep 2.5 ns, so that some run applies the nominal period. The ``idle`` entry keeps 2.5 ns: its error test needs two clk resets with an ``hclk`` edge within one ``clk`` cycle of the reset's start, and with ``hclk`` at 2.55 to 2.7 ns it found fewer and failed its own count, while 2.5 and 2.75 ns passed.
+
+Coverage and mutants run with the locked testbench at each RTL change of the grade, because at ``--release`` only the locked testbench counts. On the grade's RTL the mutants check passed with 27 of 30 drawn mutants and every control mutant caught. Its survivors are in the decoders (section Equivalent mutants), and one of them is release 1.3's mutant 30, which the pending list keeps.
 
 What is not checked
 -------------------
@@ -446,7 +453,8 @@ These are left out of every run, beyond the items in the table:
 * Scan shift and ``scan_out``.
 * Traffic that breaks the host's rules (records beyond the chunk rule, codes that overlap the previous record's, starts a ring or more apart).
 * Clock ratios other than the nominal ones, outside the last part of ``reset_edge``, unless you give ``+period_ns`` and ``+hclk_ns`` yourself.
-* A fix other than release 1.4's. The netlist runs of release 1.4 simulate its changed routed netlist, with its used spares; no other netlist with a spare in use is simulated.
+* A fix from the spares. Release 1.4's netlist runs simulated its changed routed netlist; the grade's layout has every spare free.
+* The rate of the color port under a fixed ``col_ready`` pattern. The ``backpressure`` entries stall ``col_ready`` and check every color, but no entry measures colors per cycle while it stalls.
 * The exact ``clk`` edge on which a ``CLEAR`` is served against an error of the same cycle, beyond the order that the ``CLEAR`` against an error phase checks.
 
 Running the testbench
@@ -458,6 +466,6 @@ The sign-off runs every entry of the bench's plusargs list in its own simulation
 
    verilator --binary --timing --top-module honshu_shd_tb -Mdir build/tb \
        tb/honshu_shd_tb.sv rtl/*.sv CELL_AND_SRAM_MODELS
-   build/tb/Vhonshu_shd_tb +test=ring +seed=5 +period_ns=0.941
+   build/tb/Vhonshu_shd_tb +test=ring +seed=5 +period_ns=0.833
 
 Every run of the list takes well under a second of simulation at RTL. The plusargs of a reset run include its random start, so the same entry repeats the sign-off's run.

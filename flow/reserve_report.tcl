@@ -37,8 +37,19 @@ proc worst {title paths reserve held} {
 
 # decoder control registers
 set control_d [lmap pin $control_pins { get_pins [regsub {/CLK$} [get_full_name $pin] /D] }]
-puts "reserve report: [llength $control_d] decoder control registers, [llength $handshake_pins] handshake registers"
+puts "reserve report: [llength $control_d] decoder control registers, [llength $loop_registers] kinds of pointer loop register, [llength $handshake_pins] handshake registers"
 worst "decoder control, every path" [find_timing_paths -path_delay max -to $control_d -sort_by_slack] $reserve_control 1
+
+# pointer loop registers, which keep no reserve
+set loop_d {}
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set register [regsub {^u_front_end\.g_decoder\[[0-9]+\]\.u_decoder\.([a-z_]+)[\[$].*} $name {\1}]
+    if {[string match u_front_end.g_decoder*.u_decoder.* $name] && $register in $loop_registers} {
+        lappend loop_d [get_pins [regsub {/CLK$} $name /D]]
+    }
+}
+worst "pointer loop (not held)" [find_timing_paths -path_delay max -to $loop_d -sort_by_slack] 0 0
 
 # handshake registers, from registers and from the ports
 worst "handshake, from registers" [find_timing_paths -path_delay max -sort_by_slack \
