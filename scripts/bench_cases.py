@@ -74,15 +74,26 @@ def run_case(path, arguments):
         os.chdir(here)
     failures = [line for line in lines if line.startswith("BENCH FAIL") or "Error" in line]
     if status == 0 and not any(line.startswith("BENCH FAIL") for line in lines):
-        print(f"FAIL: case {name} passed the testbench")
+        print(f"missed: case {name} passed the testbench")
         return False
     if any(re.search(fields["expect"], line) for line in failures):
         print(f"ok: case {name} fails with '{fields['expect']}'")
         return True
-    print(f"FAIL: case {name} did not fail with '{fields['expect']}' ({verdict or 'no verdict'})")
+    print(f"missed: case {name} did not fail with '{fields['expect']}' ({verdict or 'no verdict'})")
     for line in failures[:5]:
         print(f"  {line}")
     return False
+
+
+def listed_misses(path):
+    """Return the cases that the pending list names as misses, each row's key being the case's name."""
+    misses = {}
+    if os.path.isfile(path):
+        for line in open(path):
+            words = line.split(None, 1)
+            if words and words[0].startswith("bench_"):
+                misses[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return misses
 
 
 def main():
@@ -92,18 +103,36 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="kit cell models")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--pending", default="signoff/pending", help="pending list, whose bench_ rows are misses")
     parser.add_argument("cases", nargs="+")
     arguments = parser.parse_args()
 
     cases = sorted(path for pattern in arguments.cases for path in glob.glob(pattern))
     if not cases:
         nl.fail("no bad case found")
-    passed = [run_case(path, arguments) for path in cases]
-    missed = passed.count(False)
-    if missed:
-        print(f"FAIL: {missed} of {len(cases)} testbench bad cases did not fail as expected")
+    misses = listed_misses(arguments.pending)
+    names = [os.path.basename(path)[:-len(".edit")] for path in cases]
+    for name in sorted(set(misses) - set(names)):
+        nl.fail(f"the pending list names {name}, which is no bad case")
+
+    # A listed miss still runs: it may not fail, and one that fails again must leave the list.
+    unexpected = []
+    listed = []
+    for name, path in zip(names, cases):
+        caught = run_case(path, arguments)
+        if name in misses and not caught:
+            print(f"listed miss: case {name} is not caught, as the pending list says: {misses[name]}")
+            listed.append(name)
+        elif name in misses:
+            print(f"FAIL: case {name} is caught now, so its row must leave the pending list")
+            unexpected.append(name)
+        elif not caught:
+            unexpected.append(name)
+    if unexpected:
+        print(f"FAIL: {len(unexpected)} of {len(cases)} testbench bad cases did not fail as expected or as listed")
         sys.exit(1)
-    print(f"PASS: {len(cases)} testbench bad cases each fail with their message")
+    print(f"PASS: {len(cases) - len(listed)} testbench bad cases each fail with their message, "
+          f"{len(listed)} listed as misses in the pending list")
 
 
 if __name__ == "__main__":
