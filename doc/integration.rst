@@ -3,6 +3,8 @@ Honshu-SHD integration notes
 
 Honshu-SHD is delivered as a hard macro, ``honshu_shd``, placed twice on the chip, once per eye. This page gives what you need to place, supply, clock, time and test it. The behaviour at its ports is specified in the interface document (Honshu-SHD interface), and the plan of the block in the specification (Honshu-SHD specification).
 
+Release 2.0 is the 1.2 GHz grade (``clk`` at 833 ps) of release 1.4's function and registers. It is built from the RTL, with its own layout inside release 1.4's outline, and its abstract is release 1.4's byte for byte, so it drops into the chip's slot for release 1.4. Its timing models, power and IR figures are its own, and this page gives them where they differ. Release 1.4 stays the 1.0625 GHz product.
+
 Release 1.4 is release 1.3's layout with ``STATUS.ERROR`` and revision 0x03 made from its spare cells, in metal and vias only. Every cell, fill included, is where release 1.3 has it, so release 1.4's base layers are release 1.3's, and its LEF is release 1.3's byte for byte. Release 1.3 is the tapeout base. It is built again from the RTL with release 1.2's function, and it adds spare cells for fixes in metal after tapeout (section Spare cells). Release 1.1 has release 1.0's outline, pins, SRAM places and supply pins, and releases 1.2 to 1.4 keep them, so each release replaces the one before it without a change to the chip's floorplan. The figures on this page are release 1.3's, from its release run (run record Release 1.3, second build), unless they name another release. Release 1.4 changes them as its run record gives (run record Release 1.4).
 
 Views
@@ -33,7 +35,7 @@ Views
      - ``build/honshu_shd/views/honshu_shd.func.sdc``, ``.shift.sdc``
      - The block's constraints of each mode, with the port budgets resolved to the built clock tree
 
-The timing models carry the functional mode only. The SRAM views in the kit are typical only, so every arc through an SRAM is an estimate. The abstract and timing models committed in ``views/`` are release 1.4's, and its sign-off holds them equal to a fresh build of the changed layout. The abstract is byte for byte release 1.3's and release 1.2's. The timing models differ from release 1.3's where the change loads or lengthens a path: ``ahb_addr[2]`` and ``ahb_addr[3]`` now also reach read data bit 2 through the ``STATUS`` select. Release 1.3's own views stay in ``views/release_1_3/``.
+The timing models carry the functional mode only. The SRAM views in the kit are typical only, so every arc through an SRAM is an estimate. The abstract and timing models committed in ``views/`` are release 2.0's, and its sign-off holds them equal to a fresh build. The abstract is byte for byte release 1.4's, 1.3's and 1.2's. The timing models are written at 833 ps from release 2.0's own layout, so they differ from release 1.4's in every arc. Release 1.4's views are those of its commit.
 
 Outline and pins
 ----------------
@@ -60,7 +62,7 @@ The die is 246.312 x 155.445 um (38,288 um2), with the core inset by about 2 um 
      - 124: ``ahb_*``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - x = 0.8 to 215.7 um
 
-Place each copy so that the depth sorter and the DMA reach its west edge and the blender its east edge with short wires, because the port budgets leave 420 to 470 ps of the 941 ps cycle outside the block.
+Place each copy so that the depth sorter and the DMA reach its west edge and the blender its east edge with short wires, because the port budgets leave 420 to 470 ps of the 833 ps cycle outside the block (941 ps up to release 1.4).
 
 The second copy can be mirrored about the vertical axis (MY) to face the other eye's sorter. Its record and stream pins then lie on the east edge and its color pins on the west edge, and the south pins run in the opposite order. The timing models do not depend on the orientation. A copy mirrored about the horizontal axis (MX) puts the SRAM row on the south side and needs its rows flipped, so keep both copies in R0 or MY.
 
@@ -110,17 +112,19 @@ Clocks
      - Insertion delay, FF
      - Skew, SS
    * - ``clk``
-     - 1.0625 GHz (941 ps)
-     - 353 to 375 ps, mean 365 ps
-     - 186 to 206 ps, mean 197 ps
-     - 22.4 ps
+     - 1.2 GHz (833 ps)
+     - 347 to 376 ps, mean 367 ps
+     - 189 to 211 ps, mean 202 ps
+     - 29.6 ps
    * - ``hclk``
      - 400 MHz, asynchronous to ``clk``
-     - 122 to 126 ps, mean 125 ps
-     - 62 to 65 ps, mean 64 ps
-     - 3.2 ps
+     - 121 to 125 ps, mean 124 ps
+     - 63 to 65 ps, mean 64 ps
+     - 3.7 ps
 
 At TT the mean arrival at the port registers is 251 ps on ``clk`` and 82 ps on ``hclk`` (sign-off's clock report). The block's port budgets count from the mean arrival of its clock at the port registers (355 ps on ``clk`` at SS), which the timing models already contain as clock-to-output and setup times at the pin. Balance the chip's clock to each copy's ``clk`` pin. The clock arrives about 65 ps later inside the block than in release 1.0, because each residual store entry has a clock gate below its decoder's gate, and a chip balanced to release 1.0's views must be balanced again with release 1.1's. Hold at the ports depends on the chip's wires to them, which the models cannot see, so time the top flat with the routed netlist and SPEF as well as with the models.
+
+The table gives release 2.0's trees (own clock report on its final layout). Release 1.4's ``clk`` tree reached its flip-flops from 353 to 375 ps at SS with 22.4 ps of skew, about the same mean, so a chip balanced to release 1.4's views keeps its balance within a few ps, but read the new timing models before you sign off the top.
 
 Release 1.3's clock trees are built again, and they also reach the spare flip-flops, which stand on the ungated roots of ``clk`` and ``hclk``. The ``clk`` tree is about 40 ps shorter than in releases 1.1 and 1.2 (a mean of 405 ps at SS there), so a chip balanced to release 1.2's views must be balanced again with release 1.3's.
 
@@ -140,7 +144,7 @@ Resets
      - Active low, synchronous to ``hclk``. Drive it from a flip-flop on ``hclk``, as the AHB-Lite master's reset.
      - 4 ``hclk`` cycles
 
-Either reset can be asserted alone. While the clk domain is in reset, no stream or record port accepts a transfer and ``col_valid`` is low. Software polls ``STATUS.CLK_RESET`` after a core reset before it reads the counters.
+At 833 ps the 32 ``clk`` cycles of ``rst_n`` take 26.7 ns, still more than 8 ``hclk`` cycles. Either reset can be asserted alone. While the clk domain is in reset, no stream or record port accepts a transfer and ``col_valid`` is low. Software polls ``STATUS.CLK_RESET`` after a core reset before it reads the counters.
 
 Register map
 ------------
@@ -209,31 +213,27 @@ Scan
 
 The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``hclk`` flip-flops. The scan flip-flops have only an inverted output, so some chains invert from input to output.
 
-The table gives release 1.3's chains, from the scan check's trace of its routed netlist, beside release 1.2's. Release 1.3 is stitched again by location after global placement, and its spare flip-flops are on the chains: the one of each ``clk`` module on a ``clk`` chain, and the pair of each ``hclk`` module on chain 15, the second right after the first. No chain starts or ends on a spare flip-flop, and each chain reaches its ``scan_out`` pin through a buffer of its own. Build the test program from release 1.3's column.
+The table gives release 2.0's chains, from the scan check's trace of its routed netlist (12,802 flip-flops), beside release 1.3's, which release 1.4 keeps. Release 1.3 is stitched again by location after global placement, and its spare flip-flops are on the chains: the one of each ``clk`` module on a ``clk`` chain, and the pair of each ``hclk`` module on chain 15, the second right after the first. No chain starts or ends on a spare flip-flop, and each chain reaches its ``scan_out`` pin through a buffer of its own. Build the test program from release 1.3's column.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
+     - Release 2.0
      - Release 1.3
-     - Release 1.2
-   * - 0
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
      - ``clk``
-     - 843 flip-flops, inverting
-     - 839, inverting
-   * - 1 to 13
+     - 847 flip-flops, inverting
+     - 843 or 844
+   * - 2, 4, 7, 9, 12, 14
      - ``clk``
-     - 844 flip-flops, non-inverting
-     - 839 (chains 5 and 10, inverting) or 840 (non-inverting)
-   * - 14
-     - ``clk``
-     - 844 flip-flops, non-inverting
-     - 847, inverting
+     - 848 flip-flops, non-inverting
+     - 844
    * - 15
      - ``hclk``
-     - 89 flip-flops, inverting
-     - 81, inverting
+     - 91 flip-flops, inverting
+     - 89, inverting
 
 Hold ``test_mode`` high and ``scan_en`` high to shift, and shift one clock at a time at up to 200 MHz with the other clock stopped. ``test_mode`` bypasses the core reset synchronizer, so ``rst_n`` then resets the clk domain directly. In functional use tie both low. The two flip-flops of the reset synchronizer are on no chain. An unused spare flip-flop captures 0 from its tied ``D``.
 
@@ -284,3 +284,5 @@ Host rules
 ----------
 
 The three input ports must be independent: never make one of them wait for another's ready. A record's load must lie within three loads of the previous record's, so at most two codebook loads in a row may have no records. Every load must be sent, in order. A record's residual codes must start at or after the end of the previous record's codes and less than one ring of 32768 bits after the previous record's start.
+
+From release 2.0 the color port needs one cycle between colors: ``col_valid`` is low in the cycle after each transfer. At L = 12 the block produces a color every 4 cycles, and it keeps that rate as long as ``col_ready`` is high in at least one cycle of every four that does not follow a transfer. A blender whose ready is high for two cycles and low for three (1, 1, 0, 0, 0) takes one color in five cycles from release 2.0, where it took two from release 1.4, and the records then back up. Give the blender a ready that is high in at least one of every two cycles, or a queue of its own.
