@@ -77,7 +77,7 @@ path-classes-final: $(BUILD)/final.def
 
 # constraints and taps of the placed design at sign-off's early level
 early: $(BUILD)/place.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
 
 # floorplan rules on the placed design, then on each of its bad cases (floorplan_*.sed), which must fail
 check-floorplan: $(BUILD)/place.def
