@@ -16,6 +16,23 @@ honshu_shd,setup_slack_ns,0.037741
 honshu_shd,synth_cells,57156
 honshu_shd,timed_endpoints,53863
 honshu_shd,wire_length_um,505653
+honshu_shd_1200,bench_lanes,12
+honshu_shd_1200,bench_stream_cycles,3956
+honshu_shd_1200,bench_stream_gaussians,989
+honshu_shd_1200,cell_area_um2,11548.2
+honshu_shd_1200,core_area_um2,36627.3
+honshu_shd_1200,die_area_um2,38288
+honshu_shd_1200,excepted_endpoints,3826
+honshu_shd_1200,exceptions,10
+honshu_shd_1200,hold_slack_ns,0.011724
+honshu_shd_1200,lane_cycles_per_gaussian,48
+honshu_shd_1200,max_delays_ns,5.833
+honshu_shd_1200,period_ns,0.833
+honshu_shd_1200,power_mw,73.7732
+honshu_shd_1200,setup_slack_ns,0.035246
+honshu_shd_1200,synth_cells,59231
+honshu_shd_1200,timed_endpoints,54073
+honshu_shd_1200,wire_length_um,503545
 honshu_shd_r2,bench_lanes,12
 honshu_shd_r2,bench_stream_cycles,3956
 honshu_shd_r2,bench_stream_gaussians,989
