@@ -89,14 +89,14 @@ Connect every strap to the chip's grid over its whole length. The block has one 
 
    * - Figure
      - Value
-   * - Power at full load (sustained workload window, first to last color), TT
-     - 63.4 mW, of which 26.7 mW in the standard cells and 36.7 mW in the SRAMs (an estimate from typical-only views), about 91 mA at 0.7 V (sign-off's power check)
+   * - Power at full load (sustained workload window, first to last color), TT, release 2.0 at 833 ps
+     - 73.8 mW, of which 32.4 mW in the standard cells and 41.4 mW in the SRAMs (an estimate from typical-only views, 3.4 and 1.7 mW each for IR), about 105 mA at 0.7 V (sign-off's power check). Release 1.4: 63.4 mW at 941 ps.
    * - Idle power of the standard cells, clock running and no records, TT
-     - 2.139 mW, 7.9% of their 27.233 mW over the same window (own power ratio script), of which the spare cells take 0.105 mW
+     - 2.597 mW, 7.9% of their 32.995 mW over the same window (own power ratio script). The spare cells' share was 0.105 mW in release 1.3 and was not measured again.
    * - Static drop inside the block at full load, VDD and VSS
-     - VDD 0.84% (5.8 mV), VSS 0.69% (4.9 mV)
+     - VDD 0.95% (6.6 mV), VSS 0.75% (5.3 mV). Release 1.4: 0.84% and 0.69%.
    * - Left for the chip's grid, each rail
-     - VDD 2.16%, VSS 2.31%
+     - VDD 2.05%, VSS 2.25%
 
 The abstract obstructs M1 to M8 over the whole outline, and M9 everywhere except the supply straps. Route no chip signal over the block. Keep other cells out of the outline.
 
@@ -122,7 +122,7 @@ Clocks
      - 63 to 65 ps, mean 64 ps
      - 3.7 ps
 
-At TT the mean arrival at the port registers is 251 ps on ``clk`` and 82 ps on ``hclk`` (sign-off's clock report). The block's port budgets count from the mean arrival of its clock at the port registers (355 ps on ``clk`` at SS), which the timing models already contain as clock-to-output and setup times at the pin. Balance the chip's clock to each copy's ``clk`` pin. The clock arrives about 65 ps later inside the block than in release 1.0, because each residual store entry has a clock gate below its decoder's gate, and a chip balanced to release 1.0's views must be balanced again with release 1.1's. Hold at the ports depends on the chip's wires to them, which the models cannot see, so time the top flat with the routed netlist and SPEF as well as with the models.
+At TT the mean arrival at the port registers is 257 ps on ``clk`` and 83 ps on ``hclk`` in release 2.0 (sign-off's clock report; 251 and 82 ps in release 1.4). The block's port budgets count from the mean arrival of its clock at the port registers (359 ps on ``clk`` at SS), which the timing models already contain as clock-to-output and setup times at the pin. Balance the chip's clock to each copy's ``clk`` pin. The clock arrives about 65 ps later inside the block than in release 1.0, because each residual store entry has a clock gate below its decoder's gate, and a chip balanced to release 1.0's views must be balanced again with release 1.1's. Hold at the ports depends on the chip's wires to them, which the models cannot see, so time the top flat with the routed netlist and SPEF as well as with the models.
 
 The table gives release 2.0's trees (own clock report on its final layout). Release 1.4's ``clk`` tree reached its flip-flops from 353 to 375 ps at SS with 22.4 ps of skew, about the same mean, so a chip balanced to release 1.4's views keeps its balance within a few ps, but read the new timing models before you sign off the top.
 

@@ -440,6 +440,8 @@ At 833 ps, 2.5 ns is three ``clk`` periods and 1 ps, so the phase of ``hclk`` ag
 
 Coverage and mutants run with the locked testbench at each RTL change of the grade, because at ``--release`` only the locked testbench counts. On the grade's RTL the mutants check passed with 27 of 30 drawn mutants and every control mutant caught. Its survivors are in the decoders (section Equivalent mutants), and one of them is release 1.3's mutant 30, which the pending list keeps.
 
+The bad cases run at 833 ps as well. One of them, ``bench_stale_read``, in which the bridge raises a new request while the previous acknowledge is still seen in ``hclk``, fails the ``bridge_reset`` entry at 941 ps but passes every entry at 833 ps, with ``bridge_reset`` seeds 1 to 21 and ``hclk`` from 2.5 to 3.0 ns. At 833 ps three ``clk`` cycles of the acknowledge's path fit in one ``hclk`` period, so the acknowledge probably falls before the testbench's next access reaches the bridge. Whether another access pattern at the grade's clocks shows the fault is not settled. The testbench is locked, so the case stays in ``tests/cases`` as a miss that the pending list names, and ``make bench-cases`` reports it as such.
+
 What is not checked
 -------------------
 

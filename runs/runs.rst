@@ -150,3 +150,40 @@ Each row is one run of the flow. WNS and TNS are setup at SS in the functional m
      - 0
      - 0 router, 0 DRC deck markers
      - 21,155 (cells and SRAMs, unchanged)
+   * - Trial at 833 ps (release_2_0.rst)
+     - e47d143 with ``design.json`` and both SDC files at 833 ps, in a scratch copy
+     - detailed placement
+     - -74.7 (color port)
+     - -2,111
+     - -7.3 (ideal clocks)
+     - -
+     - -
+     - 63,638 cells
+   * - Release 2.0, second placement and first build (release_2_0.rst)
+     - the files of 9d03668, in a copy of the working tree
+     - placement -92.9 (one lane); routing, routed repair, fill, GDS, views and sign-off up to a stopped run; own checks
+     - +32.1 (flow, SS, after the routed repair)
+     - 0
+     - +12.6 (flow, FF)
+     - 0
+     - 0 router
+     - 78,176 cells
+
+   * - Release 2.0, first clean build (release_2_0.rst)
+     - db096cc, clean checkout
+     - every stage, views, whole sign-off: SIGNOFF PASS (29 passed); own checks pass but the bench case ``bench_stale_read``, which the locked testbench no longer catches at 833 ps
+     - +35.2 (sign-off, SS)
+     - 0
+     - +11.7 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC deck markers
+     - 78,176 cells
+   * - Release 2.0 (release_2_0.rst)
+     - 2eea3e5, clean checkout
+     - every stage, views, whole sign-off, SIGNOFF PASS (29 passed), own checks pass with one listed miss of the bench cases
+     - +35.2 (sign-off, SS)
+     - 0
+     - +11.7 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC deck markers
+     - 78,176 cells
