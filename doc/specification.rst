@@ -404,7 +404,7 @@ The idle flag is formed in the register unit from signals that already cross it.
 Release 1.4
 -----------
 
-Release 1.4 adds ``STATUS.ERROR`` (Honshu-SHD interface, section Error flag) and sets the revision to 0x03, in metal and vias only, on release 1.3's routed layout. No cell is added, removed, moved, resized or swapped, fill included.
+Release 1.4 adds ``STATUS.ERROR`` (Honshu-SHD interface, section Error flag) and sets the revision to 0x03, in metal and vias only, on release 1.3's routed layout. No cell is added, removed, moved, resized or swapped, fill included. The patches, scripts and configuration that this section names lie in release 1.4's commit, ``f6b88ee``. From release 2.0 the function is in the ordinary sources, and those files have left the head.
 
 A change after tapeout follows one rule. The base's RTL, constraints, flow scripts and synthesis settings stay as they are, so that make rebuilds the base's routed database exactly. The change is a script on that database, and the RTL and test changes are patches in ``eco/`` that make applies to a copy of the sources. The changed block has a sign-off configuration of its own, named for its revision, with the same locked limits, a frozen table that holds the base's cells and every wire but those of the touched nets, and its own targets. The base's final layout has a fingerprint (every cell, place, net and wire), taken once on a clean build of the base and committed, and make checks each rebuilt base against it before the change runs.
 
