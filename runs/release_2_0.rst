@@ -261,6 +261,68 @@ The sign-off of the sources (lock, design, bench, coverage and mutants) passed w
 
 The bench's bad cases run at 833 ps. ``bench_stale_read``, a bridge that raises a new request while the previous acknowledge is still seen, fails the ``bridge_reset`` run at 941 ps but passes every run of the locked testbench at 833 ps, with seeds 1 to 21 and ``hclk`` from 2.5 to 3.0 ns. It stays in ``tests/cases`` as a listed miss of the pending list. The ``idle`` run keeps ``hclk`` at 2.5 ns, because with 2.55 to 2.7 ns its error test found fewer than two clk resets with an ``hclk`` edge within one ``clk`` cycle of the reset's start and failed its own count.
 
+Sign-off
+--------
+
+Three builds gave the same final DEF and synthesized netlist, byte for byte: the first build in a copy of the working tree, a clean clone of ``db096cc`` and the release run's clean clone (section Release run). The sign-off of the clean clone of ``db096cc``, with ``make signoff THREADS=8 SIGNOFF_ARGS="-j 4 --record"``, gave SIGNOFF PASS:
+
+.. code-block:: none
+
+   PASS  slack        36 of 36 items passed, 629 s
+   PASS  clocks       16 of 16 items passed, 1636 s
+   PASS  ir           2 of 2 items passed, 1738 s
+   PASS  mutants      2 of 2 items passed, 2561 s
+   figures: bench_lanes=12 bench_stream_gaussians=989 bench_stream_cycles=3956 synth_cells=59231 die_area_um2=38288 core_area_um2=36627 cell_area_um2=11548 wire_length_um=5.0355e+05 power_mw=73.773 period_ns=0.833 setup_slack_ns=0.035246 hold_slack_ns=0.011724 timed_endpoints=54073 exceptions=10 excepted_endpoints=3826 max_delays_ns=5.833 lane_cycles_per_gaussian=48
+   SIGNOFF PASS honshu_shd_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4, 941 ps
+     - Release 2.0, 833 ps
+   * - Setup, func, SS
+     - +37.7 ps
+     - +35.2 ps
+   * - Hold, FF; TT
+     - +11.2 ps; +18.7 ps
+     - +11.7 ps; +18.8 ps
+   * - Setup, shift, SS
+     - +2,354 ps
+     - +2,379 ps
+   * - Port register skew, ``clk``, SS
+     - 8.8 ps
+     - 11.0 ps (at most 41.7 ps)
+   * - Sign-off power, sustained window, TT
+     - 63.402 mW
+     - 73.77 mW, 41.43 mW of it in the SRAMs
+   * - Static IR drop, VDD and VSS
+     - 0.84%, 0.69%
+     - 0.95%, 0.75% (SRAMs at 3.4 and 1.7 mW)
+   * - Wire length
+     - 505,768 um
+     - 503,545 um
+   * - Synthesized cells
+     - 56,913
+     - 59,231
+
+Its own checks passed but one: ``make bench-cases`` failed on ``bench_stale_read``, which the locked testbench no longer catches at 833 ps (section Checks of the sources). The case then became a listed miss of the pending list, and the release run below is of the commit that holds it.
+
+Release run
+-----------
+
+A clean clone of ``2eea3e5``, with an empty build folder and the locked files beside it, gave with ``make signoff THREADS=8 SIGNOFF_ARGS="-j 4 --record"`` exit 0 in 60 minutes, beside other runs on the same machine for part of the time. Its final DEF and synthesized netlist equal those of the two builds before it. The sign-off gave SIGNOFF PASS of ``signoff/honshu_shd_1200.toml`` in the functional and scan shift modes, 29 checks passed, with frozen, antenna, levels and faults not applicable and record not compared in the recording run, and the figures of the table above. Every own check passed: 16 chains, no unknown output after reset on both netlists, SLVT 15.2% and RVT 49.9% of 78,176 cells, both clock trees, idle 2.597 mW against 32.995 mW (7.9%), the spare report. Each of 17 bad cases of the own checks and views failed with its message, and 30 of the testbench's 31 bad cases failed with theirs, with ``bench_stale_read`` reported as the pending list's listed miss. The recorded rows were committed as ``ebb2a2e``.
+
+``signoff run signoff/honshu_shd_1200.toml --release -j 4`` on the same build and commit, with the recorded rows beside it, then gave:
+
+.. code-block:: none
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS honshu_shd_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+It took 51 minutes beside a CI run. CI on a clean clone of ``ebb2a2e`` with an empty HOME passed all six steps in 927 s. Its first run, on ``2eea3e5``, stopped at the early sign-off, whose target still named the configuration of releases 1.0 to 1.4, and ``c16b1d9`` gave it the grade's.
+
 What failed or went unchecked
 -----------------------------
 

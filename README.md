@@ -1,52 +1,38 @@
 # Honshu-SHD
 
-Honshu-SHD is the spherical-harmonic color decoder of a splatting headset SoC: a flat hard macro, `honshu_shd`, in the ASAP7 kit, signed off at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C. It takes one 96-bit record per visible Gaussian, expands the Gaussian's run-length Exp-Golomb residuals in four decoders, adds them to INT8 codebook coefficients from six 256x128 SRAMs, evaluates the 16 real harmonics of the view direction and sends one bit-exact 10-bit RGB color per record. Two 256x64 SRAMs hold the residual bitstream. The block has two clocks (`clk` for the datapath, `hclk` for AHB-Lite) and two modes (`func` and scan `shift`). The chip places two copies, one per eye.
+Honshu-SHD is the spherical-harmonic color decoder of a splatting headset SoC: a flat hard macro, `honshu_shd`, in the ASAP7 kit, signed off at 833 ps (1.2 GHz) at SS, 0.63 V, 100 C from release 2.0, and at 941 ps (1.0625 GHz) up to release 1.4. It takes one 96-bit record per visible Gaussian, expands the Gaussian's run-length Exp-Golomb residuals in four decoders, adds them to INT8 codebook coefficients from six 256x128 SRAMs, evaluates the 16 real harmonics of the view direction and sends one bit-exact 10-bit RGB color per record. Two 256x64 SRAMs hold the residual bitstream. The block has two clocks (`clk` for the datapath, `hclk` for AHB-Lite) and two modes (`func` and scan `shift`). The chip places two copies, one per eye.
 
-![Release 1.4 routed layout, standard cells coloured by unit, SRAMs labelled, free spare cells in magenta, the eleven spares used by release 1.4 in yellow with their nets' routes in black](runs/layout_release_1_4.png)
+![Release 2.0 routed layout, standard cells coloured by unit, SRAMs labelled, spare cells in magenta](runs/layout_release_2_0.png)
 
 ## Status
 
-Release 1.4 is **signed off**. It adds `STATUS.ERROR`, a sticky summary of the two error counters beside `IDLE`, and sets the revision to 0x03, as a change of metal and vias only on release 1.3's routed layout, from eleven of its spare cells: no cell is added, removed, moved, resized or swapped, fill included (specification, section Release 1.4; interface, section Error flag). Release 1.3's RTL, constraints, flow scripts and synthesis settings are unchanged since `77d9a4f`, so make rebuilds release 1.3's layout, checks it against the committed fingerprint of release 1.3's final layout, runs the change script on it, signs off the changed block with its own configuration (`signoff/honshu_shd_r3.toml`) and runs the own checks on it. A clean clone of commit `f6b88ee`, with an empty build folder and the locked files beside it, gave with `make signoff THREADS=8 SIGNOFF_ARGS="-j 4 --record"` exit 0 in 69 minutes: SIGNOFF PASS of the changed block in the functional and scan shift modes (30 checks passed, frozen, equiv, rtl and goals among them; record not applicable in the recording run) and every own check passing, each of 37 bad cases failing with its message. It recorded the same `runs/signoff.csv` rows that `45787f1` had committed from an earlier release run, and `signoff run signoff/honshu_shd_r3.toml --release -j 4` on the same build and commit then gave SIGNOFF PASS (31 passed, record among them, 19 of 19 figures). Every figure below comes from that build (run record "Release 1.4"), unless its source names another run.
+Release 2.0, the 1.2 GHz grade, is **signed off**. It holds release 1.4's function and registers (`STATUS.ERROR`, revision 0x03) and release 1.4's abstract byte for byte, so it drops into the chip's slot for release 1.4, and it is closed with `clk` at 833 ps in `func` (specification, section Release 2.0). Release 1.4's function is now in the ordinary sources, and four RTL changes close the grade: the three valid ports' registers load on their registered ready, the color queue acts on the registered handshake, and each lane holds its own basis select. A clean clone of commit `2eea3e5`, with an empty build folder and the locked files beside it, gave with `make signoff THREADS=8 SIGNOFF_ARGS="-j 4 --record"` exit 0 in 60 minutes: SIGNOFF PASS of `signoff/honshu_shd_1200.toml` in the functional and scan shift modes (29 checks passed; record not compared in the recording run) and every own check passing, with each of 17 own bad cases and 30 of the testbench's 31 bad cases failing with its message and `bench_stale_read` reported as the pending list's listed miss (see Open). Its recorded rows were committed as `ebb2a2e`, and `signoff run signoff/honshu_shd_1200.toml --release -j 4` on the same build and commit then gave SIGNOFF PASS (30 passed, lock and record among them, record 19 of 19). Later commits change documents only, and `c16b1d9` the early sign-off target, which `make signoff` does not run. Every figure below comes from that build (run record "Release 2.0"), unless its source names another run.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Sign-off verdict of the changed block, func and shift | SIGNOFF PASS with frozen, equiv and rtl judged, from one clean `make signoff`, then `--release` | SIGNOFF PASS (30 passed), then SIGNOFF PASS with `--release` (31 passed) | whole sign-off of `signoff/honshu_shd_r3.toml` |
-| Metal and vias only | no cell added, removed, moved, resized or swapped; only the touched nets change | frozen: base_layers, ports, pins, pin order, outline and clock tree unchanged; every layer unchanged but the 26 touched nets; 179,153 instances with the same place; the LEF is release 1.3's byte for byte | sign-off `frozen`, `make r3-views` |
-| Base | release 1.3 as signed off | the rebuilt final DEF matches `eco/release_1_3.fingerprint` in every cell, place, net and wire | `make fingerprint-check` |
-| Function | `STATUS.ERROR` as the interface gives it, revision 0x03 | the patched testbench's error test passes on the patched RTL, its synthesized netlist and the changed routed netlist; equivalence and rtl prove the new registers against the patched RTL; 14 new bench bad cases fail | sign-off `bench`, `gatesim`, `equiv`, `rtl`; `make r3-bench-cases` |
-| Workload standard-cell power against release 1.3 | within 1% of 27.233 mW | 27.233 mW (-0.00%) | own power ratio, `make r3-power-against` |
-| Idle standard-cell power against release 1.3 | within 1% of 2.139 mW | 2.139 mW (-0.01%), ratio 7.9% (at most 15%) | own power ratio, `make r3-power-against` |
-| Setup, func, SS, 5% OCV, extracted | no violation at 941 ps | +37.7 ps, the same path as release 1.3's; the new logic's worst is 579.8 ps | sign-off `slack`; `make r3-timing` (the flow's timing) |
-| Hold, both modes, FF | no violation | +11.2 ps; the new logic's worst is 15.1 ps, between the synchronizer's stages | sign-off `slack`; `make r3-timing` |
-| Setup, shift, SS | no violation at 5 ns | +2,354 ps | sign-off `slack` |
-| Spares | the used ones listed, the rest ready | 11 used (3 flip-flops, 6 gates, 2 ties) as `eco/spares_used.tsv` lists them, 945 free and passing every rule | own spare report |
-| Full-load power, sustained workload window at TT | within 1% of release 1.3's 63.402 mW (the configuration's goal) | 63.402 mW (SRAMs an estimate from typical-only views) | sign-off `power`, `goals` |
-| Static IR drop per rail | 3% | VDD 0.84% | sign-off `ir` |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 8.4%, RVT 56.1% of 76,148 cells | own Vt count |
-| Port register skew from the mean | 47 ps on `clk` | 8.8 ps | sign-off `clocks` |
-| Clock skew and insertion | none stated | `clk` 22.4 ps, 353 to 375 ps at SS; `hclk` 3.3 ps, 122 to 126 ps at SS | own clock report |
-| Scan | every chain shifts | 16 chains shift on the changed routed netlist, the used spare flip-flops included | own scan check |
-| Reset in four states | no unknown output after reset | none on the patched synthesized and the changed routed netlist, with `STATUS` and `ID` read after each reset | own reset check (patched bench) |
+| Sign-off verdict, func and shift | SIGNOFF PASS of `signoff/honshu_shd_1200.toml`, every own check passing, from one clean `make signoff`, then `--release` | SIGNOFF PASS (29 passed), every own check passing with one listed miss of the bench cases, then SIGNOFF PASS with `--release` (30 passed) | whole sign-off |
+| Setup, func, SS, 5% OCV, extracted | no violation at 833 ps | +35.2 ps, TNS 0; by class in the flow's timing: basis evaluator +31.9, residual stream +32.0, paths into the SRAMs +33.1, lanes +33.5, decoders' pointer loop +66.7, color port +90.3, record port +100.7 ps | sign-off `slack`; `make path-classes-final` |
+| Hold, both modes, FF | no violation | +11.7 ps (TT +18.8 ps) | sign-off `slack` |
+| Setup, shift, SS | no violation at 5 ns | +2,379 ps | sign-off `slack` |
+| Throughput | 48 lane cycles per Gaussian | 48.00 (3,956 cycles for 989 colors, as at 941 ps) | sign-off `goals` |
+| Workload standard-cell energy and power | at most 112.8 pJ per Gaussian (33.8 mW) | 109.9 pJ, 32.995 mW (release 1.4: 102.5 pJ, 27.233 mW) | own power ratio, routed, extracted, TT |
+| Idle standard-cell power | at most 15% of the workload's | 2.597 mW, 7.9% | own power ratio |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 15.2%, RVT 49.9% of 78,176 cells | own Vt count |
+| Static IR drop per rail | 3%, with 3.4 and 1.7 mW SRAMs | VDD 0.95%, VSS 0.75% | sign-off `ir` |
+| Full-load power, sustained window at TT | reported | 73.77 mW, of which 41.43 mW in the SRAMs (an estimate from typical-only views) | sign-off `power` |
+| Port budgets, port register skew from the mean | met, within 41.7 ps (5%) on `clk` | met; 11.0 ps on `clk`, 1.4 ps on `hclk` | sign-off `slack`, `clocks` |
+| Clock skew and insertion | none stated | `clk` 29.6 ps, 347 to 376 ps at SS; `hclk` 3.7 ps, 121 to 125 ps at SS | own clock report |
+| Outline, pins, supply pins, LEF | release 1.4's | 38,288 um2; the built LEF equals release 1.4's byte for byte | `make views`, sign-off `rebuilt` |
+| Slack kept for spare fixes, routed, SS | decoder control 60 ps (the pointer loop none), handshake registers 200 ps | 127.1 ps, 239.1 ps; the loop keeps 66.7 ps | `make reserve-report` (the flow's timing) |
+| Spares | as release 1.3's rules | 1,004 cells in 70 groups (1.28% of cells, 0.95% of the area), all free, every control flip-flop within 14.4 um of a module of its clock | own spare report |
+| Scan | every chain shifts | 16 chains, longest 848 flip-flops | own scan check |
+| Reset in four states | no unknown output after reset | none on the synthesized and routed netlists, with `STATUS` and `ID` read after each reset | own reset check |
 | Routing, DRC | no violation | 0 router violations, 0 judged DRC markers | sign-off `routing`, `drc` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20, on the patched copy; no new survivor | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control, with the locked testbench | 27 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | sign-off `coverage` |
+| Function, revision | `STATUS.ERROR`, 0x03 | from ordinary RTL; the locked testbench passes on the RTL and on the synthesized and routed netlists at 833 ps | sign-off `bench`, `gatesim`, `equiv`, `rtl` |
 
-Release 1.3, the tapeout base, stays signed off and buildable (`make signoff-1.3` on the head, or `make signoff` in a clone of `77d9a4f`). A clean clone of `77d9a4f`, built again in this release's work to write the fingerprint, passed 29 checks and every own check with release 1.3's figures, and failed only `record`, on the wire length, because that commit's `runs/signoff.csv` still held the first build's figures; its figures equal the rows recorded by `c6e0116` (run record "Release 1.4", section The base and its fingerprint). Release 1.3's figures, from its release build (run record "Release 1.3, second build"):
-
-| Target | Limit | Measured | Source |
-| --- | --- | --- | --- |
-| Sign-off verdict, func and shift | SIGNOFF PASS with rtl judged, from one clean `make signoff`, then `--release` | SIGNOFF PASS (29 passed), then SIGNOFF PASS with `--release` (30 passed) | whole sign-off of `signoff/honshu_shd.toml` |
-| Setup, func, SS, 5% OCV, extracted | no violation at 941 ps | +37.7 ps, TNS 0 (release 1.2: +34.5 ps), worst in the lanes | sign-off `slack` |
-| Hold, both modes, FF | no violation | +11.2 ps (release 1.2: +12.0 ps) | sign-off `slack` |
-| Spare cells | as planned, about 1% of cells, at most 2% of area | 59 modules (55 `clk`, 4 `hclk`), 956 cells (1.26%), 0.92% of the standard-cell area, 63 spare flip-flops on chains of their domain, none at either end, all LVT and kept; every control flip-flop within 14.9 um of a module of its clock (held to 20 um); no tie drives more than 14 pins | own spare report |
-| Slack for fixes from the spares, setup at SS | 60 ps into decoder control registers, 200 ps from registers into the queues' handshake registers (specification) | 124.3 ps and 263.3 ps; the paths from `rec_valid` and `col_ready` are not held and keep 40.7 ps | `make reserve-report` (the flow's timing) |
-| Spares' power | given | 0.105 mW at TT in both windows (0.39% of the workload's standard-cell power, 4.9% of idle's), almost all clock power of the spare flip-flops | `make spare-power` |
-| Revision | 0x02 from kept tie nets; the trial to 0x03 passes frozen with `base_layers` and equivalence | `ID` reads 0x53484402; the trial (`make revision-trial`, a target of release 1.3) moved one net (bit 0) on M1 to M3 and vias, and the frozen check with `base_layers` held and equivalence against the RTL with 0x03 both passed | `make revision-trial` on the release build |
-| Standard-cell workload power against release 1.2 | within 2% | 27.233 mW against 27.794 mW (-2.02%): **outside the band, on the low side**, by 0.005 mW (run record "Release 1.3, second build", section Power) | own power ratio, `make unit-power` |
-| Outline, pins, SRAM places, supply pins, LEF | unchanged | 38,288 um2 (246.312 x 155.445 um); the LEF is byte for byte release 1.2's | `views/`, sign-off `rebuilt` |
-| Utilization | 54% at the floorplan | 55.0% placed, 58.1% routed | own clock report, sign-off `placement` |
-| Throughput | at most 48 lane cycles per color | 48.00 | sign-off `goals` |
-
+Release 1.4 stays the 1.0625 GHz product, signed off at `f6b88ee` (run record "Release 1.4"): setup +37.7 ps, hold +11.2 ps, 27.233 mW workload standard-cell power, SLVT 8.4%.
 
 ## Releases
 
@@ -57,14 +43,17 @@ Release 1.3, the tapeout base, stays signed off and buildable (`make signoff-1.3
 | 1.2 | `d8d27af` | SIGNOFF PASS, func and shift, own checks pass, `--release` passed | 27.8 mW | 56,597 (the patched RTL, for the proof only) | 76,278 (release 1.1's and 64 more) | +34.5 ps, +12.0 ps | Release 1.2 |
 | 1.3 | `77d9a4f` (its figures recorded in `runs/signoff.csv` by `c6e0116`); the first build, `b8a0327`, kept no slack for fixes | SIGNOFF PASS, func and shift, own checks pass, `--release` passed | 27.2 mW | 57,156 | 76,148 (956 of them spares) | +37.7 ps, +11.2 ps | Release 1.3, second build |
 | 1.4 | `f6b88ee` (its figures recorded in `runs/signoff.csv` by `45787f1`) | SIGNOFF PASS, func and shift, frozen, equiv and rtl judged, own checks pass, `--release` passed | 27.2 mW | 56,913 (the patched RTL, for the proofs only) | 76,148 (release 1.3's, 11 spares used) | +37.7 ps, +11.2 ps | Release 1.4 |
+| 2.0 (1.2 GHz) | `2eea3e5` (its figures recorded in `runs/signoff.csv` by `ebb2a2e`) | SIGNOFF PASS, func and shift, own checks pass (one listed miss of the bench cases), `--release` passed | 33.0 mW at 833 ps | 59,231 | 78,176 (1,004 of them spares) | +35.2 ps, +11.7 ps | Release 2.0 |
 
 Release 1.0 stays buildable from its commit; its `--release` run on that build passed with 29 checks, and lock was not applicable there because its clone had no locked limits beside it. Release 1.1 is the same macro with the same outline, pins, SRAM places and supply pins, so its abstract is release 1.0's and it drops into the chip unchanged. Release 1.2 keeps that abstract too. Its timing views differ from release 1.1's in the AHB inputs' pin capacitance and arcs, which the new logic loads. Release 1.3 keeps it too, byte for byte, and its timing views are written from its own layout. Release 1.4 keeps release 1.3's abstract byte for byte, and its timing views are written from its changed layout.
 
-Each release stays buildable from its commit: clone the commit and run `make signoff` there. Build releases 1.0 to 1.2 without the current locked files beside the clone, since their lock checks need their own testbench (release 1.1's), and the lock check is then not applicable, as it was for release 1.0. Release 1.2's ECO builds release 1.1's stages first, in the same clone. Release 1.3 is built with the current locked files beside the clone, and release 1.4's `make signoff` builds release 1.3 first in the same clone. On the head, `make signoff-1.3` signs off release 1.3 again.
+Release 2.0 keeps release 1.4's abstract byte for byte, and its timing views are written at 833 ps from its own layout. It is the 1.2 GHz grade of the same macro, and release 1.4 stays the 1.0625 GHz product.
+
+Each release stays buildable from its commit: clone the commit and run `make signoff` there. Build release 2.0 with the current locked files beside the clone. Build releases 1.0 to 1.4 without them: the lock now holds release 1.4's testbench and the grade's limits, which no release up to 1.4 holds, so their lock check is not applicable there. Their run records show the lock check that passed at their release. Release 1.2's ECO builds release 1.1's stages first, and release 1.4's `make signoff` builds release 1.3 first and checks it against release 1.3's fingerprint, each in the same clone.
 
 ## Hand-off views
 
-`make signoff` builds them from the final routed database and checks them. The LEF and the Liberty views are committed in `views/`, and the whole sign-off holds them equal to a fresh build. The committed ones are release 1.4's, written from the changed layout in `build/honshu_shd_r3/views/`; its LEF is release 1.3's byte for byte. Release 1.3's own views stay in `views/release_1_3/`, and its own sign-off (`make signoff-1.3`) holds them to its build in `build/honshu_shd/views/`. The integration notes (doc/integration.rst) describe them for the chip team.
+`make signoff` builds them from the final routed database and checks them. The LEF and the Liberty views are committed in `views/`, and the whole sign-off holds them equal to a fresh build. The Liberty views are release 2.0's, written at 833 ps, and the LEF is release 1.4's, which `make views` holds equal to the built one byte for byte. The integration notes (doc/integration.rst) describe them for the chip team.
 
 | View | File |
 | --- | --- |
@@ -77,14 +66,15 @@ Each release stays buildable from its commit: clone the commit and run `make sig
 
 ## What is closed and what is open
 
-Closed: release 1.4's change in metal and vias (`STATUS.ERROR` and revision 0x03): its review, the corrected recipe in the specification, the RTL and testbench patches with fourteen bench bad cases, the fingerprint of the base, the change script, the changed block's configuration, sign-off, views and own checks, and CI. Release 1.3 as the base: the specification, interface, integration notes and design review table, the reference model and its cases, the full RTL, the testbench (twelve runs on RTL and both netlists, with the reset rules of the specification and nineteen bad cases), synthesis, floorplan, grid, scan, placement, clock tree, routing, routed repair, fill, GDS, the hand-off views and the own checks, with the spare cells, the slack kept for fixes, and the spare, power and reserve reports.
+Closed: release 2.0, the 1.2 GHz grade: the lock's files, release 1.4's function in the sources, the trial at 833 ps, the plan and its review (design review, rows G1 to G8, with E12), the RTL changes of the ports and lanes, the grade's configuration, constraints, reserve and views, the run record, and CI. Release 1.4's change in metal and vias, signed off at its commit. Release 1.3 as the tapeout base of releases 1.3 and 1.4, with the spare cells and the slack kept for fixes.
 
 Open:
 
-- `signoff/pending` lists one item, `tb:mutant_30`. Mutant 30 survives in release 1.3's draw of the mutants check (the changed block's draw of the patched copy does not hold it), the testbench in `tb/` is locked, and the verification plan argues that no allowed input shows the change. `make mutant-30-proof` tries the equivalence proof of the decoder with and without the change and ends undecided after 852 s (both budgets), with no difference found, so the target fails and the row stays (run record "Release 1.3", section Mutant 30).
-- Release 1.3's standard-cell workload power is 2.02% below release 1.2's, outside the target's band of 2% on the low side by 0.005 mW. The first build was 3.6% below, with a shorter clock tree and less combinational power. The second build's reserve raised both, and no setting was changed to move the figure (run record "Release 1.3, second build", section Power).
-- The paths from `rec_valid` and `col_ready` into the queues' handshake registers keep only 40.7 and 49.3 ps, not the 200 ps of a compare. Their budgets and hold delay leave no more, so the specification leaves them out and a compare acts on the registered field (design review, row E3). The slack for fixes is the flow's timing, not sign-off's. Release 1.4's change is the only fix from the spares made so far.
-- Design review rows E1 to E11 list what else stays open in the spare plan: modules are not reserved before global placement (E8), the spare `clk` flip-flops stay on the ungated root and draw about 0.1 mW in idle (E9), the revision ties are placed by the placer (E10), and the project's own equivalence proofs of release 1.3 take the spare flip-flops out of the netlists (E11; release 1.4's keep the used ones). Row E12, the reserve's restated clock uncertainty, waits for the next base, since release 1.4 keeps release 1.3's files.
+- `signoff/pending` lists two items, both rows of the project's own. `tb:mutant_30`: mutant 30 survives the grade's draw of the mutants check as it survived release 1.3's (27 of 30 caught against a bar of 26). The testbench is locked, and the verification plan argues that no allowed input shows the change. `make mutant-30-proof` tried the equivalence proof in release 1.3 and ended undecided (run record "Release 1.3", section Mutant 30). `bench_stale_read`: the testbench's bad case of a stale bridge read fails at 941 ps, but no run of the locked testbench catches it at 833 ps, over 21 seeds and `hclk` from 2.5 to 3.0 ns. `make bench-cases` runs it and reports it as a listed miss. A run that catches it needs a new locked testbench.
+- The color port takes at most one color every second cycle, so with `col_ready` in a pattern such as 1, 1, 0, 0, 0 it sends half of what release 1.4 sent (design review, row G4). The integration notes give the condition under which L = 12 keeps its rate. No bench run measures the rate under such a pattern.
+- The decoders' clock gate enables keep 46.8 ps on the routed layout, which the reserve report does not hold, so a fix there needs the spare nearest the gate.
+- Design review rows E1 to E11 list what else stays open in the spare plan: modules are not reserved before global placement (E8), the spare `clk` flip-flops stay on the ungated root (E9), the revision ties are placed by the placer (E10), and the project's own equivalence proofs take the spare flip-flops out of the netlists (E11).
+- Release 1.3's standard-cell workload power was 2.02% below release 1.2's, outside that release's band of 2% on the low side by 0.005 mW (run record "Release 1.3, second build", section Power).
 
 No locked limit was found to misstate the requirements, and no pending row starts with `tool:`.
 
@@ -95,29 +85,27 @@ Not run or not judged:
 - The DRC deck runs on 80 of the die's 400 windows, as the sign-off draws them.
 - Only L = 12 is built and run. The residual groups follow L in the RTL, but L = 16 and 24 were not simulated.
 - Mutants of the decoders that survive are argued in the verification plan (section Equivalent mutants), not proved.
-- The bench has no run slot of its own for the idle test: the sign-off takes twelve runs, so the idle run takes the wake run's place and starts with the wake sequence (verification plan, section Release 1.2). The bench runs without delays, so it does not show how close the layout comes to the idle flag's bounds, and no run writes `CLEAR` while records are in flight or follows the firmware's stop sequence.
-- The standard-cell power at full load reads 26.7 mW in sign-off's power check and 27.2 mW in the ratio script over the same window, for the reasons given in run record "Release 1.1" (section The two standard-cell figures of release 1.1). Budget sign-off's figure; the release target and the idle ratio are stated on the ratio script's.
-- The error test of the patched bench runs inside the idle entry, since the sign-off takes twelve runs (verification plan, section Release 1.4). The bench runs without delays, so it does not show how close the layout comes to the error flag's bounds. No power run makes an error, so the used gates do not switch in the power windows.
-- CI does not run the whole sign-off: it runs release 1.4's sign-off of the sources (lock, design, bench, coverage and mutants on the patched copy) and release 1.3's flow through placement with its checks. Release 1.3's own sign-off of the sources, unchanged since its release, left CI to keep it within 20 minutes. A clean-clone run of commit `f6b88ee` with an empty HOME passed all six steps in 15 minutes (914 s), beside the release run on the same machine, and one of `f7e4baa`, whose later commits change this README only, in 907 s.
-- `make signoff-1.3` on the head was not run for this release. Release 1.3 was built and signed off again in a clean clone of `77d9a4f`, whose sign-off failed only `record` against that commit's older recorded figures (see Status).
+- The bench has no run slot of its own for the idle and error tests: the sign-off takes twelve runs, so the idle run takes the wake run's place and the error test runs inside it (verification plan, sections Release 1.2 and Release 1.4). The bench runs without delays, so it does not show how close the layout comes to the flags' bounds. Two runs take `hclk` at 2.6 ns to move its phase against `clk`; the idle run keeps 2.5 ns (verification plan, section Release 2.0).
+- The standard-cell power at full load reads 32.35 mW in sign-off's power check (73.77 mW less the SRAMs' 41.43 mW) and 32.995 mW in the ratio script over the same window, for the reasons given in run record "Release 1.1" (section The two standard-cell figures of release 1.1). The energy target and the idle ratio are stated on the ratio script's.
+- CI does not run the whole sign-off: it runs the sign-off of the sources (lock, design, bench, coverage and mutants) and the flow through placement with its checks. A clean-clone run of commit `ebb2a2e`, whose later commits change documents only, with an empty HOME passed all six steps in 15 minutes (927 s), beside the `--release` run on the same machine.
+- Releases 1.3 and 1.4 were not built again for this release. Their commits build them, without the current locked files beside the clone.
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, which `.ci/run` calls: release 1.4's sign-off of the sources (lock, design, bench, coverage, mutants, on the patched copy), then release 1.3's synthesis, floorplan and placement with the spares, the placement and floorplan checks, the early sign-off on the placed DEF, and equivalence of the placed netlist with the RTL. |
+| `make ci` | The test command, which `.ci/run` calls: the sign-off of the sources (lock, design, bench, coverage, mutants) with `signoff/honshu_shd_1200.toml`, then synthesis, floorplan and placement with the spares, the placement and floorplan checks, the early sign-off on the placed DEF, and equivalence of the placed netlist with the RTL. |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | One stage each. A stage is redone only when the content of its inputs changes. |
-| `make signoff` | Release 1.4: release 1.3's stages to GDS, the fingerprint check, the change (`make r3-eco`), the changed block's views, its whole sign-off (`signoff/honshu_shd_r3.toml`) and its own checks (`make r3-own-checks`). |
-| `make signoff-1.3` | Release 1.3: every stage to GDS, the views, the whole sign-off (`signoff/honshu_shd.toml`) and the own checks (`make own-checks`). |
-| `make r3-sources`, `make r3-synth`, `make fingerprint-check`, `make r3-eco`, `make r3-views`, `make r3-timing`, `make r3-equivalence`, `make r3-pictures` | The steps of release 1.4 one by one: the patched copy of the sources, its synthesis, the base's fingerprint, the change, the views, the flow's timing with the new logic's paths, the own proofs and the layout pictures. |
+| `make signoff` | Every stage to GDS, the views and their check, the whole sign-off (`signoff/honshu_shd_1200.toml`, or the configuration that `SIGNOFF_CONFIG` names) and the own checks (`make own-checks`). |
+| `make path-classes`, `make path-classes-final` | Setup slack at SS by class of path, on the placed design or the routed one with extracted wires. |
 | `make spare-report` | The spare modules of the built layout, with the reach, tie, Vt, clock-root and chain checks and seven bad cases. |
 | `make reserve-report` | The setup slack that the routed layout keeps for fixes from the spares, with a bad case. Not part of `make signoff` or CI. |
 | `make spare-power` | The spares' clock power, leakage and share in the workload and idle windows, after `make power-ratio`. |
-| `make mutant-30-proof` | The equivalence proof of mutant 30 against the decoder, with a bad case that must differ. It ends undecided today, so the target fails. |
+| `make mutant-30-proof` | The equivalence proof of mutant 30 against the decoder, with a bad case that must differ. It ended undecided in release 1.3, so the target fails. |
 | `make equivalence`, `make early`, `make check-floorplan`, `make place-checks` | Checks of the placed design. |
-| `make views` | The hand-off views and their check. |
+| `make views` | The hand-off views and their check, the LEF against the committed one byte for byte. |
 | `make pictures` | The unit pictures (one with the spares marked) and the congestion map in runs/. |
-| `make bench-cases` | The bad cases of the testbench, each of which must fail. |
+| `make bench-cases` | The bad cases of the testbench, each of which must fail unless the pending list names it as a miss. |
 | `make unit-power` | Standard-cell power of the routed build by unit and group, over the sustained workload window, after `make power-ratio`. |
 | `python3 model/shd_model.py` | Self-test of the reference model. |
 | `python3 model/make_cases.py` | Regenerates `tests/cases/`. |
