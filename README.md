@@ -6,7 +6,7 @@ Honshu-SHD is the spherical-harmonic color decoder of a splatting headset SoC: a
 
 ## Status
 
-Release 2.0, the 1.2 GHz grade, is **signed off**. It holds release 1.4's function and registers (`STATUS.ERROR`, revision 0x03) and release 1.4's abstract byte for byte, so it drops into the chip's slot for release 1.4, and it is closed with `clk` at 833 ps in `func` (specification, section Release 2.0). Release 1.4's function is now in the ordinary sources, and four RTL changes close the grade: the three valid ports' registers load on their registered ready, the color queue acts on the registered handshake, and each lane holds its own basis select. A clean clone of commit `2eea3e5`, with an empty build folder and the locked files beside it, gave with `make signoff THREADS=8 SIGNOFF_ARGS="-j 4 --record"` exit 0 in 60 minutes: SIGNOFF PASS of `signoff/honshu_shd_1200.toml` in the functional and scan shift modes (29 checks passed; record not compared in the recording run) and every own check passing, with each of 17 own bad cases and 30 of the testbench's 31 bad cases failing with its message and `bench_stale_read` reported as the pending list's listed miss (see Open). Its recorded rows were committed as `ebb2a2e`, and `signoff run signoff/honshu_shd_1200.toml --release -j 4` on the same build and commit then gave SIGNOFF PASS (30 passed, lock and record among them, record 19 of 19). Later commits change documents only, and `c16b1d9` the early sign-off target, which `make signoff` does not run. Every figure below comes from that build (run record "Release 2.0"), unless its source names another run.
+Release 2.0, the 1.2 GHz grade, is **signed off**. It holds release 1.4's function and registers (`STATUS.ERROR`, revision 0x03) and release 1.4's abstract byte for byte, so it drops into the chip's slot for release 1.4, and it is closed with `clk` at 833 ps in `func` (specification, section Release 2.0). Release 1.4's function is now in the ordinary sources, and four RTL changes close the grade: the three valid ports' registers load on their registered ready, the color queue acts on the registered handshake, and each lane holds its own basis select. A clean clone of commit `2eea3e5`, with an empty build folder and the locked files beside it, gave with `make signoff THREADS=8 SIGNOFF_ARGS="-j 4 --record"` exit 0 in 60 minutes: SIGNOFF PASS of `signoff/honshu_shd_1200.toml` in the functional and scan shift modes (29 checks passed; record not compared in the recording run) and every own check passing, with each of 17 own bad cases and 30 of the testbench's 31 bad cases failing with its message and `bench_stale_read` reported as the pending list's listed miss (see Open). Its recorded rows were committed as `ebb2a2e`, and `signoff run signoff/honshu_shd_1200.toml --release -j 4` on the same build and commit then gave SIGNOFF PASS (30 passed, lock and record among them, record 19 of 19). Later commits change documents and the recorded rows only, and `c16b1d9` the early sign-off target, which `make signoff` does not run. Every figure below comes from that build (run record "Release 2.0"), unless its source names another run.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
