@@ -189,6 +189,6 @@ $(BUILD)/equivalence/final.passed: $(BUILD)/final.v $(BUILD)/equivalence/synth.p
 .PHONY: pictures
 pictures:
 	python3 scripts/unit_picture.py $(BUILD)/final.def runs/layout_units.png
-	python3 scripts/unit_picture.py --spares --width 1400 $(BUILD)/final.def runs/layout_spares.png
+	python3 scripts/unit_picture.py --spares --width 1400 $(BUILD)/final.def runs/layout_release_2_0.png
 	$(CONGESTION_MAP) --work $(BUILD)/congestion $(BUILD)/cts.def runs/layout_congestion.png
 	python3 scripts/bus_routes.py $(BUILD)/final.def
