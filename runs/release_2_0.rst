@@ -321,7 +321,7 @@ A clean clone of ``2eea3e5``, with an empty build folder and the locked files be
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS honshu_shd_1200: 30 passed; not applicable: frozen, antenna, levels, faults
 
-It took 51 minutes beside a CI run. CI on a clean clone of ``ebb2a2e`` with an empty HOME passed all six steps in 927 s. Its first run, on ``2eea3e5``, stopped at the early sign-off, whose target still named the configuration of releases 1.0 to 1.4, and ``c16b1d9`` gave it the grade's.
+It took 51 minutes beside a CI run. CI on a clean clone of ``ebb2a2e`` with an empty HOME passed all six steps in 927 s, and on one of ``1397df2`` in 896 s. Its first run, on ``2eea3e5``, stopped at the early sign-off, whose target still named the configuration of releases 1.0 to 1.4, and ``c16b1d9`` gave it the grade's.
 
 What failed or went unchecked
 -----------------------------
