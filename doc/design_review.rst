@@ -321,7 +321,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - G4
      - ``col_valid`` is low in the cycle after each transfer, so the port serves half of the cycles in which ``col_ready`` is high. With ``col_ready`` in the pattern 1, 1, 0, 0, 0, release 1.4 sends 2 colors in 5 cycles and release 2.0 sends 1, below the 1 in 4 that L = 12 needs.
      - low
-     - Done: the interface and the integration notes state the gap after each color and the condition under which L = 12 keeps its rate (``col_ready`` high in at least one cycle of every four that does not follow a transfer). The design keeps one output register, because a second one behind a select would put a multiplexer after the port registers.
+     - Done: the interface and the integration notes state the gap after each color and the condition under which L = 12 keeps its rate (in every four consecutive cycles, ``col_ready`` high in at least one cycle that does not follow a transfer). The design keeps one output register, because a second one behind a select would put a multiplexer after the port registers.
      - The testbench's ``backpressure`` runs, which stall ``col_ready`` and check every color. No run measures the rate under a fixed ``col_ready`` pattern.
    * - G5
      - The plan did not say how the record port's handshake behaves in reset. ``ready_flop`` is set in reset and the port register loads there, so a valid or ``record_accepted`` formed from ``ready_flop`` without a reset of its own would count a record in the first cycle after reset, and ``IDLE`` would never read 1 again.

@@ -203,7 +203,7 @@ From release 1.4 firmware checks a view tile for errors with one zero-wait read 
 
 1. Before the tile, write 1 to ``CLEAR`` bit 0. This also clears the six counters. A ``STATUS`` read after the write has completed returns ``ERROR`` = 0 unless an error of the new tile has been counted.
 2. Send the tile, and wait for its end as in Stopping the clock: two ``STATUS`` reads at least 4 ``clk`` cycles plus 4 ``hclk`` cycles apart that both return ``IDLE`` = 1.
-3. Take ``ERROR`` from the second of those reads. A color error is counted one ``clk`` cycle after its color is taken and a load error with its beat, so every error of the tile has been counted by the time the first read returns ``IDLE`` = 1, and the second read, at least 4 ``clk`` cycles plus 4 ``hclk`` cycles later, is past the flag's bound of 2 ``clk`` cycles plus 4 ``hclk`` cycles. The same read tells you whether ``clk`` can be stopped.
+3. Take ``ERROR`` from the second of those reads. A color error is counted one ``clk`` cycle after its color is taken and a load error two ``clk`` cycles after its beat, so every error of the tile has been counted by the time the first read returns ``IDLE`` = 1, and the second read, at least 4 ``clk`` cycles plus 4 ``hclk`` cycles later, is past the flag's bound of 2 ``clk`` cycles plus 4 ``hclk`` cycles. The same read tells you whether ``clk`` can be stopped.
 4. Only if ``ERROR`` reads 1, read ``FORMAT_ERRORS`` and ``LOAD_ERRORS`` (with ``clk`` running) to tell the two kinds apart.
 
 ``ERROR`` reads 0 while ``CLK_RESET`` reads 1, and a clk reset clears it. ``hresetn`` alone does not change it.
@@ -213,7 +213,7 @@ Scan
 
 The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``hclk`` flip-flops. The scan flip-flops have only an inverted output, so some chains invert from input to output.
 
-The table gives release 2.0's chains, from the scan check's trace of its routed netlist (12,802 flip-flops), beside release 1.3's, which release 1.4 keeps. Release 1.3 is stitched again by location after global placement, and its spare flip-flops are on the chains: the one of each ``clk`` module on a ``clk`` chain, and the pair of each ``hclk`` module on chain 15, the second right after the first. No chain starts or ends on a spare flip-flop, and each chain reaches its ``scan_out`` pin through a buffer of its own. Build the test program from release 1.3's column.
+The table gives release 2.0's chains, from the scan check's trace of its routed netlist (12,802 flip-flops), beside release 1.3's, which release 1.4 keeps. Release 1.3 is stitched again by location after global placement, and its spare flip-flops are on the chains: the one of each ``clk`` module on a ``clk`` chain, and the pair of each ``hclk`` module on chain 15, the second right after the first. No chain starts or ends on a spare flip-flop, and each chain reaches its ``scan_out`` pin through a buffer of its own. Build release 2.0's test program from its own column, and release 1.4's from release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -285,4 +285,4 @@ Host rules
 
 The three input ports must be independent: never make one of them wait for another's ready. A record's load must lie within three loads of the previous record's, so at most two codebook loads in a row may have no records. Every load must be sent, in order. A record's residual codes must start at or after the end of the previous record's codes and less than one ring of 32768 bits after the previous record's start.
 
-From release 2.0 the color port needs one cycle between colors: ``col_valid`` is low in the cycle after each transfer. At L = 12 the block produces a color every 4 cycles, and it keeps that rate as long as ``col_ready`` is high in at least one cycle of every four that does not follow a transfer. A blender whose ready is high for two cycles and low for three (1, 1, 0, 0, 0) takes one color in five cycles from release 2.0, where it took two from release 1.4, and the records then back up. Give the blender a ready that is high in at least one of every two cycles, or a queue of its own.
+From release 2.0 the color port needs one cycle between colors: ``col_valid`` is low in the cycle after each transfer. At L = 12 the block produces a color every 4 cycles, and it keeps that rate as long as, in every four consecutive cycles, ``col_ready`` is high in at least one cycle that does not follow a transfer. A blender whose ready is high for two cycles and low for three (1, 1, 0, 0, 0) takes one color in five cycles from release 2.0, where it took two from release 1.4, and the records then back up. Give the blender a ready that is high in at least one of every two cycles, or a queue of its own.

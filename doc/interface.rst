@@ -6,7 +6,7 @@ Honshu-SHD turns one record per visible Gaussian into one 10-bit RGB color. You 
 Ports
 -----
 
-All data ports are synchronous to ``clk`` except the AHB-Lite port, which is synchronous to ``hclk``. The two clocks are asynchronous to each other.
+All data ports are synchronous to ``clk`` except the AHB-Lite port, which is synchronous to ``hclk``. The two clocks are asynchronous to each other, and the block works at any ratio of their frequencies, each clock at most at its frequency in the table below. Only the order of a ``STATUS`` read behind a ``CLEAR`` write has a condition on them (see Error flag).
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,7 @@ A record's chunk number names its load modulo 4. The block takes the record's lo
 
 A record is decoded with the coefficients of its own load, and its color waits until that load is ready. Records read their coefficients in record order, once their residuals are decoded. A ready bank that holds load s becomes free when the oldest record that has not read its coefficients belongs to a later load, which can only happen once every record of load s or earlier has read them. A load with no records still has to be sent, and it is freed when the first record of a later load has been decoded. The host sends every load in order. A bank is loading from the first beat written into it, and ready from the cycle after the 768th beat is written.
 
-Minimum chunk size. With the codebook stream at full rate, a load is hidden behind the decoding of the previous chunk when that chunk has at least 264 records at L = 16 (198 at L = 12, 392 at L = 24). Below that size the color port runs slower than one color every 48/L cycles while the block waits for the load. The figures allow 24 cycles beyond the 768 beats for the bank handshake.
+Minimum chunk size. With the codebook stream at full rate, a load is hidden behind the decoding of the previous chunk when that chunk has at least 198 records. Below that size the color port runs slower than one color every 4 cycles while the block waits for the load. The figure allows 24 cycles beyond the 768 beats for the bank handshake.
 
 Residual stream and ring
 ------------------------
@@ -122,14 +122,14 @@ Residual codes
 
 Each record has 48 residuals, in the order red 0 to 15, green 0 to 15, blue 0 to 15. Its codes alternate between a zero run and a level, starting with a run:
 
-* A run is an unsigned Exp-Golomb code of order 0: n zeros, a one, then n info bits, read first bit first. Its value is 2^n - 1 plus the info bits read as an unsigned number. The run places that many zero residuals.
+* A run is an unsigned Exp-Golomb code of order 0: n zeros, a one, then n info bits, most significant first. Its value is 2^n - 1 plus the info bits read as an unsigned number. The run places that many zero residuals.
 * A level is a signed Exp-Golomb code of order 0: first an unsigned code with value k as above, then the residual is (k + 1) / 2 if k is odd and -k / 2 if k is even. The level places one residual.
 
 Decoding of a record ends as soon as 48 residuals are placed, either by a run that reaches the 48th residual or by a level placed at residual 47. The next bit belongs to nobody until the next record's start.
 
 Examples: the run code ``1`` is 0, ``010`` is 1, ``00000110001`` is 48 (a record with only zero residuals). The level code ``010`` is +1, ``011`` is -1, ``00100`` is +2.
 
-Format errors. A record has a format error when a code has more than 12 leading zeros, a level is 0 or lies outside -2048 to 2047, or a run goes past the 48th residual. Decoding of that record stops at the faulty code, the record's color is sent with all three channels 0 and the error bit set, and ``FORMAT_ERRORS`` counts it. A format error never affects another record, because each record starts from its own offset. A code is never longer than 25 bits in a record without format errors.
+Format errors. A record has a format error when a code has more than 12 leading zeros, a level is 0 or lies outside -2048 to 2047, or a run goes past the 48th residual. Decoding of that record stops at the faulty code, the record's color is sent with all three channels 0 and the error bit set, and ``FORMAT_ERRORS`` counts it. A format error never affects another record, because each record starts from its own offset. A code with more than 12 leading zeros ends at its thirteenth zero. A code is never longer than 25 bits in a record without format errors.
 
 Color arithmetic
 ----------------
@@ -224,16 +224,16 @@ Colors leave in record order, one for each accepted record.
    * - 63:54
      - Zero
 
-While ``col_valid`` is low, ``col_data`` holds the last color sent, or 0 after reset.
+While ``col_valid`` is low, ``col_data`` holds the last color sent. During a reset ``col_data`` is free. After it, ``col_data`` is 0 until the first color.
 
-Throughput. With every port at full rate, no stall on ``col_ready`` and at most 12 residual codes in 128 bits per record, the block accepts a record and sends a color every 48/L cycles (3 cycles at L = 16). ``CONFIG`` gives L. Latency is not specified.
+Throughput. With every port at full rate, no stall on ``col_ready`` and at most 12 residual codes in 128 bits per record, the block accepts a record and sends a color every 4 cycles. The block has L = 12 lanes, which ``CONFIG`` gives. Latency is not specified.
 
-From release 2.0, ``col_valid`` is low for at least one cycle after each transfer on the color port, so colors leave at most every second cycle. That is faster than the block produces them at L = 12 and L = 16, and it only shows as a gap between colors that a stall on ``col_ready`` has held back. Releases 1.0 to 1.4 can send a color in every cycle.
+From release 2.0, ``col_valid`` is low for at least one cycle after each transfer on the color port, so colors leave at most every second cycle. That is faster than the block produces them, and it only shows as a gap between colors that a stall on ``col_ready`` has held back. Releases 1.0 to 1.4 can send a color in every cycle.
 
 Registers
 ---------
 
-The AHB-Lite slave decodes ``ahb_addr[11:0]``. A transfer starts on an ``hclk`` edge with ``ahb_sel``, ``ahb_trans[1]`` and ``ahb_ready`` high. Only word transfers are supported: a transfer with ``ahb_size`` other than 2 or with ``ahb_addr[1:0]`` not 0 gets an ERROR response. A read of an address that no register uses returns 0 and a write to it is ignored, both with OKAY. Writes to read-only registers are ignored with OKAY. IDLE and BUSY transfers (``ahb_trans`` 0 and 1) get a zero-wait OKAY.
+The AHB-Lite slave decodes ``ahb_addr[11:0]``. A transfer starts on an ``hclk`` edge with ``ahb_sel``, ``ahb_trans[1]`` and ``ahb_ready`` high. Only word transfers are supported: a transfer with ``ahb_size`` other than 2 or with ``ahb_addr[1:0]`` not 0 gets an ERROR response. A read of an address that no register uses returns 0 and a write to it is ignored, both with OKAY. Writes to read-only registers are ignored with OKAY, except those to clk registers while ``STATUS.CLK_RESET`` is 1 (see Access timing). A transfer that ends with ERROR has no other effect. IDLE and BUSY transfers (``ahb_trans`` 0 and 1) get a zero-wait OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +309,7 @@ The AHB-Lite slave decodes ``ahb_addr[11:0]``. A transfer starts on an ``hclk`` 
      - clk
      - RO
      - 0
-     - bits 1:0 bank 0 state (0 free, 1 loading, 2 ready), bits 4:2 bank 0 load number modulo 8, bits 9:8 bank 1 state, bits 12:10 bank 1 load number modulo 8
+     - bits 1:0 bank 0 state (0 free, 1 loading, 2 ready), bits 4:2 bank 0 load number modulo 8, bits 9:8 bank 1 state, bits 12:10 bank 1 load number modulo 8. A free bank shows the load that it last held, 0 after reset.
    * - 0x02C
      - ``CLEAR``
      - clk
@@ -317,9 +317,9 @@ The AHB-Lite slave decodes ``ahb_addr[11:0]``. A transfer starts on an ``hclk`` 
      - 0
      - Writing 1 to bit 0 sets the six counters to 0, and from release 1.4 clears ``STATUS.ERROR``. Reads return 0.
 
-The counters are 32 bits wide and wrap. ``STATUS.CLK_RESET`` is not cleared by ``hresetn``: it always follows the clk domain, so a clk-register access in the first cycle after ``hresetn`` is served normally, after wait states.
+Bits that the table does not list read 0. The counters are 32 bits wide and wrap. ``RECORDS``, ``COLORS``, ``FORMAT_ERRORS`` and ``RES_PACKETS`` count at the first ``clk`` edge after their transfer, ``LOADS`` and ``LOAD_ERRORS`` at the second ``clk`` edge after the beat's transfer. ``STATUS.CLK_RESET`` is not cleared by ``hresetn``: it always follows the clk domain, so a clk-register access in the first cycle after ``hresetn`` is served normally, after wait states.
 
-Access timing. A transfer to an hclk register completes with zero wait states. A transfer to a clk register crosses to the clk domain through a request and acknowledge handshake and inserts wait states (about six ``hclk`` cycles at the nominal clocks). A read returns the register's value at the clk edge at which the request is served. While ``STATUS.CLK_RESET`` is 1, a transfer to a clk register ends with ERROR, and so does one that is waiting when the flag rises. An ERROR response takes two cycles, as AHB-Lite requires: ``ahb_resp`` high with ``ahb_readyout`` low, then both high. ``ahb_rdata`` is 0 in every cycle except the last cycle of a read that ends with OKAY, where it carries the data.
+Access timing. A transfer to an hclk register completes with zero wait states. An address that no register uses completes with zero wait states, also while ``clk`` is stopped. A transfer to a clk register crosses to the clk domain through a request and acknowledge handshake and inserts wait states (about six ``hclk`` cycles at the nominal clocks). A read returns the register's value at the clk edge at which the request is served. While ``STATUS.CLK_RESET`` is 1, a transfer to a clk register, a write to a read-only one included, ends with ERROR, and so does one that is waiting when the flag rises. An ERROR response takes two cycles, as AHB-Lite requires: ``ahb_resp`` high with ``ahb_readyout`` low, then both high. ``ahb_readyout`` is high and ``ahb_resp`` low in every cycle with no transfer of this slave in its data phase. ``ahb_rdata`` is 0 in every cycle except the last cycle of a read that ends with OKAY, where it carries the data.
 
 Idle flag
 ---------
@@ -346,7 +346,7 @@ The flag is formed in the clk domain and crosses to hclk through a two-stage syn
      -
      - 2 ``clk`` cycles plus 1 ``hclk`` cycle later
 
-After the last color or the last beat, with nothing else arriving, ``IDLE`` reads 1 in every read from 4 ``clk`` cycles plus 4 ``hclk`` cycles later. Between the bounds a read can return either value, so a read can see ``RECORDS`` count a new record while ``IDLE`` still reads 1. A single read of 1 therefore does not show that the sources have stopped: the integration notes take two reads, the bound apart. The other order is fixed. Once a read has returned ``IDLE`` = 1, every later read of ``RECORDS`` and ``COLORS`` differs by no more than the records accepted since 4 ``clk`` cycles plus 4 ``hclk`` cycles before that read, as long as no ``CLEAR`` was served while records were in flight. ``CLEAR`` sets both counters to 0 but not the count behind ``IDLE``, which counts every accepted record until its color is taken. The count is 6 bits wide, and the block holds at most 19 records (at L = 24), so it never wraps.
+After the last color or the last beat, with nothing else arriving, ``IDLE`` reads 1 in every read from 4 ``clk`` cycles plus 4 ``hclk`` cycles later. Between the bounds a read can return either value, so a read can see ``RECORDS`` count a new record while ``IDLE`` still reads 1. A single read of 1 therefore does not show that the sources have stopped: the integration notes take two reads, the bound apart. The other order is fixed. Once a read has returned ``IDLE`` = 1, every later read of ``RECORDS`` and ``COLORS`` differs by no more than the records accepted since 4 ``clk`` cycles plus 4 ``hclk`` cycles before that read, as long as no ``CLEAR`` was served while records were in flight. ``CLEAR`` sets both counters to 0 but not the count behind ``IDLE``, which counts every accepted record until its color is taken. The count is 6 bits wide, and the block holds at most 19 records, so it never wraps.
 
 ``IDLE`` reads 0 in every read in which ``CLK_RESET`` reads 1. After the clk domain leaves reset with nothing arriving, ``IDLE`` reads 1 from 3 ``clk`` cycles plus 4 ``hclk`` cycles later, and never before ``CLK_RESET`` reads 0. ``hresetn`` does not touch the flag, since neither the clk side nor its synchronizer is in the hclk reset, so a ``STATUS`` read in the first cycle after ``hresetn`` returns what the clk domain holds. The minimum ``rst_n`` of 8 ``hclk`` cycles also flushes the synchronizer after power-up.
 
@@ -359,7 +359,7 @@ Error flag
 
 The flag is sticky. It is set by every event that ``FORMAT_ERRORS`` or ``LOAD_ERRORS`` counts: a color taken on the color port with its format error bit, and a codebook beat with a wrong ``cb_tlast``. Both events in one clk cycle set it once. It is cleared by the clk domain's reset and by a write of 1 to bit 0 of ``CLEAR``, at the clk edge at which the counters go to 0. A clear and an error in the same clk cycle leave the flag at 0, as they leave the counter at 0: the clear wins. ``ERROR`` therefore reads 1 exactly when an error has been counted since the last clear or reset, the counters' wrap aside. ``hresetn`` does not touch the flag, since neither the clk side nor its synchronizer is in the hclk reset, so a ``STATUS`` read in the first cycle after ``hresetn`` returns what the clk domain holds.
 
-The flag is formed in the clk domain on the ungated ``clk`` and crosses to hclk through a two-stage synchronizer without a reset, like ``IDLE``. A ``STATUS`` read takes it at the read's address phase, with zero wait states, also while ``clk`` is stopped, when it keeps the value that it had when the clock stopped. ``ERROR`` reads 0 in every read in which ``CLK_RESET`` reads 1. It appears at ``STATUS`` alone: every other address, used or not, reads as in release 1.3. Its timing is counted at the block's pins, from the ``clk`` edge at which the counters count the error or go to 0 to the ``hclk`` edge of the read's address phase. ``FORMAT_ERRORS`` counts a color at the first ``clk`` edge after the one at which the color port takes it. The bounds allow for the crossing's delay, which the constraints hold to one ``clk`` period, and for the clock latency inside the block.
+The flag is formed in the clk domain on the ungated ``clk`` and crosses to hclk through a two-stage synchronizer without a reset, like ``IDLE``. A ``STATUS`` read takes it at the read's address phase, with zero wait states, also while ``clk`` is stopped, when it keeps the value that it had when the clock stopped. ``ERROR`` reads 0 in every read in which ``CLK_RESET`` reads 1. It appears at ``STATUS`` alone: every other address, used or not, reads as in release 1.3. Its timing is counted at the block's pins, from the ``clk`` edge at which the counters count the error or go to 0 to the ``hclk`` edge of the read's address phase. The bounds allow for the crossing's delay, which the constraints hold to one ``clk`` period, and for the clock latency inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -446,6 +446,8 @@ Where requests meet
      - The access waits, with ``ahb_readyout`` low, until ``clk`` runs again, and is then served. The sequence in the integration notes rules it out.
    * - ``CLEAR`` while records are in flight
      - ``RECORDS`` and ``COLORS`` restart from 0, and ``IDLE`` still waits for the colors of the records accepted before the clear.
+   * - A clk-register write that ``hresetn`` cuts short
+     - The write is performed once, within three ``clk`` cycles of the first ``hclk`` edge with ``hresetn`` low, or not at all.
    * - ``rst_n`` low while ``clk`` is stopped
      - Nothing happens until ``clk`` runs, because ``rst_n`` is sampled on ``clk`` edges. The minimum length counts ``clk`` cycles, so a pulse with the clock stopped is no reset. The sequence in the integration notes rules it out.
 
@@ -470,7 +472,7 @@ Resets
      - The AHB slave, ``SCRATCH``, the bridge's hclk half
      - All decoding state, counters and traffic on the clk ports
 
-While the clk domain is in reset, ``rec_ready``, ``cb_tready``, ``res_tready`` and ``col_valid`` are low, gated after their flip-flops by the synchronized reset, so no port accepts or offers a transfer. A transfer that completed before the domain entered reset is dropped with the rest of the state. From the first ``clk`` cycle after the reset ends, each ready may be high and the ports work normally. Every clock gate of the clk domain is held open during the reset, so an idle unit is cleared too.
+While the clk domain is in reset, ``rec_ready``, ``cb_tready``, ``res_tready`` and ``col_valid`` are low, gated after their flip-flops by the synchronized reset, so no port accepts or offers a transfer. A transfer that completed before the domain entered reset is dropped with the rest of the state. A transfer on the ``clk`` edge at which the domain enters reset is dropped too. From the first ``clk`` cycle after the reset ends, each ready may be high and the ports work normally. Every clock gate of the clk domain is held open during the reset, so an idle unit is cleared too.
 
 While ``hresetn`` is low, the slave ignores every transfer and drives ``ahb_readyout`` high and ``ahb_resp`` low. A transfer whose address phase is on the first ``hclk`` edge with ``hresetn`` high is served normally. ``STATUS.CLK_RESET`` follows the clk domain's reset within two ``clk`` cycles and three ``hclk`` cycles. A clk-register access that starts in the window between the end of the clk reset and the fall of ``CLK_RESET`` ends with ERROR. Software polls ``STATUS`` before it uses the clk registers.
 

@@ -57,11 +57,11 @@ A record from the depth sorter names a codebook chunk and entry, the ring positi
 Sizing
 ------
 
-The lane count L (parameter ``LANES``) sets the size. One record completes every 48/L cycles: 4 at L = 12, 3 at L = 16 and 2 at L = 24. At L = 16, lane k multiplies term k of red, green and blue in three successive cycles, so each lane needs byte k of each codebook word, residual k of each channel and basis value k, and no wide bus fans out to every lane. At L = 12 and 24 a lane's products cross channels, and each lane selects among two or three sources.
+The lane count L (parameter ``LANES``) sets the size. L is 12: of 12, 16 and 24, its count lay nearest 50,000 cells in the first synthesis (run record First synthesis and the lane count). ``LANES`` = 16 and 24 are not supported by this release.
 
-With four decoders and a record every 3 cycles, each decoder has 12 cycles, and so 12 codes, per record. The ring's single 128-bit port carries at most two reads and one write per 3 cycles at 128 bits per record.
+One record completes every 48/L = 4 cycles. In cycle c (0 to 3) of a record, lane k forms product p = 12c + k, which takes codebook byte p, residual p and basis value p mod 16, so a lane's products cross channels and each lane selects among four codebook bytes and four basis values.
 
-L is chosen from the first synthesis: the count at L = 16 comes first, and L takes the value of 12, 16 and 24 whose count lies nearest 50,000 cells. The figures are in the run records (runs/), and this section gives the chosen value once it is fixed.
+With four decoders and a record every 4 cycles, each decoder has 16 cycles per record and decodes one code per cycle. The ring's single 128-bit port carries at most two reads and one write per 4 cycles at 128 bits per record.
 
 Decoder loop
 ------------
@@ -91,7 +91,7 @@ The back end is a fixed-latency pipeline with no stall. It starts a record only 
 Codebook loads
 --------------
 
-Load n goes to bank n mod 2 and waits until that bank is free. A ready bank that holds load s is freed when the oldest record that has not read its codebook words belongs to a later load. That record is taken from the codebook read delay line, or else from the issue port of the decoders. A count of dispatched records per load number would alias: with one record at each of loads 0, 3, 6, 9 and 12 dispatched before the first read, load 12 counts against load 0. Load numbers are kept modulo 8 inside the block, and the comparison (load - s) mod 8 in 1 to 4 cannot alias, because a record may be at most three loads ahead of the previous one. A 768-beat load then hides behind one chunk of at least 264 records at L = 16: the chunk lasts 3 x 264 = 792 cycles, which covers the 768 beats and 24 cycles of handshake between the free decision and the ready bank.
+Load n goes to bank n mod 2 and waits until that bank is free. A ready bank that holds load s is freed when the oldest record that has not read its codebook words belongs to a later load. That record is taken from the codebook read delay line, or else from the issue port of the decoders. A count of dispatched records per load number would alias: with one record at each of loads 0, 3, 6, 9 and 12 dispatched before the first read, load 12 counts against load 0. Load numbers are kept modulo 8 inside the block, and the comparison (load - s) mod 8 in 1 to 4 cannot alias, because a record may be at most three loads ahead of the previous one. A 768-beat load then hides behind one chunk of at least 198 records: the chunk lasts 4 x 198 = 792 cycles, which covers the 768 beats and 24 cycles of handshake between the free decision and the ready bank.
 
 Clocks and modes
 ----------------
@@ -550,7 +550,7 @@ RTL changes. Each change names the path that calls for it. The trial's worst pat
      - Each lane holds its own one-hot select of the basis value for the multiply cycle, loaded from ``form_cycle`` with its coefficient, in place of the array's shared ``coefficient_cycle``.
      - ``coefficient_cycle`` through about 290 ps of select decoding and buffering into the multiplier, -34.6 ps in the trial
 
-A color every second cycle is twice the rate that the back end produces at L = 12 (one every 4 cycles), so the sustained throughput stays 48 lane cycles per Gaussian, and the interface leaves the latency and the gaps between colors free. After a ``col_ready`` stall the queue drains at one color every second cycle. The cycle after each transfer is lost to the blender, so with ``col_ready`` in a pattern such as 1, 1, 0, 0, 0 the port sends one color in 5 cycles where release 1.4 sent two. The rate of L = 12 holds as long as ``col_ready`` is high in at least one cycle of every four that does not follow a transfer (Honshu-SHD integration notes). A second output register behind a select would keep every cycle, but it puts a multiplexer after the port registers. The record port and both streams keep their rate of one transfer per cycle.
+A color every second cycle is twice the rate that the back end produces at L = 12 (one every 4 cycles), so the sustained throughput stays 48 lane cycles per Gaussian, and the interface leaves the latency and the gaps between colors free. After a ``col_ready`` stall the queue drains at one color every second cycle. The cycle after each transfer is lost to the blender, so with ``col_ready`` in a pattern such as 1, 1, 0, 0, 0 the port sends one color in 5 cycles where release 1.4 sent two. The rate of L = 12 holds as long as, in every four consecutive cycles, ``col_ready`` is high in at least one cycle that does not follow a transfer (Honshu-SHD integration notes). A second output register behind a select would keep every cycle, but it puts a multiplexer after the port registers. The record port and both streams keep their rate of one transfer per cycle.
 
 The handshakes are formed from the ready outputs after their reset gates, and every valid flip-flop of a port register and ``record_accepted`` have a synchronous reset. A port register loads in reset, since its ready flip-flop is set there, but nothing counts or enters the queues until a handshake after the reset.
 

@@ -66,7 +66,7 @@ Each release stays buildable from its commit: clone the commit and run `make sig
 
 ## What is closed and what is open
 
-Closed: release 2.0, the 1.2 GHz grade: the lock's files, release 1.4's function in the sources, the trial at 833 ps, the plan and its review (design review, rows G1 to G8, with E12), the RTL changes of the ports and lanes, the grade's configuration, constraints, reserve and views, the run record, and CI. Release 1.4's change in metal and vias, signed off at its commit. Release 1.3 as the tapeout base of releases 1.3 and 1.4, with the spare cells and the slack kept for fixes.
+Closed: the interface states the block at L = 12 only (`LANES` = 16 and 24 are not supported, specification, section Sizing) and settles the rules it left open: code bit order, counter edges, unlisted register bits, unused addresses, idle bus cycles, ERROR transfers, `col_data` in reset, the clock ratio, transfers at reset entry and writes cut short by `hresetn`. Release 2.0, the 1.2 GHz grade: the lock's files, release 1.4's function in the sources, the trial at 833 ps, the plan and its review (design review, rows G1 to G8, with E12), the RTL changes of the ports and lanes, the grade's configuration, constraints, reserve and views, the run record, and CI. Release 1.4's change in metal and vias, signed off at its commit. Release 1.3 as the tapeout base of releases 1.3 and 1.4, with the spare cells and the slack kept for fixes.
 
 Open:
 
@@ -83,7 +83,6 @@ Not run or not judged:
 - The SRAMs are black boxes with typical timing and power only, so paths through them, the SRAM power and the drop are estimates.
 - Only the functional and scan shift modes are signed off. Capture through the logic in test mode is not simulated.
 - The DRC deck runs on 80 of the die's 400 windows, as the sign-off draws them.
-- Only L = 12 is built and run. The residual groups follow L in the RTL, but L = 16 and 24 were not simulated.
 - Mutants of the decoders that survive are argued in the verification plan (section Equivalent mutants), not proved.
 - The bench has no run slot of its own for the idle and error tests: the sign-off takes twelve runs, so the idle run takes the wake run's place and the error test runs inside it (verification plan, sections Release 1.2 and Release 1.4). The bench runs without delays, so it does not show how close the layout comes to the flags' bounds. Two runs take `hclk` at 2.6 ns to move its phase against `clk`; the idle run keeps 2.5 ns (verification plan, section Release 2.0).
 - The standard-cell power at full load reads 32.35 mW in sign-off's power check (73.77 mW less the SRAMs' 41.43 mW) and 32.995 mW in the ratio script over the same window, for the reasons given in run record "Release 1.1" (section The two standard-cell figures of release 1.1). The energy target and the idle ratio are stated on the ratio script's.
