@@ -50,7 +50,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R8
      - A 768-beat load after its bank frees finishes at 770 cycles, while a 256-record chunk at L = 16 needs it at 771. At L = 24 the chunk lasts 512 cycles.
      - medium
-     - The interface states the minimum chunk size for each L, including the handshake cycles (264, 198 and 392 records).
+     - The interface states the minimum chunk size, including the handshake cycles (198 records at L = 12).
      - ``test=workload``
    * - R9
      - At idle the intake's clock gate is closed. A record handshake completes with ``rec_ready`` high, but the input register gets no edge and the record is lost.

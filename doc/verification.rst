@@ -92,7 +92,7 @@ A run is chosen by ``+test=NAME``. The sign-off adds ``+period_ns`` for ``clk`` 
      - Finding or rule
      - What it does not check
    * - ``+test=workload``
-     - Every input at full rate and no ``col_ready`` stall. L is read from CONFIG first, and the case made for that L runs five chunks of the minimum size (264 records at L = 16, 198 at L = 12, 392 at L = 24), so four chunk switches. Three quarters of the records have 12 codes, and none has more than 12 codes or 128 bits. It prints ``FIGURE lanes``, ``FIGURE stream_gaussians`` (colors after the first) and ``FIGURE stream_cycles`` (``clk`` cycles from the first to the last color handshake). The run fails when stream_cycles times lanes is more than 48 times stream_gaussians, because the case meets every condition under which the interface promises one color every 4 cycles at L = 12.
+     - Every input at full rate and no ``col_ready`` stall. L is read from CONFIG first, and the case runs five chunks of the minimum size (198 records), so four chunk switches. Three quarters of the records have 12 codes, and none has more than 12 codes or 128 bits. It prints ``FIGURE lanes``, ``FIGURE stream_gaussians`` (colors after the first) and ``FIGURE stream_cycles`` (``clk`` cycles from the first to the last color handshake). The run fails when stream_cycles times lanes is more than 48 times stream_gaussians, because the case meets every condition under which the interface promises one color every 4 cycles at L = 12.
      - R1, R8, Throughput
      - L values other than the one built. Latency.
    * - ``+test=backpressure +seed=2``

@@ -66,7 +66,7 @@ Each release stays buildable from its commit: clone the commit and run `make sig
 
 ## What is closed and what is open
 
-Closed: the interface states the block at L = 12 only (`LANES` = 16 and 24 are not supported, specification, section Sizing) and settles the rules it left open: code bit order, counter edges, unlisted register bits, unused addresses, idle bus cycles, ERROR transfers, `col_data` in reset, the clock ratio, transfers at reset entry and writes cut short by `hresetn`. Release 2.0, the 1.2 GHz grade: the lock's files, release 1.4's function in the sources, the trial at 833 ps, the plan and its review (design review, rows G1 to G8, with E12), the RTL changes of the ports and lanes, the grade's configuration, constraints, reserve and views, the run record, and CI. Release 1.4's change in metal and vias, signed off at its commit. Release 1.3 as the tapeout base of releases 1.3 and 1.4, with the spare cells and the slack kept for fixes.
+Closed: the interface states the block at L = 12 only (`LANES` = 16 and 24 are not supported, specification, section Sizing) and settles the rules it left open: code bit order, counter edges, unlisted register bits, unused addresses, idle bus cycles, ERROR transfers, `col_data` in reset, the clock ratio, transfers at reset entry and writes cut short by `hresetn`; the design review (row R8) and the verification plan (row `+test=workload`) give the minimum chunk at L = 12 only. Release 2.0, the 1.2 GHz grade: the lock's files, release 1.4's function in the sources, the trial at 833 ps, the plan and its review (design review, rows G1 to G8, with E12), the RTL changes of the ports and lanes, the grade's configuration, constraints, reserve and views, the run record, and CI. Release 1.4's change in metal and vias, signed off at its commit. Release 1.3 as the tapeout base of releases 1.3 and 1.4, with the spare cells and the slack kept for fixes.
 
 Open:
 
