@@ -86,7 +86,7 @@ Not run or not judged:
 - Mutants of the decoders that survive are argued in the verification plan (section Equivalent mutants), not proved.
 - The bench has no run slot of its own for the idle and error tests: the sign-off takes twelve runs, so the idle run takes the wake run's place and the error test runs inside it (verification plan, sections Release 1.2 and Release 1.4). The bench runs without delays, so it does not show how close the layout comes to the flags' bounds. Two runs take `hclk` at 2.6 ns to move its phase against `clk`; the idle run keeps 2.5 ns (verification plan, section Release 2.0).
 - The standard-cell power at full load reads 32.35 mW in sign-off's power check (73.77 mW less the SRAMs' 41.43 mW) and 32.995 mW in the ratio script over the same window, for the reasons given in run record "Release 1.1" (section The two standard-cell figures of release 1.1). The energy target and the idle ratio are stated on the ratio script's.
-- CI does not run the whole sign-off: it runs the sign-off of the sources (lock, design, bench, coverage and mutants) and the flow through placement with its checks. A clean-clone run of commit `ebb2a2e` with an empty HOME passed all six steps in 15 minutes (927 s), beside the `--release` run on the same machine, one of `1397df2`, whose later commits change documents only, in 896 s, and one of `20b7888`, which changes documents only, in 886 s.
+- CI does not run the whole sign-off: it runs the sign-off of the sources (lock, design, bench, coverage and mutants) and the flow through placement with its checks. A clean-clone run of commit `ebb2a2e` with an empty HOME passed all six steps in 15 minutes (927 s), beside the `--release` run on the same machine, one of `1397df2`, whose later commits change documents only, in 896 s, one of `20b7888`, which changes documents only, in 886 s, and one of `c8b57ec`, which changes documents only, in 881 s.
 - Releases 1.3 and 1.4 were not built again for this release. Their commits build them, without the current locked files beside the clone.
 
 ## Using the repository
